@@ -33,8 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault \
-        size picture early test test-function clean FORCE
+.PHONY: all synth floorplan place route signoff ci-flow check-floorplan check-floorplan-fault \
+        check-scan size picture early test test-function clean FORCE
 all: place
 
 # -------------------------------------------------------------- synthesis --
@@ -68,6 +68,9 @@ macros_INPUT    = $(BUILD)/floorplan.odb
 pins_INPUT      = $(BUILD)/macros.odb
 grid_INPUT      = $(BUILD)/pins.odb
 place_INPUT     = $(BUILD)/grid.odb
+scan_INPUT      = $(BUILD)/place.odb
+cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl
+route_INPUT     = $(BUILD)/cts.odb
 
 $(BUILD)/%.stamp: FORCE
 	@$(STAMP) $@ flow/$*.tcl $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
@@ -86,11 +89,62 @@ $(BUILD)/macros.stamp: | $(BUILD)/floorplan.odb
 $(BUILD)/pins.stamp: | $(BUILD)/macros.odb
 $(BUILD)/grid.stamp: | $(BUILD)/pins.odb
 $(BUILD)/place.stamp: | $(BUILD)/grid.odb
+$(BUILD)/scan.stamp: | $(BUILD)/place.odb
+$(BUILD)/cts.stamp: | $(BUILD)/scan.odb
+$(BUILD)/route.stamp: | $(BUILD)/cts.odb
+
+# The stages after placement run on six threads.
+$(BUILD)/scan.odb $(BUILD)/cts.odb $(BUILD)/route.odb: private override NUM_CORES := 6
+
+# The routing stage also writes the filled database and its DEF.
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/route.odb
+	@test -f $@
 
 .PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.stamp
 
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/place.odb
+
+# ------------------------------------------------------------------- GDS --
+# KLayout streams the final DEF with the kit's cells and SRAMs, as ORFS
+# does. Its technology file names the LEFs relative to the DEF's folder,
+# so it is written beside the DEF, or the GDS loses its vias with only a
+# warning.
+TECH_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GDS_FILES  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+LAYER_MAP  = $(PLATFORM_DIR)/sg13g2.map
+GDS_INPUTS = $(BUILD)/final.def $(PLATFORM_DIR)/sg13g2.lyt $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) \
+             $(SRAM_LEFS) $(GDS_FILES) $(FLOW_HOME)/util/def2stream.py
+
+# The SRAM views hold empty placeholder cells of their bit cell kit. Any
+# other warning of the reader fails the stream (a LEF that it cannot find
+# costs the vias), except the placement blockages, which have no layer.
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/gds.stamp: FORCE | $(BUILD)/final.def
+	@$(STAMP) $@ $(GDS_INPUTS)
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	@echo "stage gds"; start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) \
+	  --reference-dir $(BUILD) --map-files $(LAYER_MAP); \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
+	! grep -v "No mapping for purpose 'BLOCKAGE'" $(BUILD)/logs/gds.log | grep -E "ERROR|^Warning" \
+	  || { rm -f $@; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/gds.time
+
+route: $(BUILD)/final.gds check-scan
+
+# ----------------------------------------------------------------- signoff --
+# The whole sign-off of the routed block
+signoff: route
+	signoff run signoff/waialeale.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
 check-floorplan: $(BUILD)/place.odb
@@ -102,6 +156,11 @@ check-floorplan-fault: $(BUILD)/place.odb
 	python3 scripts/move_pin.py $(BUILD)/place.def $(BUILD)/fault_pin_north.def smp_valid north
 	! python3 scripts/check_floorplan.py $(BUILD)/fault_pin_north.def > $(BUILD)/fault_pin_north.txt
 	grep "^FAIL  pin smp_valid " $(BUILD)/fault_pin_north.txt
+
+# Every flop on one of the eight chains, each chain on one clock and ending
+# on no synchronizer's first stage
+check-scan: $(BUILD)/scan.odb
+	python3 scripts/check_floorplan.py --stitched $(BUILD)/scan.def
 
 # Core outline from the scan netlist of the floorplan stage
 size: build/base/floorplan.odb

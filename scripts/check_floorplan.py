@@ -18,6 +18,7 @@ ROW = 3.78
 CHAINS = 8
 RING_CHAIN = 7
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_slgcp_")
+FIRST_STAGE = re.compile(r"\.stage1\$")
 
 # ------------------------------------------------------------------ input --
 
@@ -323,10 +324,15 @@ def check_scan(report, design, masters, stitched):
         if chain:
             last = chain[0]
             data = trace_back(design, masters, net_of(design, last, "D"))
-            first_stage = data is not None and data[0] != "PIN" and (
-                design["components"][data[0]]["master"].startswith("sg13g2_tiehi")
-                or (data[0] in flops and domain(data[0]) != clock))
-            report.check(not first_stage, f"scan chain {index} end", f"{last} is no synchronizer's first stage")
+            # sync_2ff and reset_sync name their first flop stage1. A first
+            # stage can also sit behind a gate (the reset bypass mux), where
+            # the trace from D stops short of the other domain.
+            first_stage = FIRST_STAGE.search(last) is not None or (
+                data is not None and data[0] != "PIN" and (
+                    design["components"][data[0]]["master"].startswith("sg13g2_tiehi")
+                    or (data[0] in flops and domain(data[0]) != clock)))
+            report.check(not first_stage, f"scan chain {index} end",
+                         f"{last}, {'a' if first_stage else 'no'} synchronizer's first stage")
         seen.update(chain)
         lengths.append(len(chain))
     report.check(seen == flops, "every scan flop on a chain", f"{len(flops - seen)} left out")

@@ -52,7 +52,7 @@ sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------- scan --
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops become scan flops at the floorplan and are stitched after global placement"
+reason = "flops become scan flops at the floorplan and are stitched into eight chains after global placement, replacing the RTL's tied scan outputs; both test pins are held at their functional value"

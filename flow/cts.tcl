@@ -1,0 +1,207 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock branch and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+open_stage $::env(STAGE_DIR)/scan.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------- SRAM clock --
+# The SRAMs' read path binds the period (A_CLK to A_DOUT 6.8 ns at the slow
+# corner), and their inputs need 0.42 ns of hold at the fast corner. Their
+# clock pins therefore come off the register tree and get a branch of their
+# own from the clock port, so they are clocked ahead of the flops around
+# them. The write and address paths have 2.7 ns to spare for it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+  }
+}
+
+# ------------------------------------------------------------ clock trees --
+# Liberty allows a fanout of 8 on every net, clock nets too, so leaf
+# clusters hold at most 8 sinks. The tree builder puts the clock gates on a
+# tree of their own, which is clustered alike. Buffers stand 200 um apart
+# on the long branches, which keeps the tree shallow on this wide die.
+# Clock nets keep the default rule, because the global router otherwise
+# gives up wider rules one net at a time while any edge overflows, each time
+# after another full round of iterations.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -macro_clustering_size 8 -macro_clustering_max_diameter 400 \
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+# The SRAM branch is built by hand: a buffer beside the clk pin drives one
+# buffer beside each SRAM column, which drives a buffer at each SRAM's clock
+# pin, just outside the macro's halo.
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive {buffer net} {
+  [$buffer findITerm X] connect $net
+}
+
+set clock_port [$block findBTerm clk]
+set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
+set root [place_buffer sram_clock_root sg13g2_buf_16 [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 10 * $micron}]]
+[$root findITerm A] connect [$clock_port getNet]
+set trunk [odb::dbNet_create $block sram_clock]
+$trunk setSigType CLOCK
+drive $root $trunk
+
+set halo   [expr {round(($::env(MACRO_HALO) + 2.0) * $micron)}]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set columns {}
+foreach pin $sram_clock_pins {
+  dict lappend columns [expr {[[$pin getBBox] xMin] < $middle ? "west" : "east"}] $pin
+}
+
+foreach side {west east} {
+  set pins    [dict get $columns $side]
+  set heights [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
+  set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  if {$side eq "west"} {
+    set x [expr {[tcl::mathfunc::max {*}[lmap pin $pins {[[$pin getInst] getBBox] xMax}]] + $halo}]
+  } else {
+    set x [expr {[tcl::mathfunc::min {*}[lmap pin $pins {[[$pin getInst] getBBox] xMin}]] - $halo - 10 * $micron}]
+  }
+  set column [place_buffer sram_clock_$side sg13g2_buf_16 $x $y]
+  [$column findITerm A] connect $trunk
+  set column_net [odb::dbNet_create $block sram_clock_$side]
+  $column_net setSigType CLOCK
+  drive $column $column_net
+
+  foreach pin $pins {
+    set sram [$pin getInst]
+    set box  [$pin getBBox]
+    set x    [$box xMin]
+    if {2 * [$box yMin] > [[$sram getBBox] yMin] + [[$sram getBBox] yMax]} {
+      set y [expr {[[$sram getBBox] yMax] + $halo}]
+    } else {
+      set y [expr {[[$sram getBBox] yMin] - $halo - 4 * $micron}]
+    }
+    set name  [string map {. _} [string range [$sram getName] 0 end-8]]
+    set local [place_buffer sram_clock_$name sg13g2_buf_8 $x $y]
+    [$local findITerm A] connect $column_net
+    set local_net [odb::dbNet_create $block sram_clock_$name]
+    $local_net setSigType CLOCK
+    drive $local $local_net
+    $pin connect $local_net
+  }
+}
+
+# The tree builder can leave up to 16 loads on the root of a small gated
+# tree. Such a net's loads are split by x between two copies of its driver,
+# so every clock net keeps Liberty's fanout of 8.
+proc split_clock_net {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return
+  }
+  set block  [ord::get_db_block]
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  set loads  [lsort -integer -index 1 $loads]
+  set middle [expr {[llength $loads] / 2}]
+  set index  0
+  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set name   "[$net getName]_half$index"
+    set x      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+    set y      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+    set buffer [place_buffer $name [$master getName] $x $y]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach load $half {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    drive $buffer $branch
+    incr index
+  }
+  utl::info FLW 50 "[$net getName]: [llength $loads] loads split between two buffers"
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    split_clock_net $net 8
+  }
+}
+
+detailed_placement
+
+# ----------------------------------------------------------- constraints --
+# Port budgets count from the mean clock arrival at the registers, which
+# the tree has just set, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+check_constraints
+
+file mkdir $::env(STAGE_DIR)/reports
+utl::teeFileBegin $::env(STAGE_DIR)/reports/cts_before_repair.txt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+utl::teeFileEnd
+
+# --------------------------------------------------------------- repair --
+# Setup repair cannot close paths that miss by whole nanoseconds. It works
+# on the worst fifth of the failing endpoints, each for a few passes, which
+# bounds its time.
+repair_timing -setup -repair_tns 20 -max_passes 10 -verbose
+
+# The timer keeps the hold checks at SCD whatever scan_en holds, so this
+# repair covers every chain link from Q to SCD as well.
+repair_timing -hold -hold_margin 0.05 -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------- checks --
+check_constraints
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ---------------------------------------------------------------- reports --
+estimate_parasitics -placement
+
+utl::teeFileBegin $::env(STAGE_DIR)/reports/cts_summary.txt
+report_design_area
+report_cell_usage
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency -digits 3
+utl::teeFileEnd
+
+source [file dirname $::env(FLOW_DIR)]/scripts/clock_report.tcl
+report_clock_arrivals $::env(STAGE_DIR)/reports/cts_clocks.txt
+
+utl::redirectFileBegin $::env(STAGE_DIR)/reports/cts_setup.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3
+utl::redirectFileEnd
+
+utl::redirectFileBegin $::env(STAGE_DIR)/reports/cts_hold.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3
+utl::redirectFileEnd
+
+write_db $::env(STAGE_DIR)/cts.odb

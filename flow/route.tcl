@@ -1,0 +1,100 @@
+# ============================================================================
+# route.tcl : global and detailed routing, antennas and fill
+# ============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+set ::clock_tree_built 1
+open_stage $::env(STAGE_DIR)/cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+file mkdir $::env(STAGE_DIR)/reports
+
+# ------------------------------------------------------------ entry checks --
+check_constraints
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ---------------------------------------------------------- global route --
+# Signals stay on Metal2 to Metal5. The reserve is high on the lower layers,
+# so that pin access on Metal2 and the Metal3 escapes stay routable, and low
+# on Metal4 and Metal5, which cross the SRAMs.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The congestion is judged here, and detailed routing starts only when no
+# edge overflows. The congestion report shows where.
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt -verbose
+set log [utl::teeStringEnd]
+
+set table [regexp -inline {Final congestion report:.*?\n(Total[^\n]*)\n} $log]
+if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} [lindex $table 1] -> overflow]} {
+  utl::error FLW 60 "global route printed no congestion table"
+}
+set stream [open $::env(STAGE_DIR)/reports/global_route.txt w]
+puts $stream [lindex $table 0]
+close $stream
+
+estimate_parasitics -global_routing
+utl::teeFileBegin $::env(STAGE_DIR)/reports/global_route_summary.txt
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+utl::teeFileEnd
+
+if {$overflow > 0} {
+  write_db $::env(STAGE_DIR)/global_route.odb
+  utl::error FLW 61 "global route left an overflow of $overflow, see reports/congestion.rpt"
+}
+
+# --------------------------------------------------------------- antennas --
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_global.txt
+
+# -------------------------------------------------------- detailed route --
+file delete -force $::env(STAGE_DIR)/reports/route_drc.rpt
+detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -verbose 1
+
+set violations 0
+if {[file exists $::env(STAGE_DIR)/reports/route_drc.rpt]} {
+  set stream [open $::env(STAGE_DIR)/reports/route_drc.rpt]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+if {$violations} {
+  utl::warn FLW 62 "detailed route left $violations violations, see reports/route_drc.rpt"
+}
+
+check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_detailed.txt
+write_db $::env(STAGE_DIR)/route.odb
+
+# ------------------------------------------------------------------- fill --
+# The kit's fill cells carry only the rails, and its decap cells are left
+# out, because they break Metal1 spacing beside routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------- checks --
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db  $::env(STAGE_DIR)/final.odb
+write_def $::env(STAGE_DIR)/final.def
+
+# ---------------------------------------------------------------- reports --
+utl::teeFileBegin $::env(STAGE_DIR)/reports/route_summary.txt
+report_design_area
+report_cell_usage
+utl::teeFileEnd
