@@ -317,7 +317,8 @@ module chol_solver #(
   assign convert_release = wide_valid && !early_write;
   assign convert_free    = !wide_valid || convert_release;
   assign convert_issue   = state == STATE_RUN && convert_free && convert_more;
-  assign convert_done    = !convert_more && !read_valid && !wide_valid && !convert_write;
+  // convert_done is registered (below) from the next state of its four
+  // terms, so that its fanout into the tap multiplexer starts at a flop.
 
   // Source of a conversion: {diagonal, accumulator or tap index}
   function automatic logic [6:0] source_of(input logic job_select, input logic [5:0] index);
@@ -447,6 +448,42 @@ module chol_solver #(
         convert_index <= convert_index + 6'd1;
         convert_more  <= convert_index + 6'd1 != convert_total;
       end
+    end
+  end
+
+  // Next state of the conversion's four done terms, as the registers
+  // above and below take them
+  logic convert_more_next;
+  logic read_valid_next;
+  logic convert_done_next;
+
+  always_comb begin
+    if (state != STATE_RUN) begin
+      convert_more_next = 1'b1;
+      read_valid_next   = 1'b0;
+    end else if (convert_free) begin
+      convert_more_next = convert_issue ? convert_index + 6'd1 != convert_total : convert_more;
+      read_valid_next   = convert_issue;
+    end else begin
+      convert_more_next = convert_more;
+      read_valid_next   = read_valid;
+    end
+  end
+
+  assign convert_done_next = !convert_more_next && !read_valid_next && !wide_valid_next && !convert_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_done <= 1'b0;
+    end else begin
+      convert_done <= convert_done_next;
+    end
+  end
+
+  // The registered flag equals the four terms in every cycle out of reset
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (convert_done == (!convert_more && !read_valid && !wide_valid && !convert_write));
     end
   end
 
