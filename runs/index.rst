@@ -12,5 +12,5 @@ place-first-base            placement     -5.609   -4,793      -0.679    n/a    
 synth-flat-or-hierarchical  placement     -3.599   -2,755      -0.675    n/a       n/a    2,361,849
 place-base                  placement     -4.028   -1,924      -0.679    n/a       n/a    2,272,929
 route-first-base            global route  -4.681   -6,346      -1.138    5,045     n/a    2,419,438
-place-timing-base           placement     -0.514   -4.9        -0.681    n/a       n/a    2,287,101
+place-timing-base           placement     -0.021   -0.03       -0.675    n/a       n/a    2,287,248
 ==========================  ============  =======  ==========  ========  ========  =====  ============

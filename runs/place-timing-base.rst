@@ -28,6 +28,7 @@ Commit     Change                                                    WNS ns    T
 06af2be    conversion sources looked up a cycle ahead                -0.457    -5.3     -0.677
 a938121    issue flag registered                                     -0.645    -6.3     -0.681
 09a4417    setup repair again after legalization                     -0.514    -4.9     -0.681
+604a1e9    conversion-done flag registered                           -0.021    -0.03    -0.675
 =========  ========================================================  ========  =======  =======
 
 Setup repair at placement was needed because repair_design buffers long
@@ -48,29 +49,46 @@ the issue flag took the table sizes off the operand path. The last two runs
 differ by 0.19 ns with the same worst path, which is about the spread that
 placement alone gives on this block.
 
-Remaining misses
-----------------
+Last miss and its fix
+---------------------
 
 The target is a placed WNS of -0.42 ns or better. Legalization after the
 setup repair had given back part of the gain (the repair ended at -0.516 ns
 and the legal placement read -0.645 ns), so the placement stage now repairs
-once more on the legal placement. The last run misses the target by 0.09
-ns. Its worst path starts at the solver's conversion control, runs through
-the conversion of a 40-bit accumulator value to the solver float
-(leading-sign count and shift) and ends at the multiplier's operand
-register in the same cycle:
+once more on the legal placement. That run missed the target by 0.09 ns on
+a path from the solver's conversion control into the multiplier's operand
+register:
 
 .. code-block:: text
 
    Startpoint: u_chol.wide_valid$_DFF_PN0_
    Endpoint: u_chol.u_mul.op_a_mant[12]$_DFF_P_
-                                    -0.514   slack (VIOLATED)
+   u_chol.wide_valid$_DFF_PN0_/Q         0.329
+   _127767_/Y (sg13g2_nor4_2)            0.717    conversions done
+   place30556/X (sg13g2_buf_16)          1.738    tap multiplexer select
+   ...
+                                        -0.514   slack (VIOLATED)
 
-The next step is a register between the conversion and the multiplier's
-operand multiplexer. The trellis path from ``z`` to ``branch_lead`` and the
-MAC lanes' residual capture follow within 0.2 ns. Hold at the fast corner
-(-0.68 ns at SRAM data inputs) is left to repair after the clock tree.
+The four-input NOR is the solver's flag that every conversion of the job
+has been written. It selects the tap multiplexer, which feeds the
+multiplier operand, so its fanout tree of about 0.9 ns sat at the head of
+the path. The flag is now a register loaded with the same function of the
+next state of its four terms, so the select starts at a flop and no cycle
+count changes. An assertion in the solver compares the register with the
+four terms in every cycle out of reset. With the register's next-state term
+for the conversion release left out, every bench run stopped on that
+assertion, and with the fix every run passed bit-exactly, burst_cycles
+10,382 as before.
 
-The last run (commit 09a4417) took 100 s of
-synthesis and 843 s of placement on eight threads, and placed 84,133 cells
-and 10 SRAMs in 2,287,101 um2, 47.5% of the core.
+.. code-block:: text
+
+   u_mac.g_lane[5].u_lane.error_pick[1]$_DFF_P_
+   u_mac.g_lane[5].u_lane.g_error[0].stored[10]$_DFF_P_     -0.021  slack (VIOLATED)
+   tns max -0.030
+
+The worst path is now the MAC lanes' residual capture, with the trellis and
+the solver multiplier within 0.03 ns. Hold at the fast corner (-0.68 ns at
+SRAM data inputs) is left to repair after the clock tree.
+
+The last run took 429 s of placement on eight threads and placed its cells
+and 10 SRAMs in 2,287,248 um2, 47% of the core.
