@@ -64,6 +64,7 @@
       "+test=late_strobe +seed=3",
       "+test=errors +seed=4",
       "+test=zeros_sat +seed=5",
+      "+test=extremes +seed=12",
       "+test=stalls +seed=6",
       "+test=overrun +seed=11",
       "+test=registers +seed=7 +verilator+rand+reset+2",

@@ -37,7 +37,7 @@ BUSY_MARGIN = 2000
 STROBE_MARGIN = 100
 BURST_WORST = 11000
 
-CASES = ("workload", "dense", "pair", "late_strobe", "errors", "zeros_sat", "weak")
+CASES = ("workload", "dense", "pair", "late_strobe", "errors", "zeros_sat", "weak", "extremes")
 
 
 def symbol_time(j):
@@ -346,6 +346,64 @@ def case_weak(rng):
     return stim
 
 
+def rotated_words(r):
+    """Sample words whose derotated branches are r[n][0..3]."""
+    words = []
+    for n, row in enumerate(r):
+        values = []
+        for x, y in ((int(row[0]), int(row[1])), (int(row[2]), int(row[3]))):
+            phase = n & 3
+            if phase == 0:
+                values += [x, y]
+            elif phase == 1:
+                values += [-y, x]
+            elif phase == 2:
+                values += [-x, -y]
+            else:
+                values += [y, -x]
+        words.append(estimate.pack_sample(*values))
+    return words
+
+
+def case_extremes(rng):
+    stim = Stimulus("extremes")
+    tscs = [4, 3, 4, 0, 0, 0]
+    a, b = tsc_registers(tscs)
+    stim.ring(waialeale.REG_TSC_A, a)
+    stim.ring(waialeale.REG_TSC_B, b)
+    stim.ring(waialeale.REG_SCALE, 0x0C62)
+
+    # carrier 0: one noiseless tap of exactly -1 on branch 0. Pass 0 finds
+    # h_int = -128 with a zero residual, so R' is the identity and the ISI
+    # sum multiplies two mantissas of -2^17.
+    bits = estimate.burst_bits(tscs[0], [int(v) for v in rng.integers(0, 2, len(estimate.DATA))])
+    symbols = np.array([1 - 2 * v for v in bits] + [1] * (scenario.SAMPLES - estimate.SYMBOLS))
+    exact = np.zeros((scenario.SAMPLES, 4), dtype=np.int64)
+    exact[:, 0] = -127 * symbols
+
+    # carrier 1: an almost silent midamble among full-scale data, so that
+    # pass 0 finds a channel of a few LSB and z saturates both ways
+    bits = estimate.burst_bits(tscs[1], [int(v) for v in rng.integers(0, 2, len(estimate.DATA))])
+    symbols = np.array([1 - 2 * v for v in bits] + [1] * (scenario.SAMPLES - estimate.SYMBOLS))
+    loud = rng.integers(-2047, 2048, (scenario.SAMPLES, 4))
+    quiet = slice(57, 91)
+    loud[quiet] = 0
+    loud[quiet, 0] = -(1 + symbols[quiet]) // 2
+
+    # carrier 2: noiseless paths of -1 and +1 four symbols apart, so that the
+    # last ISI term is about as large as s[0] and negative
+    bits = estimate.burst_bits(tscs[2], [int(v) for v in rng.integers(0, 2, len(estimate.DATA))])
+    symbols = np.array([1 - 2 * v for v in bits] + [1] * (scenario.SAMPLES - estimate.SYMBOLS))
+    echo = np.zeros((scenario.SAMPLES, 4), dtype=np.int64)
+    echo[:, 0] = -127 * symbols + 127 * np.concatenate(([1] * 4, symbols[:-4]))
+
+    bursts = {0: rotated_words(exact)[:157], 1: rotated_words(loud)[:157], 2: rotated_words(echo)[:157]}
+    last = interleaved(stim, bursts, 32700, 8)
+    stim.final()
+    stim.strobe(last + 443)
+    return stim
+
+
 BUILDERS = {
     "workload": (case_workload, 101),
     "dense": (case_dense, 102),
@@ -354,6 +412,7 @@ BUILDERS = {
     "errors": (case_errors, 105),
     "zeros_sat": (case_zeros_sat, 106),
     "weak": (case_weak, 107),
+    "extremes": (case_extremes, 108),
 }
 
 

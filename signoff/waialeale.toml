@@ -56,3 +56,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into eight chains after global placement, replacing the RTL's tied scan outputs; both test pins are held at their functional value"
+
+# --------------------------------------------------------------- coverage --
+[[coverage.exclude]]
+module = "chol_solver"
+text   = ["end else if (add_to_b) begin"]
+reason = "the solver's issue program depends only on the job and the unit latencies; every multiplier B operand that it reads from the file is a product (an L entry, a pivot or a solution), so no adder result is forwarded to port B"
+
+[[coverage.exclude]]
+module = "chol_solver"
+text   = ["end else if (scale_raw < -(EXP_BITS+1)'(63)) begin"]
+reason = "the comparison sees only x, f and s read out of the solver; R' is at least the identity through the +1 loading, so they stay below 2^35, their exponent is at most 19 and scale_raw at least -30"
+
+[[coverage.exclude]]
+module = "mac_array"
+text   = ["end else if (read_index < 6'd35) begin"]
+reason = "read_index is a product's bank index (0 to 34) or the solver's accumulator index, which carries diagonal row offsets (at most 14) and conversion sources up to 34; both sequences are fixed and independent of the data"
+
+[[coverage.exclude]]
+module = "waialeale_pkg"
+text   = ["if (k >= 8'd61 && k <= 8'd86)"]
+reason = "the arm is taken for every training symbol in every pass and every checked LLR depends on it, but Verilator 5.046 emits no counter for an if arm whose body is a bare return, so the arm always reads 0"

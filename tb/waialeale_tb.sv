@@ -303,6 +303,7 @@ module waialeale_tb;
   int      ring_release_edges = 0;
   bit      ring_up            = 1'b0;
   int      ready_delay_max    = 0;
+  int      ready_delay_last   = 0;
 
   always @(posedge rst_n) begin
     core_rise_time = $realtime;
@@ -525,6 +526,7 @@ module waialeale_tb;
           core_up       = 1'b1;
           core_up_cycle = cycle;
           slot_timer    = 0;
+          ready_delay_last = core_release_edges;
           if (core_release_edges > ready_delay_max) begin
             ready_delay_max = core_release_edges;
           end
@@ -1593,6 +1595,56 @@ module waialeale_tb;
     check_counters(1'b0);
   endtask
 
+  // ------------------------------------------------------- test_mode reset --
+  // With test_mode at 1 the reset synchronizers pass the pins straight
+  // through, so smp_ready rises at the first clk edge after rst_n does and
+  // the bench sees it at the second. Once test_mode is back at 0 the
+  // synchronizer holds the core for two more edges.
+  task automatic test_mode_reset_test();
+    logic [15:0] value;
+    wait_both_up();
+    ring_acquire();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    reset_pulse(1'b1, 1'b1);
+    ring_release();
+    mirror_defaults();
+    rdata_known = 1'b1;
+    rdata_value = 16'h0000;
+    wait_core_up();
+    #(DRIVE_NS);
+    if (ready_delay_last != 2) begin
+      fail($sformatf("test_mode: smp_ready seen %0d clk edges after rst_n rose, expected 2", ready_delay_last));
+    end
+    wait_both_up();
+    check_static_registers();
+    reg_write(ADDR_TSC_A, 16'h0A5C);
+    reg_expect(ADDR_TSC_A, 16'h0A5C, "TSC_A with test_mode at 1");
+    west_beats(3'd6, 1'b0, 5);
+    reg_expect(ADDR_SAMPLES_DROPPED, 16'd5, "SAMPLES_DROPPED with test_mode at 1");
+
+    // back to functional mode while both resets are high
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    reg_read(ADDR_ID, value);
+    ring_acquire();
+    @(posedge clk);
+    #(DRIVE_NS);
+    reset_pulse(1'b1, 1'b0);
+    ring_release();
+    mirror_defaults();
+    wait_core_up();
+    #(DRIVE_NS);
+    if (ready_delay_last < 3) begin
+      fail($sformatf("smp_ready seen %0d clk edges after rst_n rose with test_mode at 0, expected 3 or more", ready_delay_last));
+    end
+    wait_both_up();
+    check_static_registers();
+    reg_expect(ADDR_SAMPLES_DROPPED, 16'd0, "SAMPLES_DROPPED after core reset");
+  endtask
+
   // ------------------------------------------------------ ring reset test --
   // A ring reset in mid-traffic cut into a request; processing carries on
   task automatic ring_reset_test(input string name);
@@ -1832,11 +1884,17 @@ module waialeale_tb;
       "late_strobe": begin watchdog_ns = 2.5e6; case_test("late_strobe", 0, 1'b0); end
       "errors":      begin watchdog_ns = 2.0e6; case_test("errors", 0, 1'b1); end
       "zeros_sat":   begin watchdog_ns = 1.5e6; case_test("zeros_sat", 0, 1'b0); end
+      "extremes":    begin watchdog_ns = 1.0e6; case_test("extremes", 0, 1'b0); end
       "pair":        begin watchdog_ns = 1.0e6; case_test("pair", 0, 1'b0); end
       "stalls":      begin watchdog_ns = 2.0e6; case_test("dense", 1, 1'b0); end
       "overrun":     begin watchdog_ns = 2.5e6; case_test("workload", 2, 1'b1); end
       "registers":   begin watchdog_ns = 1.5e6; register_test(); end
-      "core_reset":  begin watchdog_ns = 4.5e6; core_reset_test("late_strobe", "pair"); processing_reset_test("weak"); end
+      "core_reset":  begin
+        watchdog_ns = 4.5e6;
+        core_reset_test("late_strobe", "pair");
+        processing_reset_test("weak");
+        test_mode_reset_test();
+      end
       "ring_reset":  begin watchdog_ns = 1.2e6; ring_reset_test("pair"); end
       "reset_sweep": begin watchdog_ns = 2.0e6; reset_sweep_test(68); end
       default: begin
