@@ -40,7 +40,7 @@ all: place
 # -------------------------------------------------------------- synthesis --
 # Only the settings that synthesis reads enter its stamp, so that floorplan
 # changes in the same file leave the netlist alone.
-SYNTH_INPUTS   = design.json $(RTL_FILES) $(LIB_FILES)
+SYNTH_INPUTS   = $(RTL_FILES) $(LIB_FILES)
 SYNTH_SETTINGS = $(RTL_FILES) $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) $(ABC_AREA) \
                  $(ABC_CLOCK_PERIOD_IN_PS) $(DONT_USE_CELLS) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
@@ -67,10 +67,10 @@ floorplan_INPUT = $(SYNTH_RESULTS)/1_synth.odb
 macros_INPUT    = $(BUILD)/floorplan.odb
 pins_INPUT      = $(BUILD)/macros.odb
 grid_INPUT      = $(BUILD)/pins.odb
-place_INPUT     = $(BUILD)/grid.odb
-scan_INPUT      = $(BUILD)/place.odb
-cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl
-route_INPUT     = $(BUILD)/cts.odb
+place_INPUT     = $(BUILD)/grid.odb flow/pockets.tcl
+scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
+cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
+route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl
 
 $(BUILD)/%.stamp: FORCE
 	@$(STAMP) $@ flow/$*.tcl $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
@@ -93,8 +93,6 @@ $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb
 
-# The stages after placement run on six threads.
-$(BUILD)/scan.odb $(BUILD)/cts.odb $(BUILD)/route.odb: private override NUM_CORES := 6
 
 # The routing stage also writes the filled database and its DEF.
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/route.odb
@@ -142,9 +140,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 route: $(BUILD)/final.gds check-scan
 
 # ----------------------------------------------------------------- signoff --
-# The whole sign-off of the routed block
+# The whole sign-off of the routed block, with the project's own checks of
+# the routed layout and the netlists ahead of it
 signoff: route
-	signoff run signoff/waialeale.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
+	python3 scripts/check_floorplan.py --stitched --routed $(BUILD)/final.def
+	$(MAKE) --no-print-directory scan-sim scan-sim-fault reset-sim reset-sim-fault
+	signoff run signoff/waialeale.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
 check-floorplan: $(BUILD)/place.odb
@@ -181,9 +182,17 @@ ci-flow: place check-floorplan check-floorplan-fault
 # the placed database.
 test-function:
 	python3 model/selftest.py
-	signoff run signoff/waialeale.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/waialeale.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: test-function ci-flow early
+test: test-function ci-flow early reset-sim reset-sim-fault
+
+# ------------------------------------------------------------ simulations --
+# Scan shift through every chain of the routed netlist, and the four-state
+# reset of the synthesized netlist
+include scripts/sims.mk
+
+reset-sim reset-sim-fault: | $(SYNTH_RESULTS)/1_synth.odb
+scan-sim scan-sim-fault: | $(BUILD)/final.odb
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_HOME)

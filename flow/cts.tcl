@@ -53,7 +53,7 @@ set clock_port [$block findBTerm clk]
 set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
 set root [place_buffer sram_clock_root sg13g2_buf_16 [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 10 * $micron}]]
 [$root findITerm A] connect [$clock_port getNet]
-set trunk [odb::dbNet_create $block sram_clock]
+set trunk [odb::dbNet_create $block sram_clock_net]
 $trunk setSigType CLOCK
 drive $root $trunk
 
@@ -75,7 +75,7 @@ foreach side {west east} {
   }
   set column [place_buffer sram_clock_$side sg13g2_buf_16 $x $y]
   [$column findITerm A] connect $trunk
-  set column_net [odb::dbNet_create $block sram_clock_$side]
+  set column_net [odb::dbNet_create $block sram_clock_${side}_net]
   $column_net setSigType CLOCK
   drive $column $column_net
 
@@ -91,7 +91,7 @@ foreach side {west east} {
     set name  [string map {. _} [string range [$sram getName] 0 end-8]]
     set local [place_buffer sram_clock_$name sg13g2_buf_8 $x $y]
     [$local findITerm A] connect $column_net
-    set local_net [odb::dbNet_create $block sram_clock_$name]
+    set local_net [odb::dbNet_create $block sram_clock_${name}_net]
     $local_net setSigType CLOCK
     drive $local $local_net
     $pin connect $local_net
@@ -122,7 +122,7 @@ proc split_clock_net {net limit} {
     set x      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
     set y      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
     set buffer [place_buffer $name [$master getName] $x $y]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     foreach load $half {
       [lindex $load 0] disconnect
@@ -142,6 +142,14 @@ foreach net [$block getNets] {
 }
 
 detailed_placement
+
+# The tree builder clusters sinks across the SRAM columns, and the SRAM
+# branch serves every pocket of a column, so such clock nets get a buffer
+# at each pocket's mouth. The tree is legalized first, because legalizing
+# moves buffers placed over a macro into a pocket.
+source $::env(FLOW_DIR)/pockets.tcl
+pockets::setup
+pockets::keep clock sg13g2_buf_8
 
 # ----------------------------------------------------------- constraints --
 # Port budgets count from the mean clock arrival at the registers, which
@@ -170,6 +178,7 @@ repair_timing -setup -repair_tns 20 -max_passes 10 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 detailed_placement
+pockets::keep signal sg13g2_buf_4
 check_placement -verbose
 global_connect
 

@@ -52,8 +52,35 @@ proc size_of {master} {
 }
 
 # Pins of these SRAMs lie on their bottom edge: R0 faces them south, MX north.
+# The pin edge moves up to the first height that puts it on a Metal3 track,
+# so that every pin has a horizontal access point, and 0.5 to 1.5 um into
+# the global router's 7.2 um cell beyond the macro. A pin whose router cell
+# lies mostly over the macro has no capacity out of it, and its net
+# overflowed across the macro in the first routes.
 proc place_sram {name x y orientation} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set height [expr {round([$master getHeight] * 1000.0 / [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set edge [expr {round($y * 1000)}]
+  if {$orientation eq "MX"} {
+    incr edge $height
+  }
+  set edge [expr {(($edge + 419) / 420) * 420}]
+  while {1} {
+    set into [expr {$edge % 7200}]
+    if {$orientation eq "MX" && $into >= 500 && $into <= 1500} {
+      break
+    }
+    if {$orientation eq "R0" && $into >= 5700 && $into <= 6700} {
+      break
+    }
+    incr edge 420
+  }
+  if {$orientation eq "MX"} {
+    set edge [expr {$edge - $height}]
+  }
+  set y [expr {$edge / 1000.0}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  return $y
 }
 
 set base_y [row_above [expr {$core_y0 + $::env(SOUTH_BAND)}]]
@@ -67,7 +94,7 @@ set west_x1 [expr {$core_x0 + $width}]
 set y $base_y
 set west_mouths {}
 foreach index {0 1 2 3} orientation {MX R0 MX R0} {
-  place_sram [dict get $samples $index] $core_x0 $y $orientation
+  set y [place_sram [dict get $samples $index] $core_x0 $y $orientation]
   if {$orientation eq "MX"} {
     lappend west_mouths [expr {$y + $height}]
     set gap $channel
@@ -82,16 +109,16 @@ foreach index {0 1 2 3} orientation {MX R0 MX R0} {
 # packer, with the four 256x64 SRAMs above them as two face-to-face pairs.
 set results [srams RM_IHPSG13_1P_256x16_c2_bm_bist {u_llr([01])}]
 lassign [size_of RM_IHPSG13_1P_256x16_c2_bm_bist] width height
-place_sram [dict get $results 1] [expr {$core_x1 - $width}] $base_y R0
+set result_y [place_sram [dict get $results 1] [expr {$core_x1 - $width}] $base_y R0]
 place_sram [dict get $results 0] [expr {$core_x1 - 2 * $width - $channel / 2}] $base_y R0
-set y [row_above [expr {$base_y + $height + $apart}]]
+set y [row_above [expr {$result_y + $height + $apart}]]
 
 set metrics [srams RM_IHPSG13_1P_256x64_c2_bm_bist {u_(alpha[0-2]|mf)[./]}]
 lassign [size_of RM_IHPSG13_1P_256x64_c2_bm_bist] width height
 set east_x0 [expr {$core_x1 - $width}]
 set east_mouths {}
 foreach name {alpha0 alpha1 alpha2 mf} orientation {MX R0 MX R0} {
-  place_sram [dict get $metrics $name] $east_x0 $y $orientation
+  set y [place_sram [dict get $metrics $name] $east_x0 $y $orientation]
   if {$orientation eq "MX"} {
     lappend east_mouths [expr {$y + $height}]
     set gap $channel

@@ -16,6 +16,12 @@ check_power_grid -net VSS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Nets that join two pockets of the SRAM columns get a buffer at the mouth
+# of each pocket that their driver is not in.
+source $::env(FLOW_DIR)/pockets.tcl
+pockets::setup
+pockets::split signal sg13g2_buf_4
+
 estimate_parasitics -placement
 repair_design
 
@@ -30,6 +36,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
 detailed_placement
+pockets::keep signal sg13g2_buf_4
 check_placement -verbose
 global_connect
 

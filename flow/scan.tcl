@@ -213,6 +213,11 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
+
+# Chain links and enable buffers stay inside one pocket of the SRAM columns.
+source $::env(FLOW_DIR)/pockets.tcl
+pockets::setup
+pockets::keep signal sg13g2_buf_4
 check_placement -verbose
 global_connect
 

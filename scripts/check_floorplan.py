@@ -140,7 +140,7 @@ def check_outline(report, design, core, variant):
                  f"{(core[2] - core[0]) / (core[3] - core[1]):.2f} (about 1.6 in the base)")
 
 
-def check_utilization(report, design, masters, core, variant):
+def check_utilization(report, design, masters, core, variant, routed):
     area = 0.0
     for component in design["components"].values():
         width, height = masters[component["master"]]["size"]
@@ -149,8 +149,12 @@ def check_utilization(report, design, masters, core, variant):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
     target = UTILIZATION[variant]
-    report.check(target - 6.0 <= percent <= target + 2.0, "utilization",
-                 f"{percent:.1f}% of the core (target {target:.0f}%, placed window -6 to +2 points)")
+    # Placement leaves room for the tree, scan and repairs; the routed
+    # design is held to the target itself.
+    low, high = (-2.5, 2.5) if routed else (-6.0, 2.0)
+    stage = "routed" if routed else "placed"
+    report.check(target + low <= percent <= target + high, "utilization",
+                 f"{percent:.1f}% of the core (target {target:.0f}%, {stage} window {low:+.1f} to {high:+.1f} points)")
 
 
 def check_macros(report, design, masters, core, shrink_top, settings):
@@ -348,6 +352,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold a placed DEF to the floorplan and scan targets")
     parser.add_argument("def_file")
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
+    parser.add_argument("--routed", action="store_true", help="the design is routed and filled")
     options = parser.parse_args()
 
     variant = setting("FLOOR_VARIANT")
@@ -367,7 +372,7 @@ def main():
 
     report = Report()
     check_outline(report, design, core, variant)
-    check_utilization(report, design, masters, core, variant)
+    check_utilization(report, design, masters, core, variant, options.routed)
     check_macros(report, design, masters, core, shrink_top, settings)
     check_pins(report, design, core, shrink_top, settings)
     check_layers(report, design, settings)

@@ -2,7 +2,7 @@
 # waialeale.toml : sign-off configuration of the equalizer block
 # ============================================================================
 
-include = "signoff/waialeale.limits.toml"
+include = ["signoff/waialeale.limits.toml", "signoff/power_$variant.toml"]
 name    = "waialeale-$variant"
 design  = "design.json"
 
@@ -77,3 +77,40 @@ reason = "read_index is a product's bank index (0 to 34) or the solver's accumul
 module = "waialeale_pkg"
 text   = ["if (k >= 8'd61 && k <= 8'd86)"]
 reason = "the arm is taken for every training symbol in every pass and every checked LLR depends on it, but Verilator 5.046 emits no counter for an if arm whose body is a bare return, so the arm always reads 0"
+
+# -------------------------------------------------------------- crossings --
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req_tgl", "u_seq.ack_tgl"]
+reason = "request and acknowledge toggles of the ring register handshake, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_ring.ring_blocked", "u_ring_reset_sync.stage2", "u_seq.core_blocked"]
+reason = "each domain's reset and its blocked flag reach the other domain only through a two-flop synchronizer, which clears that side's handshake toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_high", "u_ring.req_low"]
+to     = ["u_seq.request_write", "u_seq.request_addr", "u_seq.request_wdata"]
+reason = "ring request fields, held from before the request toggle until the acknowledge returns, and captured in the core on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_seq.ack_rdata"]
+to     = ["u_ring.read_data"]
+reason = "register read data, held from before the acknowledge toggle until the next request, and captured in the ring domain on the synchronized toggle"
