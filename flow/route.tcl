@@ -64,9 +64,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 utl::teeFileEnd
 
-# A global route with overflow goes on to a detailed route of eight
-# iterations, so that the layout reaches a GDS and every check can judge
-# it. Such a layout keeps routing violations and is not signed off.
+# A global route with overflow goes on to one round of antenna repair and a
+# detailed route of eight iterations, so that the layout reaches a GDS and
+# every check can judge it. Such a layout keeps routing and antenna
+# violations and is not signed off.
 set iterations 64
 if {$overflow > 0} {
   write_db $::env(STAGE_DIR)/global_route.odb
@@ -75,7 +76,9 @@ if {$overflow > 0} {
 }
 
 # --------------------------------------------------------------- antennas --
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Every round of antenna repair routes the changed nets again with all the
+# congestion iterations, so a congested route gets one round.
+repair_antennas sg13g2_antennanp -iterations [expr {$overflow > 0 ? 1 : 5}] -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_global.txt
 
