@@ -64,7 +64,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 utl::teeFileEnd
 
-# A global route with overflow goes on to one round of antenna repair and a
+# A global route with overflow skips antenna repair and goes on to a
 # detailed route of eight iterations, so that the layout reaches a GDS and
 # every check can judge it. Such a layout keeps routing and antenna
 # violations and is not signed off.
@@ -77,9 +77,15 @@ if {$overflow > 0} {
 
 # --------------------------------------------------------------- antennas --
 # Every round of antenna repair routes the changed nets again with all the
-# congestion iterations, so a congested route gets one round.
-repair_antennas sg13g2_antennanp -iterations [expr {$overflow > 0 ? 1 : 5}] -ratio_margin 10
-check_placement -verbose
+# congestion iterations; on a congested route one round took over 30 minutes
+# and changed no overflow, so a congested route skips the repair and its
+# antenna violations stay in the detailed report.
+if {$overflow == 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+} else {
+  utl::warn FLW 64 "antenna repair skipped on a global route with overflow"
+}
 check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_global.txt
 
 # -------------------------------------------------------- detailed route --
