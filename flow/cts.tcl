@@ -23,17 +23,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------- pocket roots --
+# Sinks in a channel or a gap of the SRAM columns get a buffer at its mouth
+# before the tree is built, and the tree builder gives each such buffer a
+# tree of its own. Split after the tree instead, one gated tree ran through
+# three pockets on its way to a register, and the registers' arrivals spread
+# over 1.8 ns at the slow corner. The pockets over and under the columns
+# are open along their whole side and keep their sinks on the main tree,
+# since a mouth buffer there only added a level that the balancing then
+# padded elsewhere with delay buffers.
+source $::env(FLOW_DIR)/pockets.tcl
+pockets::setup
+pockets::split clock sg13g2_buf_8 [expr {round(200.0 * $micron)}]
+
 # ------------------------------------------------------------ clock trees --
 # Liberty allows a fanout of 8 on every net, clock nets too, so leaf
 # clusters hold at most 8 sinks. The tree builder puts the clock gates on a
-# tree of their own, which is clustered alike. Buffers stand 200 um apart
+# tree of their own, which is clustered alike, and the levels below the
+# gates and the mouth buffers are balanced. Buffers stand 200 um apart
 # on the long branches, which keeps the tree shallow on this wide die.
 # Clock nets keep the default rule, because the global router otherwise
 # gives up wider rules one net at a time while any edge overflows, each time
 # after another full round of iterations.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -macro_clustering_size 8 -macro_clustering_max_diameter 400 \
-  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -balance_levels
 
 # The SRAM branch is built by hand: a buffer beside the clk pin drives one
 # buffer beside each SRAM column, which drives a buffer at each SRAM's clock
@@ -147,8 +161,6 @@ detailed_placement
 # branch serves every pocket of a column, so such clock nets get a buffer
 # at each pocket's mouth. The tree is legalized first, because legalizing
 # moves buffers placed over a macro into a pocket.
-source $::env(FLOW_DIR)/pockets.tcl
-pockets::setup
 pockets::keep clock sg13g2_buf_8
 
 # ----------------------------------------------------------- constraints --
@@ -168,6 +180,9 @@ report_worst_slack -min -digits 3
 utl::teeFileEnd
 
 # --------------------------------------------------------------- repair --
+# The mouth buffers added after the tree drive wires that no repair has seen.
+repair_design
+
 # Setup repair cannot close paths that miss by whole nanoseconds. It works
 # on the worst fifth of the failing endpoints, each for a few passes, which
 # bounds its time.

@@ -143,6 +143,48 @@ foreach y $east_mouths {
   create_blockage -region $region -max_density 50
 }
 
+# Logic placed deep inside a channel sends its own nets out through the
+# mouth besides the SRAM signals. In the first route the east forward-metric
+# channel held 1,349 cells and 451 nets crossed its mouth, where the two
+# SRAMs need about 280, and the overflow spilled across the macros. Only a
+# band of rows along each pin edge stays open for the cells that serve the
+# pins, and the middle of the channel is blocked.
+set band 12.0
+foreach y [concat $west_mouths $east_mouths] {
+  set bottom [expr {$y + $halo + $band}]
+  set top    [expr {$y + $channel - $halo - $band}]
+  if {$y in $west_mouths} {
+    set region [list $core_x0 $bottom [expr {$west_x1 - $mouth}] $top]
+  } else {
+    set region [list [expr {$east_x0 + $mouth}] $bottom $core_x1 $top]
+  }
+  create_blockage -region $region
+}
+
+# The gaps between back-to-back SRAMs face no pins, and a cell placed there
+# can reach the rest of the die only through its open end.
+foreach column {west east} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      if {($x < ($core_x0 + $core_x1) / 2) == ($column eq "west")} {
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($micron)}}]
+      }
+    }
+  }
+  set boxes [lsort -real -index 1 $boxes]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    set gap [expr {[lindex $upper 1] - [lindex $lower 3]}]
+    if {$gap > 0 && $gap < $channel} {
+      set x0 [expr {min([lindex $lower 0], [lindex $upper 0])}]
+      set x1 [expr {max([lindex $lower 2], [lindex $upper 2])}]
+      create_blockage -region [list $x0 [lindex $lower 3] $x1 [lindex $upper 1]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------- checks --
 check_macros
 

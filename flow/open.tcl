@@ -85,3 +85,49 @@ proc check_macros {} {
     utl::error FLW 24 "$faults macro placement faults"
   }
 }
+
+# Setup repair can string dozens of single-fanout rebuffer cells on one
+# path and then stop on it (a MAC lane's error select carried 50, 6 ns).
+# Chains of four or more are taken out, so that the next repair starts
+# from the plain net.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set fed  {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
+    }
+  }
+
+  set names {}
+  dict for {head link} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 4} {
+      lappend names {*}$chain
+    }
+  }
+
+  # remove_buffers with no names strips every buffer, the clock tree too.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 80 "[llength $names] rebuffer cells removed from chains"
+}

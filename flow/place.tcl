@@ -29,12 +29,23 @@ repair_design
 # select nets then miss by up to a nanosecond; setup repair resizes and
 # rebuffers them before the tree is judged.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
+remove_rebuffer_chains
 detailed_placement
 
 # Legalization moves the repaired cells and gives back part of the gain, so
 # the repair runs once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100 -skip_buffering
+detailed_placement
+pockets::keep signal sg13g2_buf_4
+
+# The mouth buffers of the last split drive long wires that no repair has
+# seen yet.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 pockets::keep signal sg13g2_buf_4
 check_placement -verbose

@@ -198,7 +198,7 @@ proc pockets::crossing {kind} {
 
 # Every crossing net of the kind gets a buffer of the master at the mouth of
 # each pocket with loads that its driver is not in. Returns the count.
-proc pockets::split {kind master} {
+proc pockets::split {kind master {tallest 0}} {
   variable pockets
   variable serial
   set block  [ord::get_db_block]
@@ -213,6 +213,12 @@ proc pockets::split {kind master} {
     foreach pocket [dict keys $loads] {
       if {$pocket eq "" || $pocket eq $driver} {
         continue
+      }
+      if {$tallest > 0} {
+        set box [lsearch -inline -index 0 $pockets $pocket]
+        if {[lindex $box 4] - [lindex $box 2] > $tallest} {
+          continue
+        }
       }
       set moved [dict get $loads $pocket]
       set name "pocket_${pocket}_[incr serial]"

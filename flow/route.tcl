@@ -55,6 +55,24 @@ set stream [open $::env(STAGE_DIR)/reports/global_route.txt w]
 puts $stream [lindex $table 0]
 close $stream
 
+# ----------------------------------------------------------------- repair --
+# Setup reads about 0.9 ns worse on the global route's parasitics than on
+# the placement's estimate, and the first routed sign-off missed hold at
+# the slow and typical corners and on the LLR outputs. A routable global
+# route is therefore repaired once more, and the changed nets are routed
+# again incrementally.
+if {$overflow == 0} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 20 -max_passes 10
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  pockets::keep signal sg13g2_buf_4
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair.rpt
+}
+
 estimate_parasitics -global_routing
 utl::teeFileBegin $::env(STAGE_DIR)/reports/global_route_summary.txt
 report_design_area
