@@ -167,8 +167,8 @@ check-scan: $(BUILD)/scan.odb
 size: build/base/floorplan.odb
 	python3 scripts/size_core.py build/base/reports/floorplan_cells.txt
 
-picture: $(BUILD)/place.odb
-	PICTURE_ODB=$(BUILD)/place.odb PICTURE_PNG=runs/$(VARIANT)_place.png QT_QPA_PLATFORM=offscreen \
+picture: $(BUILD)/final.odb
+	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/$(VARIANT)_route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -gui flow/picture.tcl
 
 early: $(BUILD)/place.odb

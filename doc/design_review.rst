@@ -256,3 +256,58 @@ and those found while the model was written from it, are listed below.
      - Section 12 gives the Liberty's per-access energies and leakage, and
        the analyses take the SRAM power from the Liberty files alone.
      - sign-off ``power`` and ``ir``
+
+4  Faults found by the first layout runs
+========================================
+
+The first routes of the base revision found the floorplan faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The shared sample write data and address reached the SRAMs of both
+       west channels, and placed logic joined cells in two channels. No wire
+       crosses a column north to south, so 187 such nets overflowed over
+       the macros and global routing failed with an overflow of 5,045.
+     - serious
+     - Every net with pins in two pockets of a column gets a buffer outside
+       the mouth of each pocket that its driver is not in (Specification,
+       section 11.2). The routing stage stops on any net that still joins
+       two pockets.
+     - routing stage entry check; global route overflow
+   * - Pins of four SRAMs lay in a global-router cell mostly over their
+       macro, which has no capacity out of it, and the pins of the MX
+       256x64 macros were off the Metal3 tracks (DRT-0418 on 308 pins).
+     - serious
+     - Each macro's pin edge lies on a Metal3 track, 0.5 to 1.5 um beyond a
+       router-cell boundary (Specification, section 11.2).
+     - route log without DRT-0418; global route overflow
+   * - At the planned global-routing reserves (0.5 on Metal3, 0.15 on
+       Metal5) a channel's mouth has about 260 tracks for about 270
+       signals and the nets of the cells placed inside it.
+     - serious
+     - The reserve is 0.1 on Metal3 and none on Metal5, which took the
+       overflow from 3,962 to 1,098. The cells that the placer put inside
+       the channels sent another 170 nets through the busiest mouth, so
+       each channel is now a hard placement blockage apart from a 12 um
+       band of rows along each pin edge, and the back-to-back gaps are
+       blocked whole (Specification, section 11.2). The overflow then fell
+       to 0.
+     - global route overflow (run records "Routing the base revision
+       through the SRAM pockets" and "Channel blockages, chain removal and
+       pocket clock roots")
+   * - The tree builder clustered sinks across the SRAM columns, and the
+       buffers added afterwards at the pocket mouths were not balanced. One
+       gated tree passed three mouths on its way to a register, and the
+       registers' clock arrivals spread over 1.825 ns at the slow corner.
+     - serious
+     - Sinks in a channel or gap are moved behind a buffer at its mouth
+       before the tree is built, and the tree builder balances the levels
+       below the gates and these buffers (Specification, section 11.4).
+       The spread fell to 0.682 ns.
+     - clock report of the tree stage; sign-off ``clocks``

@@ -959,11 +959,17 @@ three columns above a south band:
   row. It holds the west input logic, the sequencer, register file and ring
   node, and the output packer, with the pins of all three edges.
 
-Every macro starts on a row boundary, the first at the top of the south
-band and each later one at the first row boundary above the macro or
-channel below it. The macros stand as below, in die coordinates. An MX
-macro has its pins on its north edge and an R0 macro on its south edge. The
-positions are those of the macro stage and are the same in both revisions.
+Each macro is placed at the first height above the macro or channel below
+it (the first at the top of the south band) at which its pin edge lies on
+a Metal3 track and 0.5 to 1.5 um beyond a boundary of the global router's
+7.2 um grid, away from the macro. Every pin then has a horizontal access
+point, and the router cell that holds it lies mostly in the channel. A pin
+whose router cell lay mostly over its macro had no routing capacity out of
+that cell, and the kit's 256x64 pins off the Metal3 tracks had no access
+point for the detailed router. The macros stand as below, in die
+coordinates. An MX macro has its pins on its north edge and an R0 macro on
+its south edge. The positions are those of the macro stage and are the same
+in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -976,50 +982,50 @@ positions are those of the macro stage and are the same in both revisions.
    * - ``u_smp.u_ram0``
      - MX
      - 9.60 to 794.08
-     - 291.06 to 482.40
+     - 291.66 to 483.00
    * - ``u_smp.u_ram1``
      - R0
      - 9.60 to 794.08
-     - 563.22 to 754.56
+     - 567.42 to 758.76
    * - ``u_smp.u_ram2``
      - MX
      - 9.60 to 794.08
-     - 774.90 to 966.24
+     - 788.52 to 979.86
    * - ``u_smp.u_ram3``
      - R0
      - 9.60 to 794.08
-     - 1,047.06 to 1,238.40
+     - 1,064.28 to 1,255.62
    * - ``u_out.u_llr0``
      - R0
      - 2,271.36 to 2,508.16
-     - 291.06 to 409.84
+     - 294.00 to 412.78
    * - ``u_out.u_llr1``
      - R0
      - 2,548.16 to 2,784.96
-     - 291.06 to 409.84
+     - 294.00 to 412.78
    * - ``u_trellis.u_alpha0``
      - MX
      - 2,000.48 to 2,784.96
-     - 430.92 to 549.70
+     - 436.46 to 555.24
    * - ``u_trellis.u_alpha1``
      - R0
      - 2,000.48 to 2,784.96
-     - 631.26 to 750.04
+     - 639.66 to 758.44
    * - ``u_trellis.u_alpha2``
      - MX
      - 2,000.48 to 2,784.96
-     - 771.12 to 889.90
+     - 782.12 to 900.90
    * - ``u_trellis.u_mf``
      - R0
      - 2,000.48 to 2,784.96
-     - 971.46 to 1,090.24
+     - 984.90 to 1,103.68
 
 No two macros may touch. Touching macros would break the 0.21 um Metal2
 spacing, because the kit's Metal2 shapes lie 0.025 um inside the macro
 edge, and the Metal4 supply pins of one macro would meet the opposite net's
 pins of the other. The gaps that the flow leaves are listed below. The flow asks for
 80 um channels and 20 um (two macro halos) between pinless edges, and the row
-boundaries round each up.
+boundaries and the pin-edge alignment round each up.
 
 .. list-table::
    :header-rows: 1
@@ -1029,29 +1035,48 @@ boundaries round each up.
      - Width (um)
    * - Sample channels, ``u_ram0`` to ``u_ram1`` and ``u_ram2`` to
        ``u_ram3``
-     - 80.82
+     - 84.42
    * - Forward-metric channels, ``u_alpha0`` to ``u_alpha1`` and
        ``u_alpha2`` to ``u_mf``
-     - 81.56
+     - 84.42 and 84.00
    * - ``u_ram1`` to ``u_ram2``, back to back
-     - 20.34
+     - 29.76
    * - ``u_alpha1`` to ``u_alpha2``, back to back
-     - 21.08
+     - 23.68
    * - LLR SRAMs to ``u_alpha0``
-     - 21.08
+     - 23.68
    * - ``u_llr0`` to ``u_llr1``, side by side
      - 40.00
 
-The highest macro ends at 1,238.40 um, 318.96 um below the shrink's north
+The highest macro ends at 1,255.62 um, 301.74 um below the shrink's north
 core edge at 1,557.36 um. Each sample pair is one buffer half, so writes and
 processing reads use different channels.
 
 No row is left within 10 um of a macro (the macro halo), which keeps
-standard cells and slivers of rows out of the back-to-back gaps and leaves rows 60.82 um high in
-the sample channels and 61.56 um high in the forward-metric channels. At
-the open end of every channel, a partial placement blockage 80 um wide,
-centred on the column's inner edge and as high as the channel, holds the
-cell density to 50%, so that the wires leaving the channel find room.
+standard cells and slivers of rows out of the back-to-back gaps and leaves rows about 64 um
+high in every channel. At the open end of every channel, a partial
+placement blockage 80 um wide, centred on the column's inner edge and as
+high as the channel, holds the cell density to 50%, so that the wires
+leaving the channel find room. Inside the channel, only a band of rows
+12 um high along each pin edge is open to standard cells, for the registers
+and tie cells that serve the pins, and the rest of the channel is a hard
+placement blockage. The back-to-back gaps face no pins and are blocked
+whole. With cells free to fill a channel, the busiest one held 1,349 cells
+and 451 nets crossed its mouth, where its two SRAMs need about 280 (run
+record "Channel blockages, chain removal and pocket clock roots").
+
+Each free space between two macros of a column, and the space under and
+over a column, is a pocket that opens only toward the centre column. No
+wire crosses a column north to south, so a net with pins in two pockets
+would have to leave one by its mouth and enter the other, a detour that the
+global router does not search. Such a net gets a buffer 50 um outside the
+mouth of each pocket that holds loads and not the driver, and that buffer
+drives the pocket's loads. The placement, scan and clock-tree stages insert
+these buffers, clock nets included, and the routing stage stops on any net
+that still joins two pockets. A channel carries the signals of its two
+SRAMs out of its mouth on Metal3 and Metal5, about 270 in the busiest
+channel, so the global router's reserve is 0.1 on Metal3 and none on
+Metal5.
 
 11.3  Pins
 ----------
@@ -1108,10 +1133,19 @@ and Metal1 carries the cells' pins and rails.
 
 ``clk`` and ``ring_clk`` enter in the middle of the south edge, at
 x = 1,353.60 and 1,363.20 um. The ``clk`` tree is built from there over the
-whole core and includes the SRAM clock pins, whose arrival is balanced
-against their capture flops. The ``ring_clk`` tree serves only the ring node
-and the ring side of the crossing. The clock gates sit with the register
-banks they serve.
+whole core, with leaf clusters of at most eight sinks, because the
+Liberty's fanout limit of 8 holds on clock nets too. Sinks inside a channel
+or a back-to-back gap hang below a buffer at that pocket's mouth, which gets
+a subtree of its own, and the tree builder balances the levels below the
+clock gates and these buffers against the rest.
+
+The SRAM clock pins are taken off the register tree and get a branch of
+their own from the ``clk`` port: a buffer beside the port, one beside each
+column and one at each macro's clock pin. They are clocked about 1.3 ns
+ahead of the registers at the slow corner, because the read path binds
+the period (section 13.3) and the write and address paths have the margin
+for it. The ``ring_clk`` tree serves only the ring node and the ring side
+of the crossing. The clock gates sit with the register banks they serve.
 
 12  Power grid
 ==============
@@ -1120,8 +1154,8 @@ The standard-cell rails on Metal1, 0.44 um wide, run horizontally at a
 3.78 um pitch. Metal5 also runs horizontally and would meet only the rails
 it lies on. The rails are therefore joined by via stacks, at each crossing
 with a rail of the same net, to vertical TopMetal1 straps 2.2 um wide. Each
-75.6 um of the core holds a VDD and a VSS strap, 37.8 um apart, the first
-VDD strap 13.6 um from the west core edge. The TopMetal1 straps run over the
+75.6 um of the core holds a VSS and a VDD strap, 37.8 um apart, the first
+VSS strap centred 13.6 um from the west core edge. The TopMetal1 straps run over the
 whole core and carry the block's supply pins.
 
 Horizontal Metal5 straps are used only over the SRAMs, in a macro grid that
@@ -1138,7 +1172,10 @@ belongs to the chip and stays empty. The grid stage checks both nets with
 
 Static drop is held to 3% of the supply on each net. The analysis feeds each
 net only where its TopMetal1 straps cross the chip's TopMetal2 straps, which
-are taken to be horizontal at a pitch of 302.4 um (four strap pitches). A
+are taken to be horizontal at a pitch of 302.4 um (four strap pitches), the
+first 151.2 um above the south core edge. The sign-off configuration lists
+these points, 222 a net in the base and 185 in the shrink, written by
+``scripts/power_sources.py``. A
 finer chip grid only lowers the drop. At an assumed 100 mA (120 mW at
 1.2 V) spread over the core, the drop along a TopMetal1 strap between feed
 points is about 0.2 mV, along a Metal1 rail between straps under 0.1 mV and
@@ -1206,12 +1243,12 @@ high. The centre column keeps 2,775.36 - 2 x 784.48 = 1,206.40 um.
 
 A channel takes the signals of two macros east or west along its length.
 The floorplan stage lays the horizontal tracks of Metal3 and Metal5 at the
-kit's 0.42 um pitch, so a sample channel has 192 tracks on each of them and
-a forward-metric channel 194. The busiest channel, between ``u_alpha0``
-and ``u_alpha1``, carries two 64-bit data buses in each direction, a shared
-8-bit address and the controls, about 270 signals or 70% of those tracks.
-Metal5 over the macros adds further horizontal capacity. The channel's 128
-capture flops take about 8,100 um2, 17% of its 48,290 um2 of rows.
+kit's 0.42 um pitch, so an 84 um channel has 200 tracks on each of them.
+The busiest channel, between ``u_alpha0`` and ``u_alpha1``, carries two
+64-bit data buses in each direction, a shared 8-bit address and the
+controls, about 270 signals or 68% of those tracks, and every other net of
+the cells placed in the channel leaves by the same mouth. The channel's 128
+capture flops take about 8,100 um2, 15% of its 50,500 um2 of rows.
 The sample channels carry about 220 signals each.
 
 13.3  SRAM read path

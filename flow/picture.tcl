@@ -11,10 +11,17 @@ gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 
-# Standard cells as a density map keep the picture small.
-gui::set_heatmap Placement GridX 40
-gui::set_heatmap Placement GridY 40
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# A routed database shows its signal wires, a placed one its cell density
+# as a map, which keeps the picture small.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_heatmap Placement GridX 40
+  gui::set_heatmap Placement GridY 40
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]

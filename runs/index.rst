@@ -3,7 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are
 for the functional mode at slow_1p08V_125C (setup) and over both corners
-(hold), and area is the standard cells' and SRAMs' together.
+(hold), and area is the standard cells' and SRAMs' together. A sign-off row
+gives the command's figures on extracted parasitics (hold over all three
+corners), and its DRC column the detailed router's own count.
 
 ==========================  ============  =======  ==========  ========  ========  =====  ============
 Run                         Stage         WNS ns   TNS ns      Hold ns   Overflow  DRC    Area um2
@@ -13,4 +15,6 @@ synth-flat-or-hierarchical  placement     -3.599   -2,755      -0.675    n/a    
 place-base                  placement     -4.028   -1,924      -0.679    n/a       n/a    2,272,929
 route-first-base            global route  -4.681   -6,346      -1.138    5,045     n/a    2,419,438
 place-timing-base           placement     -0.021   -0.03       -0.675    n/a       n/a    2,287,248
+route-pockets-base          sign-off      -2.352   -305.4      -0.141    1,098     960    2,451,602
+closure-channels-base       global route  -0.736   -120.7      +0.100    0         n/a    2,461,403
 ==========================  ============  =======  ==========  ========  ========  =====  ============

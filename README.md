@@ -10,27 +10,44 @@ for four passes in all. The 116 LLRs of each burst leave on the east stream.
 The block is flat in IHP SG13G2, for 120 MHz at the slow corner, with ten SRAM
 macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 
-![Placed base revision](runs/base_place.png)
+![Routed base revision](runs/base_route.png)
 
-The picture shows the placed base revision (cell density, SRAMs in dark red),
-from run `place-timing-base` at commit 09a4417.
+The picture shows the routed base revision (signal wires on Metal2 to
+Metal5, SRAMs in light green), from run `route-pockets-base` at commit
+ea2756f.
 
 ## Status
 
-The base revision is placed, not routed, and it is not signed off. The RTL,
-its reference model, the testbench and the flow through global placement are
-complete and run in CI. Placed setup timing meets its target of -0.42 ns
-with a WNS of -0.021 ns (run record "Placement after the RTL timing work"). Scan stitching,
-the clock trees, routing, GDS and the shrink revision are still to come, and
-every check that needs them is listed in `signoff/pending`. The cell count is
-2.3 times the planned estimate (Waialeale-IRC Specification, section 6.2). Two mutants
-and one control mutant survive the bench. Each is shown to change no port
-by reasoning or enumeration, and no formal proof was run for them: the
-packer's occupancy never reaches the mutated condition (all 17 reachable
-states enumerated), the solver stream's active flag is cleared on every
-restart before it is read, and the training-code register that the
-sequencer rewrites after its last carrier is read only while a job runs,
-and every job is preceded by the selection that sets it again.
+The base revision is routed to a filled GDS, and it is not signed off. The
+RTL, its reference model, the testbench, coverage and mutants, and the flow
+through global placement run in CI, and `make signoff` builds the routed
+layout from a clean checkout and judges it.
+
+The first whole sign-off ran on the routed layout of commit ea2756f (run
+record "Routing the base revision through the SRAM pockets"). The function,
+logic, equivalence, crossing, power, IR-drop, grid and macro checks passed.
+That layout's global route overflowed, so its detailed route stopped after
+eight iterations with 960 violations and no antenna repair, and slack,
+electrical limits, clock slew, antennas, routing and LVS stayed open, each
+listed with its figure in `signoff/pending`. Commit bb3fa6e then took the
+global-route overflow to 0, the setup WNS after the clock tree from -1.795
+to -0.304 ns and the register clock spread from 1.825 to 0.682 ns (run
+record "Channel blockages, chain removal and pocket clock roots"). Its detailed
+route and sign-off are still to be judged.
+
+RTL freeze is not declared. The routed setup misses lie on the sample
+buffer's read select and the MAC lanes' sums, and may still call for RTL
+pipelining. The shrink revision is not started.
+
+The cell count is 2.3 times the planned estimate (Waialeale-IRC
+Specification, section 6.2). Two mutants and one control mutant survive the
+bench. Each is shown to change no port by reasoning or enumeration, and no
+formal proof was run for them: the packer's occupancy never reaches the
+mutated condition (all 17 reachable states enumerated), the solver stream's
+active flag is cleared on every restart before it is read, and the
+training-code register that the sequencer rewrites after its last carrier is
+read only while a job runs, and every job is preceded by the selection that
+sets it again.
 
 ## Targets
 
@@ -39,14 +56,14 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | placed WNS -0.021 ns, TNS -0.03 ns (-0.42 ns is the placement target) | `place-timing-base`, 604a1e9 |
-| Hold, slow and fast corners | >= 0 | placed -0.68 ns before any hold repair | `place-timing-base`, a938121 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed sign-off WNS -2.352 ns (842 endpoints); global route WNS -0.736 ns, TNS -120.7 ns after repair | `route-pockets-base`, ea2756f; `closure-channels-base`, bb3fa6e |
+| Hold, slow and fast corners | >= 0 | routed sign-off -0.141 ns slow, -0.099 ns typical, -0.101 ns fast; +0.100 ns at global route after repair | `route-pockets-base`, ea2756f; `closure-channels-base`, bb3fa6e |
 | Ring clock | 40 ns, 16 ns port budgets | placed slack above +21 ns | `place-base`, 0407bb6 |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, a938121 |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 175 (least over the runs, at a strobe 443 cycles late) | bench, a938121 |
-| Utilization, base | 50% routed | 47.5% placed | `place-timing-base`, 09a4417 |
+| Utilization, base | 50% routed | 50.9% routed | `route-pockets-base`, ea2756f |
 | Utilization, shrink | 56% routed | not built | |
-| Static IR drop | <= 3% per rail | not analysed | |
+| Static IR drop | <= 3% per rail | 0.13% VDD, 0.10% VSS at 38.9 mW | `route-pockets-base`, ea2756f |
 | Cells | about 33,000 (estimate) | 76,803 in the scan netlist, 9,742 of them ties | `place-timing-base`, a938121 |
 | Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `make test-function`, a938121 |
 
@@ -69,14 +86,16 @@ figures. Each figure names the run and the commit that made it.
 
 The project needs the installed `signoff` command, which is the sign-off of
 the block, OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
-Verilator, Python 3 with NumPy, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
-`.ci/run` checks for them and installs the Debian packages it needs.
+Verilator, Icarus Verilog, Python 3 with NumPy, KLayout and the IHP SG13G2
+kit in `$PDK_ROOT`. `.ci/run` checks for them and installs the Debian
+packages it needs.
 
 ## Test
 
 The test command runs the model's self-test, the sign-off's lock, design,
-bench and mutants checks, the flow through global placement with its
-floorplan check, and the early sign-off of the placed database:
+bench, coverage and mutants checks, the flow through global placement with
+its floorplan check, the early sign-off of the placed database, and the
+four-state reset simulation of the synthesized netlist with its fault case:
 
 ```
 make test
@@ -84,3 +103,10 @@ make test
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision), and `make picture` redraws the picture above.
+
+`make signoff` builds the routed and filled GDS from a clean checkout and
+judges it. It runs the floorplan check on the routed layout (utilization,
+macros, halos, pin sides, none in the shrink strip, routing layers, scan
+chains), the scan shift simulation of the routed netlist through all eight
+chains and its broken-chain fault case, the reset simulation and its fault
+case, and then every check of the `signoff` command in both modes.
