@@ -197,7 +197,8 @@ proc pockets::crossing {kind} {
 }
 
 # Every crossing net of the kind gets a buffer of the master at the mouth of
-# each pocket with loads that its driver is not in. Returns the count.
+# each pocket with loads that its driver is not in, except in pockets taller
+# than tallest (database units) when that is given. Returns the count.
 proc pockets::split {kind master {tallest 0}} {
   variable pockets
   variable serial
