@@ -156,14 +156,19 @@ electrical      75 pins over the slew limit (worst 5.20 ns at a mouth
 clocks          2 register clock pins at 153 ps slew against 150 ps, at the
                 typical corner
 antenna         282 nets, no repair having run
-routing         106 shorts and spacing faults from the unfinished detailed
-                route, all in the east channels
-lvs             2 shorts, at the same places
-DRC             not ended when this record was written
+routing         960 violations left by the detailed router, 106 shorts among
+                them; those that the check lists lie in the east channels
+lvs             2 shorts, one joining VDD, VSS and a signal net near
+                (833.28, 330.75) um, one joining three signal nets in the
+                east forward-metric channel
+DRC             52 violations (M4.b 27, M5.b 11, M4.e 9, M2.b 3, V4.b 2);
+                those that the check lists lie at the east channels, except
+                one M2.b at the south pins, at (1305.79, 1.08) um
 ==============  ===============================================================
 
-Every other check passed: design, size, bench, coverage, structure,
-crossings, equiv, rtl, gatesim, placement, macros, grid, power, ir,
-parasitics, corners, constrained, exceptions and sdc. The misses come from
-the congested route and the unbalanced tree, which the next runs address,
-and from hold after routing, which no stage repaired.
+The run took 7,266 s, most of it in DRC. Every other check passed: design,
+size, bench, coverage, mutants, structure, crossings, equiv, rtl, gatesim,
+placement, macros, grid, power, ir, parasitics, corners, constrained,
+exceptions, goals and sdc. The misses come from the congested route and
+the unbalanced tree, which the next runs address, and from hold after
+routing, which no stage repaired.
