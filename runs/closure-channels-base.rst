@@ -114,3 +114,61 @@ The setup repair stopped with 716 endpoints still failing, the worst at a
 MAC lane's sum register, and hold repair at a margin of 0.1 ns added 433
 buffers. Antenna repair then left no violation. These setup misses are the
 next closure work, and they are measured on estimated parasitics only.
+
+Detailed route
+--------------
+
+The detailed route converged without a violation, and the routing stage
+took 5,147 s in all:
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4    5    6    7
+   violations  29556  10540  9605   159   8    1    1    0
+
+The antenna check after it found 138 nets (147 pins) over the limit,
+where the check after the repair at global routing, on the global route's
+guides, had found none. The cause was not read in this run. A repair after
+the detailed route, followed by another route of the changed nets, is for
+the next run. Fill and the GDS followed, and the floorplan check on
+the routed DEF passed, with 51.1% of the core used.
+
+Sign-off of the routed layout
+-----------------------------
+
+The command judged this layout in parts, each with its own output folder:
+timing (slack, clocks, electrical, parasitics, corners), layout (routing,
+antenna, placement, macros, grid) and LVS. DRC, which took about two hours
+on the previous layout, and the function and logic checks on this
+netlist were not run on it. The project's own checks passed: the floorplan
+check on the routed DEF (51.1% utilization) and the scan shift of all eight
+chains through the routed netlist, whose broken-chain case failed on chain 3
+alone, one cycle short.
+
+==============  ==================================  ==================================
+Check           route-pockets-base, ea2756f         closure-channels-base, bb3fa6e
+==============  ==================================  ==================================
+setup, func     -2.352 ns, 842 endpoints            -1.084 ns, 183 endpoints,
+slow                                                -36.94 ns in all
+hold            -0.141 ns slow, -0.099 typical,     met at every corner (+0.009 ns)
+                -0.101 fast
+clocks          2 pins over the slew limit          passed
+electrical      75 pins over slew, 28 over          36 over slew (2.794 ns at a
+                capacitance, 56 unbuffered ports    mouth buffer), 50 over
+                                                    capacitance (SRAM A_DOUT up to
+                                                    215.6 fF), 29 unbuffered ports
+routing         960 violations, 106 shorts          passed
+antenna         282 nets, no repair                 138 nets, no repair after the
+                                                    detailed route
+LVS             2 shorts                            not ended when this record was
+                                                    written
+==============  ==================================  ==================================
+
+All worst setup paths start at the sample buffer's read select,
+``u_smp.rd_macro_q2``, and end at ``u_smp.rd_branches``. In one cycle, the
+select picks one of the four SRAMs' capture registers, which stand in two
+channels about 500 um apart, and the result is derotated. Splitting that
+cycle with a register is an RTL change ahead of the freeze, and its extra
+latency must fit the 18 cycles left in the planned burst budget. The SRAM output pins drive wires of up to
+215.6 fF, where the capture flops should stand in the 12 um band beside
+the pins; why placement left them farther away was not read in this run.

@@ -16,5 +16,5 @@ place-base                  placement     -4.028   -1,924      -0.679    n/a    
 route-first-base            global route  -4.681   -6,346      -1.138    5,045     n/a    2,419,438
 place-timing-base           placement     -0.021   -0.03       -0.675    n/a       n/a    2,287,248
 route-pockets-base          sign-off      -2.352   -305.4      -0.141    1,098     960    2,451,602
-closure-channels-base       global route  -0.736   -120.7      +0.100    0         n/a    2,461,403
+closure-channels-base       sign-off      -1.084   -36.94      +0.009    0         0      2,462,170
 ==========================  ============  =======  ==========  ========  ========  =====  ============

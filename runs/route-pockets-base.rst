@@ -152,7 +152,8 @@ slack           setup -2.352 ns in func at slow_1p08V_125C, from
                 -0.101 ns (fast, a scan link); LLR outputs -0.049 ns
 electrical      75 pins over the slew limit (worst 5.20 ns at a mouth
                 buffer), 28 over capacitance, among them SRAM A_DOUT pins at
-                up to 209 fF against 64 fF
+                up to 209 fF against 64 fF, and 56 ports that meet logic
+                with no buffer between
 clocks          2 register clock pins at 153 ps slew against 150 ps, at the
                 typical corner
 antenna         282 nets, no repair having run

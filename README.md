@@ -13,8 +13,8 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 ![Routed base revision](runs/base_route.png)
 
 The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `route-pockets-base` at commit
-ea2756f.
+Metal5, SRAMs in light green), from run `closure-channels-base` at commit
+bb3fa6e.
 
 ## Status
 
@@ -32,12 +32,18 @@ electrical limits, clock slew, antennas, routing and LVS stayed open, each
 listed with its figure in `signoff/pending`. Commit bb3fa6e then took the
 global-route overflow to 0, the setup WNS after the clock tree from -1.795
 to -0.304 ns and the register clock spread from 1.825 to 0.682 ns (run
-record "Channel blockages, chain removal and pocket clock roots"). Its detailed
-route and sign-off are still to be judged.
+record "Channel blockages, chain removal and pocket clock roots"). Its
+detailed route ended without a violation, and the command's timing, layout
+and LVS checks judged it: routing, clocks and hold at every corner passed,
+and the setup WNS is -1.084 ns on 183 endpoints, all at the sample
+buffer's read select. Its DRC and its function and logic checks were not
+run, and antennas after the detailed route and electrical limits remain
+open.
 
-RTL freeze is not declared. The routed setup misses lie on the sample
-buffer's read select and the MAC lanes' sums, and may still call for RTL
-pipelining. The shrink revision is not started.
+RTL freeze is not declared, because the routed setup misses call for one
+more register on the sample buffer's read select. The routed die is
+2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2, 51.1% used
+(run `closure-channels-base`, bb3fa6e). The shrink revision is not started.
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -56,12 +62,12 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed sign-off WNS -2.352 ns (842 endpoints); global route WNS -0.736 ns, TNS -120.7 ns after repair | `route-pockets-base`, ea2756f; `closure-channels-base`, bb3fa6e |
-| Hold, slow and fast corners | >= 0 | routed sign-off -0.141 ns slow, -0.099 ns typical, -0.101 ns fast; +0.100 ns at global route after repair | `route-pockets-base`, ea2756f; `closure-channels-base`, bb3fa6e |
-| Ring clock | 40 ns, 16 ns port budgets | placed slack above +21 ns | `place-base`, 0407bb6 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -1.084 ns, TNS -36.94 ns, 183 endpoints | `closure-channels-base`, bb3fa6e |
+| Hold, slow and fast corners | >= 0 | routed +0.009 ns, met at the slow, typical and fast corners | `closure-channels-base`, bb3fa6e |
+| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +20.06 ns from `ring_in_valid`, the least among the ring paths listed | `closure-channels-base`, bb3fa6e |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, a938121 |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 175 (least over the runs, at a strobe 443 cycles late) | bench, a938121 |
-| Utilization, base | 50% routed | 50.9% routed | `route-pockets-base`, ea2756f |
+| Utilization, base | 50% routed | 51.1% routed (core 4.815 mm2, die 4.891 mm2) | `closure-channels-base`, bb3fa6e |
 | Utilization, shrink | 56% routed | not built | |
 | Static IR drop | <= 3% per rail | 0.13% VDD, 0.10% VSS at 38.9 mW | `route-pockets-base`, ea2756f |
 | Cells | about 33,000 (estimate) | 76,803 in the scan netlist, 9,742 of them ties | `place-timing-base`, a938121 |
