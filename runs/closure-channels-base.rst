@@ -160,11 +160,11 @@ electrical      75 pins over slew, 28 over          36 over slew (2.794 ns at a
 routing         960 violations, 106 shorts          passed
 antenna         282 nets, no repair                 138 nets, no repair after the
                                                     detailed route
-LVS             2 shorts                            not ended when this record was
-                                                    written
+LVS             2 shorts                            passed (the SRAMs as black
+                                                    boxes)
 ==============  ==================================  ==================================
 
-All worst setup paths start at the sample buffer's read select,
+The worst setup paths listed all start at the sample buffer's read select,
 ``u_smp.rd_macro_q2``, and end at ``u_smp.rd_branches``. In one cycle, the
 select picks one of the four SRAMs' capture registers, which stand in two
 channels about 500 um apart, and the result is derotated. Splitting that

@@ -28,17 +28,17 @@ record "Routing the base revision through the SRAM pockets"). The function,
 logic, equivalence, crossing, power, IR-drop, grid and macro checks passed.
 That layout's global route overflowed, so its detailed route stopped after
 eight iterations with 960 violations and no antenna repair, and slack,
-electrical limits, clock slew, antennas, routing and LVS stayed open, each
-listed with its figure in `signoff/pending`. Commit bb3fa6e then took the
-global-route overflow to 0, the setup WNS after the clock tree from -1.795
-to -0.304 ns and the register clock spread from 1.825 to 0.682 ns (run
-record "Channel blockages, chain removal and pocket clock roots"). Its
-detailed route ended without a violation, and the command's timing, layout
-and LVS checks judged it: routing, clocks and hold at every corner passed,
-and the setup WNS is -1.084 ns on 183 endpoints, all at the sample
-buffer's read select. Its DRC and its function and logic checks were not
-run, and antennas after the detailed route and electrical limits remain
-open.
+electrical limits, clock slew, antennas, routing, LVS and DRC stayed open.
+Commit bb3fa6e then took the global-route overflow to 0, the setup WNS
+after the clock tree from -1.795 to -0.304 ns and the register clock spread
+from 1.825 to 0.682 ns (run record "Channel blockages, chain removal and
+pocket clock roots"). Its detailed route ended without a violation, and the
+command's timing, layout and LVS checks judged it: routing, LVS, clocks and
+hold at every corner passed, and the setup WNS is -1.084 ns on 183
+endpoints, the worst of them at the sample buffer's read select. Its DRC
+and its function and logic checks were not run, and antennas after the
+detailed route and electrical limits remain open. `signoff/pending` lists
+every open miss with its figure and run.
 
 RTL freeze is not declared, because the routed setup misses call for one
 more register on the sample buffer's read select. The routed die is
