@@ -1072,8 +1072,8 @@ would have to leave one by its mouth and enter the other, a detour that the
 global router does not search. Such a net gets a buffer 50 um outside the
 mouth of each pocket that holds loads and not the driver, and that buffer
 drives the pocket's loads. The placement, scan and clock-tree stages insert
-these buffers, clock nets included, and the routing stage stops on any net
-that still joins two pockets. A channel carries the signals of its two
+these buffers, clock nets included. The routing stage stops on any net that
+still joins two pockets, and inserts them again after its own repair. A channel carries the signals of its two
 SRAMs out of its mouth on Metal3 and Metal5, about 270 in the busiest
 channel, so the global router's reserve is 0.1 on Metal3 and none on
 Metal5.

@@ -56,7 +56,7 @@ puts $stream [lindex $table 0]
 close $stream
 
 # ----------------------------------------------------------------- repair --
-# Setup reads about 0.9 ns worse on the global route's parasitics than on
+# Setup reads about 0.8 ns worse on the global route's parasitics than on
 # the placement's estimate, and the first routed sign-off missed hold at
 # the slow and typical corners and on the LLR outputs. A routable global
 # route is therefore repaired once more, and the changed nets are routed
