@@ -717,7 +717,13 @@ datasheet recommends. Each A_DOUT bus goes straight into flops at the
 macro's pin edge, and read data is valid two cycles after the cycle of the
 read request (section 13.3). The sample buffer registers its derotated read
 data once more, so its read port returns data three cycles after the
-request.
+request. Beside each of its four capture registers stands a one-bit select
+flag, a copy of that SRAM's read enable one cycle late; a capture register
+whose flag is clear gives zeros, and the four words join in an OR ahead of
+the derotation. A two-bit select shared by all four banks, which stand in
+two channels about 500 um apart, was the worst routed setup path, at
+-1.084 ns (run record "Channel blockages, chain removal and pocket clock
+roots").
 
 7.2  Sample buffer
 ------------------

@@ -203,9 +203,7 @@ module smp_buffer
   logic [10:0] read_word;
   logic [3:0]  rd_pending;
   logic [1:0]  rd_phase_q1;
-  logic [1:0]  rd_macro_q1;
   logic [1:0]  rd_phase_q2;
-  logic [1:0]  rd_macro_q2;
 
   assign read_word = {rd_half, carrier_base(rd_carrier) + 10'(rd_n)};
 
@@ -219,9 +217,7 @@ module smp_buffer
 
   always_ff @(posedge clk) begin
     rd_phase_q1 <= rd_n[1:0];
-    rd_macro_q1 <= read_word[10:9];
     rd_phase_q2 <= rd_phase_q1;
-    rd_macro_q2 <= rd_macro_q1;
   end
 
   // ------------------------------------------------------------- SRAMs --
@@ -273,12 +269,21 @@ module smp_buffer
     .rdata (ram_rdata[3])
   );
 
-  // Read data capture at the macros' pins
+  // Read data capture at the macros' pins. Each bank keeps its own one-hot
+  // select flag beside its capture register, and a bank that is not
+  // selected gives zeros, so the four words join in an OR with no shared
+  // select net across the die. rd_pending is one-hot or zero, so at most one
+  // flag is set, and one is set whenever rd_valid_q2 is.
   logic [3:0][47:0] capture;
 
   for (genvar m = 0; m < 4; m++) begin : g_capture
     logic        gated_clk;
     logic [47:0] word;
+    logic        selected;
+
+    always_ff @(posedge clk) begin
+      selected <= rd_pending[m];
+    end
 
     clock_gate u_gate (
       .clk         (clk),
@@ -291,7 +296,7 @@ module smp_buffer
       word <= ram_rdata[m][47:0];
     end
 
-    assign capture[m] = word;
+    assign capture[m] = word & {48{selected}};
   end
 
   // -------------------------------------------------------- derotation --
@@ -303,7 +308,7 @@ module smp_buffer
   logic        rd_data_clk;
   logic [51:0] rd_branches;
 
-  assign read_sample = capture[rd_macro_q2];
+  assign read_sample = capture[0] | capture[1] | capture[2] | capture[3];
   assign derotated   = {derotate(read_sample[35:24], read_sample[47:36], rd_phase_q2),
                         derotate(read_sample[11:0],  read_sample[23:12], rd_phase_q2)};
 
