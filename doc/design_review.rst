@@ -131,9 +131,10 @@ again. That review found the faults below.
        correlation of a branch summed 13 terms of alternating sign instead
        of 26 of one sign.
      - serious
-     - ``smp_data`` stays as received, and the buffer's read port multiplies
-       sample n by (-j)\ :sup:`n`. The test stimuli come from a GMSK
-       modulator.
+     - ``smp_data`` stays as received on the port, and the sample buffer
+       multiplies sample n by (-j)\ :sup:`n`: first at its read port, and
+       now as it writes the sample (specification, section 3). The test
+       stimuli come from a GMSK modulator.
      - ``workload`` and the other runs, checked bit-exactly against the
        model
    * - An asynchronous reset of one domain changed the crossing's toggles
@@ -311,3 +312,49 @@ The first routes of the base revision found the floorplan faults below.
        below the gates and these buffers (Specification, section 11.4).
        The spread fell to 0.682 ns.
      - clock report of the tree stage; sign-off ``clocks``
+
+5  Review of derotation on write
+================================
+
+The sample buffer's derotation moved from its read port to its write port,
+and its read port lost the shared select. A fresh review of the changed
+specification worked the start, refusal, overflow, lock and reset cases and
+the value -2048 at every phase through the new word layout, and found the
+faults below. No case gave a different phase at the write than at the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The select flag was specified as the SRAM's read enable one cycle
+       late. Carrier 3's samples 31 and 32 lie in SRAM 0 row 511 and SRAM 1
+       row 0; read in cycles t and t+1, a flag built that way would select
+       SRAM 1 in cycle t+2 and return stale data for sample 31.
+     - minor
+     - The specification now says that the flag loads at the same edge as
+       its capture register, from the registered read enable, as the RTL
+       does (section 7.1).
+     - ``workload`` and every run that reads a carrier across the SRAM 0 to
+       SRAM 1 boundary, checked bit-exactly
+   * - The sample buffer's banner still named a derotating read port.
+     - minor
+     - Banner corrected.
+     - reading
+   * - The sample channels' signal count assumed 48-bit read and write
+       buses; with 52-bit words each carries about 12 to 16 more.
+     - minor
+     - Count derived again in section 13.2, about 236 signals, below the
+       busiest channel's 270.
+     - global route overflow
+   * - The input register loaded on every cycle, and the derotation now sits
+       behind it, so a source that changes ``smp_data`` between its beats
+       (437 of every 443 cycles) would switch the derotation logic on nearly
+       every cycle.
+     - minor
+     - The input register loads only accepted beats, through its own clock
+       gate.
+     - ``power`` on the bench's activity; bench runs bit-exact

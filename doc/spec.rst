@@ -41,7 +41,7 @@ the SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x64``,
      - ``smp_buffer``
      - ``u_smp``
      - West input register, write halves and counts per carrier, four
-       512x64 SRAMs, derotating read port
+       512x64 SRAMs, derotation on write
    * - MAC array
      - ``mac_array``
      - ``u_mac``
@@ -75,7 +75,7 @@ the SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x64``,
 The parameter ``LANES`` sets the number of MAC lanes. The RTL accepts 6 to
 10, and the block is built with 7, the value chosen in section 6.2.
 
-Samples enter the buffer as they arrive and are read back, derotated, by the
+Samples are derotated as they enter the buffer and are read back by the
 MAC array. The array correlates them with the symbols, the solver turns the
 sums into channel and whitening coefficients, and the array then writes the
 whitened matched-filter output into the trellis unit's SRAM. The trellis runs
@@ -136,8 +136,10 @@ noise, with one real channel value h[l][b] per tap l and branch b.
 The west stream carries the samples as they leave the channel filters, one
 per symbol and not derotated. At one sample per symbol a GMSK signal is close
 to j\ :sup:`k` a\ :sub:`k`, and the estimator's model of real symbols holds
-only after the rotation is removed. The buffer's read port multiplies sample
-n by (-j)\ :sup:`n`, which maps each antenna's (I, Q) as below.
+only after the rotation is removed. The sample buffer multiplies sample
+n by (-j)\ :sup:`n` as it writes it, which maps each antenna's (I, Q) as
+below. Sample n of a carrier is written to row base + n and read from the
+same row, so n mod 4 is known at the write as well as at the read.
 
 =======  ===========
 n mod 4  (I', Q')
@@ -150,8 +152,9 @@ n mod 4  (I', Q')
 
 Each 12-bit value is sign-extended to 16 bits before it is negated, so
 -(-2048) gives +2048 exactly. The four derotated values are the branches
-b = 0 to 3 in the order ant0 I', ant0 Q', ant1 I', ant1 Q', and the read
-port returns them as {b3, b2, b1, b0}. In the rest of this document r[n][b]
+b = 0 to 3 in the order ant0 I', ant0 Q', ant1 I', ant1 Q'. Each lies in
+[-2048, 2048] and is stored in 13 bits, and the read port returns each
+sign-extended to 16 bits as {b3, b2, b1, b0}. In the rest of this document r[n][b]
 is always the derotated 16-bit value.
 
 4  Solver arithmetic
@@ -715,23 +718,29 @@ Each wrapper holds its macro as instance ``u_macro``. Writes are full
 words. The BIST inputs are tied inactive and A_DLY is tied to 1, as the kit's
 datasheet recommends. Each A_DOUT bus goes straight into flops at the
 macro's pin edge, and read data is valid two cycles after the cycle of the
-read request (section 13.3). The sample buffer registers its derotated read
-data once more, so its read port returns data three cycles after the
-request. Beside each of its four capture registers stands a one-bit select
-flag, a copy of that SRAM's read enable one cycle late; a capture register
-whose flag is clear gives zeros, and the four words join in an OR ahead of
-the derotation. A two-bit select shared by all four banks, which stand in
-two channels about 500 um apart, was the worst routed setup path, at
--1.084 ns (run record "Channel blockages, chain removal and pocket clock
-roots").
+read request (section 13.3). The sample buffer registers its read data once
+more, so its read port returns data three cycles after the request. Beside
+each of its four capture registers stands a one-bit select flag, which
+loads at the same edge as the capture register from that SRAM's registered
+read enable. A capture register whose flag is clear gives zeros, and the
+four words join in an OR into the output register. The words are derotated before they are written (section 3), so
+no arithmetic lies between the SRAMs and the output register. With a
+two-bit select shared by all four banks, which stand in two channels about
+500 um apart, and the derotation after it, this cycle was the worst routed
+setup path, at -1.084 ns (run record "Channel blockages, chain removal and
+pocket clock roots"); with the select flags alone it still missed by
+0.543 ns after placement, in the derotation's carry chain (run record
+"Sample buffer read path and the ECO stage").
 
 7.2  Sample buffer
 ------------------
 
 The four sample SRAMs form 2,048 words. Carrier c's sample n in half h is at
-word w = 1024 h + 160 c + n, in SRAM w[10:9] and row w[8:0]. Bits [47:0] of
-the word hold ``smp_data`` as received and bits [63:48] are 0. The map below
-follows from it.
+word w = 1024 h + 160 c + n, in SRAM w[10:9] and row w[8:0]. Bits
+[13b + 12 : 13b] of the word hold the derotated branch b of the sample
+(section 3), b = 0 to 3, and bits [63:52] are 0. The input register loads
+only accepted beats, so the derotation ahead of the write stays still
+between them. The map below follows from it.
 
 ======  ====  ======================================================
 SRAM    Half  Words
@@ -1255,7 +1264,8 @@ The busiest channel, between ``u_alpha0`` and ``u_alpha1``, carries two
 controls, about 270 signals or 68% of those tracks, and every other net of
 the cells placed in the channel leaves by the same mouth. The channel's 128
 capture flops take about 8,100 um2, 15% of its 50,500 um2 of rows.
-The sample channels carry about 220 signals each.
+A sample channel carries the 52-bit write data and the 52-bit read data of
+each of its two SRAMs, the addresses and the controls, about 236 signals.
 
 13.3  SRAM read path
 --------------------

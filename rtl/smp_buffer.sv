@@ -1,5 +1,5 @@
 // ============================================================================
-// smp_buffer.sv : west input, sample SRAMs and derotating read port
+// smp_buffer.sv : west input, derotation on write and sample SRAMs
 // ============================================================================
 
 module smp_buffer
@@ -28,7 +28,7 @@ module smp_buffer
   output logic        burst_half,
   output logic        sample_dropped,
 
-  // Read port, data three cycles after the request
+  // Read port, derotated data three cycles after the request
   input  logic        rd_en,
   input  logic        rd_half,
   input  logic [2:0]  rd_carrier,
@@ -73,7 +73,18 @@ module smp_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample register loads only accepted beats, so that the derotation
+  // behind it stays still between the beats.
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (smp_valid && smp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data    <= smp_data;
     in_carrier <= smp_carrier;
     in_start   <= smp_start;
@@ -163,8 +174,10 @@ module smp_buffer
   logic [10:0] write_word;
   logic [3:0]  wr_enable;
   logic [8:0]  wr_row;
-  logic [47:0] wr_data;
+  logic [51:0] wr_data;
   logic        wr_data_clk;
+  logic [1:0]  write_phase;
+  logic [63:0] write_derotated;
 
   assign write_word = {next_half, carrier_base(in_carrier) + 10'(in_start ? 8'd0 : sel_count)};
 
@@ -195,15 +208,23 @@ module smp_buffer
     .gated_clk   (wr_data_clk)
   );
 
+  // Samples are derotated as they are written: sample n of a carrier is
+  // written to row base + n and read from the same row, so the phase n mod 4
+  // is known at both ports. Each derotated branch lies in [-2048, 2048], so
+  // 13 bits of each are kept.
+  assign write_phase     = in_start ? 2'd0 : sel_count[1:0];
+  assign write_derotated = {derotate(in_data[35:24], in_data[47:36], write_phase),
+                            derotate(in_data[11:0],  in_data[23:12], write_phase)};
+
   always_ff @(posedge wr_data_clk) begin
-    wr_data <= in_data;
+    for (int branch = 0; branch < 4; branch++) begin
+      wr_data[13*branch +: 13] <= write_derotated[16*branch +: 13];
+    end
   end
 
   // --------------------------------------------------------- read port --
   logic [10:0] read_word;
   logic [3:0]  rd_pending;
-  logic [1:0]  rd_phase_q1;
-  logic [1:0]  rd_phase_q2;
 
   assign read_word = {rd_half, carrier_base(rd_carrier) + 10'(rd_n)};
 
@@ -215,18 +236,13 @@ module smp_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    rd_phase_q1 <= rd_n[1:0];
-    rd_phase_q2 <= rd_phase_q1;
-  end
-
   // ------------------------------------------------------------- SRAMs --
   logic [3:0]       ram_en;
   logic [3:0][8:0]  ram_addr;
   logic [3:0][63:0] ram_rdata;
   logic [63:0]      ram_wdata;
 
-  assign ram_wdata = {16'd0, wr_data};
+  assign ram_wdata = {12'd0, wr_data};
 
   for (genvar m = 0; m < 4; m++) begin : g_port
     assign ram_en[m]   = wr_enable[m] || (rd_en && (read_word[10:9] == 2'(m)));
@@ -274,11 +290,11 @@ module smp_buffer
   // selected gives zeros, so the four words join in an OR with no shared
   // select net across the die. rd_pending is one-hot or zero, so at most one
   // flag is set, and one is set whenever rd_valid_q2 is.
-  logic [3:0][47:0] capture;
+  logic [3:0][51:0] capture;
 
   for (genvar m = 0; m < 4; m++) begin : g_capture
     logic        gated_clk;
-    logic [47:0] word;
+    logic [51:0] word;
     logic        selected;
 
     always_ff @(posedge clk) begin
@@ -293,24 +309,18 @@ module smp_buffer
     );
 
     always_ff @(posedge gated_clk) begin
-      word <= ram_rdata[m][47:0];
+      word <= ram_rdata[m][51:0];
     end
 
-    assign capture[m] = word & {48{selected}};
+    assign capture[m] = word & {52{selected}};
   end
 
-  // -------------------------------------------------------- derotation --
-  // The derotated branches are registered before they leave for the MAC
-  // array. Each lies in [-2048, 2048], so 13 bits are kept and extended.
-  logic [47:0] read_sample;
-  logic [63:0] derotated;
+  // ------------------------------------------------------- read output --
+  // The branches, already derotated, are registered before they leave for
+  // the MAC array.
   logic        rd_valid_q2;
   logic        rd_data_clk;
   logic [51:0] rd_branches;
-
-  assign read_sample = capture[0] | capture[1] | capture[2] | capture[3];
-  assign derotated   = {derotate(read_sample[35:24], read_sample[47:36], rd_phase_q2),
-                        derotate(read_sample[11:0],  read_sample[23:12], rd_phase_q2)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -328,9 +338,7 @@ module smp_buffer
   );
 
   always_ff @(posedge rd_data_clk) begin
-    for (int branch = 0; branch < 4; branch++) begin
-      rd_branches[13*branch +: 13] <= derotated[16*branch +: 13];
-    end
+    rd_branches <= capture[0] | capture[1] | capture[2] | capture[3];
   end
 
   for (genvar branch = 0; branch < 4; branch++) begin : g_rd_data
