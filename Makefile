@@ -70,7 +70,8 @@ grid_INPUT      = $(BUILD)/pins.odb
 place_INPUT     = $(BUILD)/grid.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
-route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl
+route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
+fill_INPUT      = $(BUILD)/route.odb
 
 $(BUILD)/%.stamp: FORCE
 	@$(STAMP) $@ flow/$*.tcl $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
@@ -92,10 +93,11 @@ $(BUILD)/place.stamp: | $(BUILD)/grid.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb
+$(BUILD)/fill.stamp: | $(BUILD)/route.odb
 
 
-# The routing stage also writes the filled database and its DEF.
-$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/route.odb
+# The fill stage writes the final database and its DEF.
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/fill.odb
 	@test -f $@
 
 .PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.stamp

@@ -188,6 +188,13 @@ repair_design
 # bounds its time.
 repair_timing -setup -repair_tns 20 -max_passes 10 -verbose
 
+# The repair can string dozens of rebuffer cells on one path (a MAC lane's
+# error register carried 41 of them, 5 ns, after the tree of commit
+# 3ae38b9); the chains go, and the paths are resized without buffering.
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffering -verbose
+
 # The timer keeps the hold checks at SCD whatever scan_en holds, so this
 # repair covers every chain link from Q to SCD as well.
 repair_timing -hold -hold_margin 0.05 -verbose

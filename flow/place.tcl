@@ -16,6 +16,13 @@ check_power_grid -net VSS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Every data port meets a buffer of its own beside its pin, so that the
+# port's load and drive do not depend on the logic behind it. The clock
+# ports go to the tree, and the scan ports get their buffers when the
+# chains are stitched. The first routed layouts had 56 and 29 ports with
+# no buffer (sign-off's electrical check).
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # Nets that join two pockets of the SRAM columns get a buffer at the mouth
 # of each pocket that their driver is not in.
 source $::env(FLOW_DIR)/pockets.tcl

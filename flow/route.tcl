@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing, antennas and fill
+# route.tcl : global and detailed routing, with antenna repair on the guides
 # ============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
@@ -66,6 +66,9 @@ if {$overflow == 0} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -repair_tns 20 -max_passes 10
+  remove_rebuffer_chains
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffering
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   pockets::keep signal sg13g2_buf_4
@@ -121,26 +124,137 @@ if {$violations} {
 }
 
 check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_detailed.txt
+
+# ------------------------------------------------------------- extraction --
+# The routed layout is extracted with the kit's rules in a process of its
+# own. One extraction serves both corners, with the capacitance scaled by
+# 1.12 at the slow corner and 0.88 at the fast one, as in the parasitics
+# that the sign-off command writes. Read so, the routed layout of commit
+# bb3fa6e gave exactly the sign-off's setup WNS (-1.084 ns) and TNS.
+proc read_extracted {odb name} {
+  set spef $::env(STAGE_DIR)/$name.spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/logs/extract_$name.log 2>@1
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(STAGE_DIR)/${name}_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF$" $scaled} count] || $count != 1} {
+      utl::error FLW 94 "$scaled: capacitance unit not scaled"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc summary {file} {
+  utl::teeFileBegin $::env(STAGE_DIR)/reports/$file
+  report_design_area
+  report_tns -digits 3
+  report_wns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+  utl::teeFileEnd
+}
+
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $::env(STAGE_DIR)/reports/$report
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    utl::error FLW 90 "check_antennas printed no count"
+  }
+  return $nets
+}
+
+proc route_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set violations [regexp -all {violation type:} [read $stream]]
+    close $stream
+  }
+  return $violations
+}
+
+# Antennas on the detailed wires, each round of repair followed by an
+# incremental route. The repair on the global route's guides left 138 nets
+# over the ratio on the detailed wires of commit bb3fa6e.
+proc repair_wire_antennas {name} {
+  upvar overflow overflow violations violations
+  set antennas [antenna_nets antennas_$name.txt]
+  set round 0
+  while {$antennas > 0 && $round < 3 && $overflow == 0} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    detailed_route -output_drc $::env(STAGE_DIR)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [route_violations $::env(STAGE_DIR)/reports/${name}_drc.rpt]
+    set antennas [antenna_nets antennas_${name}_$round.txt]
+  }
+  utl::info FLW 92 "$name: $antennas nets over the antenna ratio after $round rounds of repair on the wires"
+}
+
+repair_wire_antennas detailed
+write_db $::env(STAGE_DIR)/route_detailed.odb
+
+# ------------------------------------------------------------ routed ECO --
+# The last repair on the extracted layout. The router stays loaded and
+# routes only what the repair changed. Only new and resized cells move in
+# legalization, and the rest stay locked.
+if {$overflow == 0 && $violations == 0} {
+  read_extracted $::env(STAGE_DIR)/route_detailed.odb route_detailed
+  summary eco_before.txt
+
+  set before [instance_state]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 20
+  remove_rebuffer_chains
+  repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffering
+  repair_timing -hold -hold_margin 0.1
+
+  set block [ord::get_db_block]
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  pockets::keep signal sg13g2_buf_4
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_eco.rpt
+
+  file delete -force $::env(STAGE_DIR)/reports/eco_drc.rpt
+  detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
+} else {
+  utl::warn FLW 95 "no ECO on a route with overflow or violations"
+}
+
+repair_wire_antennas eco
+if {$violations} {
+  utl::warn FLW 93 "routing left $violations violations, see the reports"
+}
+
 write_db $::env(STAGE_DIR)/route.odb
 
-# ------------------------------------------------------------------- fill --
-# The kit's fill cells carry only the rails, and its decap cells are left
-# out, because they break Metal1 spacing beside routed wires.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------- checks --
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# The database and DEF are written before any extraction, which would drop
-# the router's patches.
-write_db  $::env(STAGE_DIR)/final.odb
-write_def $::env(STAGE_DIR)/final.def
-
-# ---------------------------------------------------------------- reports --
-utl::teeFileBegin $::env(STAGE_DIR)/reports/route_summary.txt
-report_design_area
-report_cell_usage
-utl::teeFileEnd
+read_extracted $::env(STAGE_DIR)/route.odb route
+summary eco_after.txt
