@@ -1141,7 +1141,9 @@ east.
 The positions depend only on the die width, the core origin and the south
 band, which both revisions share. Every pin lies below
 260.40 um, far from the shrink's strip. Signals route on Metal2 to Metal5,
-and Metal1 carries the cells' pins and rails.
+and Metal1 carries the cells' pins and rails. Every data port meets a
+buffer of its own beside its pin. The clock ports go straight to their
+trees, and the scan ports get their buffers when the chains are stitched.
 
 11.4  Clock trees
 -----------------
@@ -1161,6 +1163,21 @@ ahead of the registers at the slow corner, because the read path binds
 the period (section 13.3) and the write and address paths have the margin
 for it. The ``ring_clk`` tree serves only the ring node and the ring side
 of the crossing. The clock gates sit with the register banks they serve.
+
+11.5  Routing and the routed ECO
+--------------------------------
+
+The global route is repaired for slew, capacitance, setup and hold on its
+own parasitics, and its antennas are repaired on its guides. The detailed
+route follows, and the antennas are then read and repaired again on the
+detailed wires. The routed layout is extracted with the kit's OpenRCX rules
+in a process of its own, because extraction rewrites the database's wires.
+One extraction serves both corners, with the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one, the scaling of the sign-off
+command's own parasitics. The last repair of slew, capacitance, setup and
+hold (0.1 ns margin) works on these parasitics. Only its new and resized
+cells move in legalization, and the router, still loaded, routes only the
+nets that the repair changed. Fill cells follow in a stage of their own.
 
 12  Power grid
 ==============

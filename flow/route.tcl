@@ -66,9 +66,6 @@ if {$overflow == 0} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -repair_tns 20 -max_passes 10
-  remove_rebuffer_chains
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffering
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   pockets::keep signal sg13g2_buf_4
@@ -209,7 +206,10 @@ write_db $::env(STAGE_DIR)/route_detailed.odb
 # ------------------------------------------------------------ routed ECO --
 # The last repair on the extracted layout. The router stays loaded and
 # routes only what the repair changed. Only new and resized cells move in
-# legalization, and the rest stay locked.
+# legalization, and the rest stay locked. Sizing goes first, so that few
+# paths are left for buffering; rebuffer chains are not removed here,
+# because removing buffers inside an incremental global route stopped it
+# with GRT-0228 (an edge usage of 65535) at commit 3d41da0.
 if {$overflow == 0 && $violations == 0} {
   read_extracted $::env(STAGE_DIR)/route_detailed.odb route_detailed
   summary eco_before.txt
@@ -217,9 +217,8 @@ if {$overflow == 0 && $violations == 0} {
   set before [instance_state]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 20
-  remove_rebuffer_chains
   repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffering
+  repair_timing -setup -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin 0.1
 
   set block [ord::get_db_block]
