@@ -125,9 +125,39 @@ lappend chains ring_clk [dict get $domains ring_clk]
 
 # A synchronizer's first stage may be metastable, so it never ends a chain,
 # where scan_out would carry it out unresampled. sync_2ff and reset_sync
-# both name their first flop stage1, and no other register has that name.
-proc first_stage {name} {
-  return [string match {*.stage1$*} $name]
+# both name their first flop stage1. A register that takes its data straight
+# from the other clock's register, such as the sequencer's capture of the
+# ring request, counts as one too, as does a flop fed by a tie cell (the
+# reset bypass). Chain 4 of commit 4861d36 ended on the ring request's
+# write flag.
+set flop_clock {}
+dict for {clock flops} $domains {
+  foreach flop $flops {
+    dict set flop_clock [lindex $flop 0] $clock
+  }
+}
+
+proc first_stage {name clock} {
+  upvar #0 flop_clock flop_clock
+  if {[string match {*.stage1$*} $name]} {
+    return 1
+  }
+  set net [[[ord::get_db_block] findInst $name] findITerm D]
+  set net [$net getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[string match sg13g2_tiehi* $master]} {
+      return 1
+    }
+    set source [$driver getName]
+    return [expr {[dict exists $flop_clock $source] && [dict get $flop_clock $source] ne $clock}]
+  }
+  return 0
 }
 
 set orders {}
@@ -137,7 +167,7 @@ foreach {clock flops} $chains {
   lassign [centre $head_pin] x y
   set order [chain_order $flops $x $y $band]
   set last [expr {[llength $order] - 1}]
-  while {[first_stage [lindex $order $last 0]]} {
+  while {[first_stage [lindex $order $last 0] $clock]} {
     incr last -1
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
