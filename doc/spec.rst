@@ -1175,9 +1175,12 @@ in a process of its own, because extraction rewrites the database's wires.
 One extraction serves both corners, with the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one, the scaling of the sign-off
 command's own parasitics. The last repair of slew, capacitance, setup and
-hold (0.1 ns margin) works on these parasitics. Only its new and resized
-cells move in legalization, and the router, still loaded, routes only the
-nets that the repair changed. Fill cells follow in a stage of their own.
+hold (0.1 ns margin) is written to work on these parasitics, with only its
+new and resized cells moving in legalization and the router, still loaded,
+routing only the nets that the repair changed. It is switched off, because
+its repair stopped on an inconsistent parasitics state in the routing
+session, so the routed layout keeps the global route's repair. Fill cells
+follow in a stage of their own.
 
 12  Power grid
 ==============

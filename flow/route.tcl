@@ -210,7 +210,14 @@ write_db $::env(STAGE_DIR)/route_detailed.odb
 # paths are left for buffering; rebuffer chains are not removed here,
 # because removing buffers inside an incremental global route stopped it
 # with GRT-0228 (an edge usage of 65535) at commit 3d41da0.
-if {$overflow == 0 && $violations == 0} {
+#
+# The ECO is switched off: in the routing session, repair_design stopped
+# with EST-0104 (inconsistent parasitics state) once the extracted
+# parasitics had been read (commit 4861d36). A repair in a fresh session
+# ran, but a detailed route there routes every net again over the old
+# wires (run record "Sample buffer read path and the ECO stage").
+set routed_eco 0
+if {$routed_eco && $overflow == 0 && $violations == 0} {
   read_extracted $::env(STAGE_DIR)/route_detailed.odb route_detailed
   summary eco_before.txt
 
@@ -245,7 +252,7 @@ if {$overflow == 0 && $violations == 0} {
   detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
 } else {
-  utl::warn FLW 95 "no ECO on a route with overflow or violations"
+  utl::warn FLW 95 "no routed ECO"
 }
 
 repair_wire_antennas eco
