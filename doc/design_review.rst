@@ -312,6 +312,23 @@ The first routes of the base revision found the floorplan faults below.
        below the gates and these buffers (Specification, section 11.4).
        The spread fell to 0.682 ns.
      - clock report of the tree stage; sign-off ``clocks``
+   * - The flow buffered no data port, so 56 and then 29 ports met logic
+       directly in the routed layouts.
+     - moderate
+     - Every data port gets a buffer after global placement; the scan ports
+       get theirs when the chains are stitched (Specification, section
+       11.3).
+     - sign-off ``electrical`` (port buffers, run record "Sample buffer
+       read path and the ECO stage")
+   * - A scan chain ended on ``u_seq.request_write``, which captures the
+       ring request's write flag straight from the ring clock's register,
+       because the scan stage took only flops named ``stage1`` for first
+       stages.
+     - moderate
+     - A flop fed from the other clock's register or from a tie cell never
+       ends a chain either.
+     - routed floorplan check (scan chain ends); the layout of that run
+       keeps the fault
 
 5  Review of derotation on write
 ================================

@@ -13,8 +13,7 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 ![Routed base revision](runs/base_route.png)
 
 The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `closure-channels-base` at commit
-bb3fa6e.
+Metal5, SRAMs in light green), from run `readpath-base` at commit 4861d36.
 
 ## Status
 
@@ -24,26 +23,30 @@ through global placement run in CI, and `make signoff` builds the routed
 layout from a clean checkout and judges it.
 
 The first whole sign-off ran on the routed layout of commit ea2756f (run
-record "Routing the base revision through the SRAM pockets"). The function,
-logic, equivalence, crossing, power, IR-drop, grid and macro checks passed.
-That layout's global route overflowed, so its detailed route stopped after
-eight iterations with 960 violations and no antenna repair, and slack,
-electrical limits, clock slew, antennas, routing, LVS and DRC stayed open.
-Commit bb3fa6e then took the global-route overflow to 0, the setup WNS
-after the clock tree from -1.795 to -0.304 ns and the register clock spread
-from 1.825 to 0.682 ns (run record "Channel blockages, chain removal and
-pocket clock roots"). Its detailed route ended without a violation, and the
-command's timing, layout and LVS checks judged it: routing, LVS, clocks and
-hold at every corner passed, and the setup WNS is -1.084 ns on 183
-endpoints, the worst of them at the sample buffer's read select. Its DRC
-and its function and logic checks were not run, and antennas after the
-detailed route and electrical limits remain open. `signoff/pending` lists
-every open miss with its figure and run.
+record "Routing the base revision through the SRAM pockets"). The latest
+routed layout is that of commit 4861d36 (run record "Sample buffer read path
+and the ECO stage"). It moved the sample buffer's derotation to its write
+port, which took the read path, the worst of the layout before it, from
+-1.084 ns on 11 endpoints to -0.361 ns on one, buffered every data port,
+and repaired antennas on the detailed wires. The command judged that layout in parts.
+Routing, LVS, antennas, clocks, parasitics, corners, placement, the grid,
+macros, equivalence with the RTL and the synthesized netlist, crossings,
+power, IR drop, the SDC checks, gate simulation, size and structure passed,
+and so did the project's scan shift and reset simulations. Setup misses by 0.863 ns on 273 endpoints, 140 of
+them in the trellis, 69 in the solver and 61 in the MAC lanes, and hold by 0.047 ns on five scan
+links at the fast corner, and the electrical limits are open. The routed
+ECO written to repair them on extracted parasitics is switched off, because
+its repair stopped on an inconsistent parasitics state. DRC was not judged
+on this layout, and its goals check, which reads the bench's figures, ran
+without them and did not judge. The routed floorplan check
+found one scan chain ending on a flop that captures a ring-clock register;
+the scan stage no longer does that (commit 1d6792b), but that layout keeps
+the fault. `signoff/pending` lists every open miss with its figure and run.
 
-RTL freeze is not declared, because the routed setup misses call for one
-more register on the sample buffer's read select. The routed die is
-2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2, 51.1% used
-(run `closure-channels-base`, bb3fa6e). The shrink revision is not started.
+RTL freeze is declared at commit ea8dd09, the last change of the RTL. The
+routed die is 2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2,
+51.4% used (run `readpath-base`, 4861d36). The remaining misses are for the
+flow. The shrink revision is not started.
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -62,16 +65,16 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -1.084 ns, TNS -36.94 ns, 183 endpoints | `closure-channels-base`, bb3fa6e |
-| Hold, slow and fast corners | >= 0 | routed +0.009 ns, met at the slow, typical and fast corners | `closure-channels-base`, bb3fa6e |
-| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +20.06 ns from `ring_in_valid`, the least among the ring paths listed | `closure-channels-base`, bb3fa6e |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, a938121 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 175 (least over the runs, at a strobe 443 cycles late) | bench, a938121 |
-| Utilization, base | 50% routed | 51.1% routed (core 4.815 mm2, die 4.891 mm2) | `closure-channels-base`, bb3fa6e |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.863 ns, TNS -59.12 ns, 273 endpoints | `readpath-base`, 4861d36 |
+| Hold, slow and fast corners | >= 0 | routed -0.047 ns at the fast corner on 5 scan links; met at the slow and typical corners | `readpath-base`, 4861d36 |
+| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.38 ns from `ring_in_valid`, the least among the ring paths | `readpath-base`, 4861d36 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, ea8dd09 |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, ea8dd09; a938121 |
+| Utilization, base | 50% routed | 51.4% routed (core 4.815 mm2, die 4.891 mm2) | `readpath-base`, 4861d36 |
 | Utilization, shrink | 56% routed | not built | |
-| Static IR drop | <= 3% per rail | 0.13% VDD, 0.10% VSS at 38.9 mW | `route-pockets-base`, ea2756f |
-| Cells | about 33,000 (estimate) | 76,803 in the scan netlist, 9,742 of them ties | `place-timing-base`, a938121 |
-| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `make test-function`, a938121 |
+| Static IR drop | <= 3% per rail | 0.098% (1.17 mV) on the worse rail at 38.47 mW | `readpath-base`, 4861d36 |
+| Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
+| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only mutants`, ea8dd09 |
 
 ## Layout of the repository
 
