@@ -7,28 +7,32 @@ open_stage $::env(STAGE_DIR)/place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The clock port behind a clock pin, through clock buffers, inverters and
-# clock gates.
+# The net behind a net, back through buffers, inverters, delay cells and
+# clock gates (by their clock pin), the cells that the floorplan check also
+# looks through.
+proc net_behind {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst   [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+# The clock port behind a clock pin
 proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  set net [net_behind [$iterm getNet]]
+  if {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
       }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
     }
   }
   utl::error FLW 40 "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -142,22 +146,16 @@ proc first_stage {name clock} {
   if {[string match {*.stage1$*} $name]} {
     return 1
   }
-  set net [[[ord::get_db_block] findInst $name] findITerm D]
-  set net [$net getNet]
-  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      set net [[$driver findITerm A] getNet]
-      continue
-    }
-    if {[string match sg13g2_tiehi* $master]} {
-      return 1
-    }
-    set source [$driver getName]
-    return [expr {[dict exists $flop_clock $source] && [dict get $flop_clock $source] ne $clock}]
+  set data [net_behind [[[[ord::get_db_block] findInst $name] findITerm D] getNet]]
+  if {$data eq "NULL" || [$data getFirstOutput] eq "NULL"} {
+    return 0
   }
-  return 0
+  set driver [[$data getFirstOutput] getInst]
+  if {[string match sg13g2_tiehi* [[$driver getMaster] getName]]} {
+    return 1
+  }
+  set source [$driver getName]
+  return [expr {[dict exists $flop_clock $source] && [dict get $flop_clock $source] ne $clock}]
 }
 
 set orders {}
