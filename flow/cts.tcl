@@ -201,6 +201,15 @@ repair_timing -hold -hold_margin 0.05 -verbose
 
 detailed_placement
 pockets::keep signal sg13g2_buf_4
+
+# The signal mouth buffers drive, and are driven over, wires that no repair
+# has seen: the routed layout of commit 4861d36 missed the slew limit by
+# 1.16 ns at a mouth buffer's input. Those nets are repaired, and any net
+# that the repair makes to join two pockets gets its own mouth buffer.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+pockets::keep signal sg13g2_buf_4
 check_placement -verbose
 global_connect
 

@@ -14,7 +14,38 @@ proc open_stage {odb} {
 
   read_db $odb
   read_constraints $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source_rc {slow 1.12 fast 0.88}
+}
+
+# The platform's wire and layer values, with the capacitance scaled for
+# each corner as in the parasitics that the sign-off command writes (1.12 at
+# the slow corner, 0.88 at the fast one). The platform's values alone give
+# every corner the typical wires: read so, the extracted layout of commit
+# bb3fa6e missed setup by 0.587 ns, where the sign-off measured 1.084.
+proc source_rc {scales} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines  [split [read $stream] \n]
+  close $stream
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+      continue
+    }
+    dict for {corner scale} $scales {
+      set words [string trim $line]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset words $index [expr {[lindex $words $index] * $scale}]
+      }
+      {*}$words -corner $corner
+    }
+    incr count
+  }
+  # The platform sets five layers, six vias and the two wire kinds.
+  if {$count != 13} {
+    utl::error FLW 4 "setRC.tcl: $count wire and layer values read, 13 expected"
+  }
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so every warning

@@ -71,6 +71,16 @@ if {$overflow == 0} {
   pockets::keep signal sg13g2_buf_4
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair.rpt
+
+  # The mouth buffers added by the repair's new nets are repaired in turn,
+  # on their own global routes (see the tree stage).
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design
+  detailed_placement
+  pockets::keep signal sg13g2_buf_4
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_mouths.rpt
 }
 
 estimate_parasitics -global_routing
