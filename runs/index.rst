@@ -18,4 +18,5 @@ place-timing-base           placement     -0.021   -0.03       -0.675    n/a    
 route-pockets-base          sign-off      -2.352   -305.4      -0.141    1,098     960    2,451,602
 closure-channels-base       sign-off      -1.084   -36.94      +0.009    0         0      2,462,170
 readpath-base               sign-off      -0.863   -59.12      -0.047    0         0      2,476,704
+corner-rc-base              sign-off      -1.233   -75.60      +0.014    0         0      2,496,305
 ==========================  ============  =======  ==========  ========  ========  =====  ============
