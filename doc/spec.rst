@@ -1154,7 +1154,9 @@ whole core, with leaf clusters of at most eight sinks, because the
 Liberty's fanout limit of 8 holds on clock nets too. Sinks inside a channel
 or a back-to-back gap hang below a buffer at that pocket's mouth, which gets
 a subtree of its own, and the tree builder balances the levels below the
-clock gates and these buffers against the rest.
+clock gates and these buffers against the rest. A clock net that the tree
+builder leaves with more than eight loads is split by x into runs of at
+most eight, each driven by a copy of its driver.
 
 The SRAM clock pins are taken off the register tree and get a branch of
 their own from the ``clk`` port: a buffer beside the port, one beside each
@@ -1167,8 +1169,12 @@ of the crossing. The clock gates sit with the register banks they serve.
 11.5  Routing and the routed ECO
 --------------------------------
 
-The global route is repaired for slew, capacitance, setup and hold on its
-own parasitics, and its antennas are repaired on its guides. The detailed
+Every stage estimates wires from the platform's layer values with their
+capacitance scaled as in the sign-off's parasitics, by 1.12 at the slow
+corner and 0.88 at the fast one. The global route is repaired for slew,
+capacitance, setup and hold on its own parasitics, and its antennas are
+repaired on its guides. The nets into and out of the mouth buffers that
+the tree stage and this repair add are repaired once more after them. The detailed
 route follows, and the antennas are then read and repaired again on the
 detailed wires. The routed layout is extracted with the kit's OpenRCX rules
 in a process of its own, because extraction rewrites the database's wires.
@@ -1179,7 +1185,10 @@ hold (0.1 ns margin) is written to work on these parasitics, with only its
 new and resized cells moving in legalization and the router, still loaded,
 routing only the nets that the repair changed. It is switched off, because
 its repair stopped on an inconsistent parasitics state in the routing
-session, so the routed layout keeps the global route's repair. Fill cells
+session, and in a session of its own the repair put the global route's
+estimate back on the nets it timed and then stopped inside the incremental
+global route (run record "Corner wire capacitance and the whole
+sign-off"). The routed layout therefore keeps the global route's repair. Fill cells
 follow in a stage of their own.
 
 12  Power grid

@@ -112,9 +112,10 @@ foreach side {west east} {
   }
 }
 
-# The tree builder can leave up to 16 loads on the root of a small gated
-# tree. Such a net's loads are split by x between two copies of its driver,
-# so every clock net keeps Liberty's fanout of 8.
+# The tree builder can leave more loads than Liberty's fanout of 8 on the
+# root of a small gated tree, up to 32 on the trellis table clock at commit
+# afaab06. Such a net's loads are sorted by x and split into runs of at most
+# the limit, each driven by a copy of the net's driver at the run's centre.
 proc split_clock_net {net limit} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -123,30 +124,32 @@ proc split_clock_net {net limit} {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {[llength $loads] <= $limit} {
+  set count [llength $loads]
+  if {$count <= $limit} {
     return
   }
   set block  [ord::get_db_block]
   set master [[[$net getFirstOutput] getInst] getMaster]
   set loads  [lsort -integer -index 1 $loads]
-  set middle [expr {[llength $loads] / 2}]
-  set index  0
-  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
-    set name   "[$net getName]_half$index"
-    set x      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
-    set y      [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set first  [expr {$index * $count / $groups}]
+    set last   [expr {($index + 1) * $count / $groups - 1}]
+    set run    [lrange $loads $first $last]
+    set name   "[$net getName]_part$index"
+    set x      [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / [llength $run]}]
+    set y      [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]] / [llength $run]}]
     set buffer [place_buffer $name [$master getName] $x $y]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
-    foreach load $half {
+    foreach load $run {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $branch
     }
     [$buffer findITerm A] connect $net
     drive $buffer $branch
-    incr index
   }
-  utl::info FLW 50 "[$net getName]: [llength $loads] loads split between two buffers"
+  utl::info FLW 50 "[$net getName]: $count loads split among $groups buffers"
 }
 
 foreach net [$block getNets] {
