@@ -570,12 +570,8 @@ module chol_solver #(
   end
 
   // One tap multiplexer serves the conversions and, once they are done, the
-  // multiplier operand of the ISI sums
-  logic [4:0]         tap_index;
+  // multiplier operand of the ISI sums. Its output is registered (below).
   logic signed [15:0] tap_value;
-
-  assign tap_index = convert_done ? mul_a_addr[4:0] : data_tap_index;
-  assign tap_value = h_int[16*tap_index +: 16];
 
   logic                   wide_clk;
   logic [5:0]             wide_dest;
@@ -872,6 +868,29 @@ module chol_solver #(
   end
 
   // ------------------------------------------------------------ operands --
+  // The tap is selected a cycle ahead, from the next values of convert_done,
+  // the issue address and the data stage's index, so that only its
+  // conversion lies between the tap register and the multiplier. h_int is
+  // written only at the end of the channel job, so it holds still while the
+  // whitening job reads the taps.
+  logic [4:0] data_tap_index_next;
+  logic [4:0] tap_index_next;
+  logic       tap_clk;
+
+  assign data_tap_index_next = data_enable ? read_index[4:0] : data_tap_index;
+  assign tap_index_next      = convert_done_next ? s_mul_a_addr[current][4:0] : data_tap_index_next;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (state == STATE_RUN && job_one),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap_value <= h_int[16*tap_index_next +: 16];
+  end
+
   logic [17+EXP_BITS:0] tap;
 
   assign tap = from_short(tap_value);
