@@ -872,22 +872,15 @@ module chol_solver #(
   // the issue address and the data stage's index, so that only its
   // conversion lies between the tap register and the multiplier. h_int is
   // written only at the end of the channel job, so it holds still while the
-  // whitening job reads the taps.
+  // whitening job reads the taps. The register shares the arrival gate,
+  // which is open in every state but idle.
   logic [4:0] data_tap_index_next;
   logic [4:0] tap_index_next;
-  logic       tap_clk;
 
   assign data_tap_index_next = data_enable ? read_index[4:0] : data_tap_index;
   assign tap_index_next      = convert_done_next ? s_mul_a_addr[current][4:0] : data_tap_index_next;
 
-  clock_gate u_tap_gate (
-    .clk         (clk),
-    .enable      (state == STATE_RUN && job_one),
-    .test_enable (scan_en),
-    .gated_clk   (tap_clk)
-  );
-
-  always_ff @(posedge tap_clk) begin
+  always_ff @(posedge arrived_clk) begin
     tap_value <= h_int[16*tap_index_next +: 16];
   end
 
