@@ -680,6 +680,7 @@ module chol_solver #(
   logic [3:0] s_add_event    [2];
   logic       s_seed_load    [2];
   logic       s_root_load    [2];
+  logic [4:0] s_tap_addr     [2];
 
   assign restart = state == STATE_LOAD;
 
@@ -717,6 +718,7 @@ module chol_solver #(
       .add_event    (s_add_event[stream]),
       .seed_load    (s_seed_load[stream]),
       .root_load    (s_root_load[stream]),
+      .tap_addr     (s_tap_addr[stream]),
       .finished     (finished[stream])
     );
   end
@@ -868,17 +870,18 @@ module chol_solver #(
   end
 
   // ------------------------------------------------------------ operands --
-  // The tap is selected a cycle ahead, from the next values of convert_done,
-  // the issue address and the data stage's index, so that only its
-  // conversion lies between the tap register and the multiplier. h_int is
-  // written only at the end of the channel job, so it holds still while the
-  // whitening job reads the taps. The register shares the arrival gate,
+  // The tap is selected a cycle ahead, so that only its conversion lies
+  // between the tap register and the multiplier. A conversion takes its tap
+  // in the cycle after read_valid, before convert_done rises, and a sum term
+  // is decided only after it has risen, with the stream's tap index. h_int
+  // is written only at the end of the channel job, so it holds still while
+  // the whitening job reads the taps. The register shares the arrival gate,
   // which is open in every state but idle.
   logic [4:0] data_tap_index_next;
   logic [4:0] tap_index_next;
 
   assign data_tap_index_next = data_enable ? read_index[4:0] : data_tap_index;
-  assign tap_index_next      = convert_done_next ? s_mul_a_addr[current][4:0] : data_tap_index_next;
+  assign tap_index_next      = convert_done ? s_tap_addr[current] : data_tap_index_next;
 
   always_ff @(posedge arrived_clk) begin
     tap_value <= h_int[16*tap_index_next +: 16];

@@ -48,6 +48,9 @@ module chol_stream #(
   output logic       seed_load,
   output logic       root_load,
 
+  // Tap index of the next sum term, valid while one is issued
+  output logic [4:0] tap_addr,
+
   output logic       finished
 );
 
@@ -599,5 +602,10 @@ module chol_stream #(
                                              mul_a_sel != MUL_A_PROD));
   assign mul_a_addr = prefetch ? next_init : issue_a_addr;
   assign hold_load  = prime_load || prefetch;
+
+  // A tap issue keeps port A busy, so nothing is prefetched beside it and
+  // its address is cur_a. Taken from the register, the index stays off the
+  // prefetch logic.
+  assign tap_addr = cur_a[4:0];
 
 endmodule
