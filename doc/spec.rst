@@ -1172,8 +1172,9 @@ of the crossing. The clock gates sit with the register banks they serve.
 Every stage estimates wires from the platform's layer values with their
 capacitance scaled as in the sign-off's parasitics, by 1.12 at the slow
 corner and 0.88 at the fast one. The global route is repaired for slew,
-capacitance, setup and hold on its own parasitics, and its antennas are
-repaired on its guides. The nets into and out of the mouth buffers that
+capacitance, setup and hold on its own parasitics, without removing
+buffers, because a removal inside the incremental global route corrupts
+its edge usage (GRT-0228). Its antennas are repaired on its guides. The nets into and out of the mouth buffers that
 the tree stage and this repair add are repaired once more after them. The detailed
 route follows, and the antennas are then read and repaired again on the
 detailed wires. The routed layout is extracted with the kit's OpenRCX rules

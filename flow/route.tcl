@@ -61,11 +61,16 @@ close $stream
 # the slow and typical corners and on the LLR outputs. A routable global
 # route is therefore repaired once more, and the changed nets are routed
 # again incrementally.
+#
+# The repair removes no buffers: a removal inside the incremental global
+# route corrupts its edge usage, and the first build of commit e1b7974
+# stopped at its first move with GRT-0228 (usage 65535), as the chain
+# removal had at commit 3d41da0. The same build ran through without it.
 if {$overflow == 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -repair_tns 20 -max_passes 10
+  repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   pockets::keep signal sg13g2_buf_4

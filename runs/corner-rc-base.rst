@@ -156,8 +156,63 @@ pocket, behind the pocket's clock mouth buffer. The slew and capacitance
 misses at slow are again the nets into the west column's third pocket,
 driven by single logic cells.
 
+After this run: the solver's tap register
+-----------------------------------------
+
+The tap select is now registered a cycle ahead (commit e1b7974, merged at
+6153dd5). A conversion takes its tap in the cycle after its read, before
+``convert_done`` rises, and a sum term takes its index from the issuing
+stream's address register once it has risen; the channel taps are written
+only at the end of the channel job, so they hold still while the whitening
+job reads them. The bench stayed bit-exact with the same figures (burst
+10,382 cycles, deadline slack 318), coverage and mutants gave the same
+results (28 of 30 and 19 of 20), and a temporary assertion, not kept,
+compared the registered tap with the old select at every use in the twelve
+bench runs and the solver's unit bench without a mismatch.
+
+Its build (run ``chol-tap-place``, on six threads, so its placement is not
+the one of afaab06):
+
+==============================  ========  ========  ========  ==========
+Point                           WNS ns    TNS ns    Hold ns   Area um2
+==============================  ========  ========  ========  ==========
+Placed                          -0.535    -32.24    -0.669    2,311,996
+Tree, before repair             -0.865    -346.9    -0.191
+Tree, after repair              -0.803    -153.3    +0.050    2,473,042
+Global route, before repair     -1.609    -1,609
+Global route, after repair      -1.272    -1,131    +0.100    2,490,272
+==============================  ========  ========  ========  ==========
+
+At placement the worst path moved to the sample buffer's SRAM read (6.78 ns
+from the clock to A_DOUT, then three buffers); the solver's worst path was
+-0.355 ns, from the multiplier's product into the register file. After the
+tree, that path into the file was the worst at -0.803 ns, and at the global
+route the multiplier operand was worst again, now through the result
+forwarding. The global route's setup repair then stopped at its first
+move:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+     (189, 130) usage=65535 limit=3400
+
+This is the third such stop, after the chain removal inside an incremental
+global route at commit 3d41da0 and the routed ECO test above; each came
+from a repair inside an incremental global route, and the afaab06 build's
+own global-route repair ran through (573 buffers inserted, 50 removed).
+The stage was run again with buffer removal switched off in that repair
+(``-skip_buffer_removal``), and the repair ran through: the WNS went from
+-1.609 to -1.103 ns with 423 buffers inserted and 529 cells resized, the
+hold repair met its 0.1 ns margin, and the summary after the mouth-net
+repair read -1.272 ns (against -1.813 for afaab06), with a MAC lane sum
+now the worst. The routing stage keeps buffer removal off in this repair
+from now on. That build was stopped before its detailed route, which
+could not have ended in this session.
+
 Not run or not checked
 ----------------------
 
-The routed ECO was not run. The density rules of the DRC deck were not
+The routed ECO was not run. No routed layout of the tap register exists
+yet, and the clock split of commit 4b791bc was tried only on this run's
+tree database. The density rules of the DRC deck were not
 checked, as the command notes.

@@ -19,4 +19,5 @@ route-pockets-base          sign-off      -2.352   -305.4      -0.141    1,098  
 closure-channels-base       sign-off      -1.084   -36.94      +0.009    0         0      2,462,170
 readpath-base               sign-off      -0.863   -59.12      -0.047    0         0      2,476,704
 corner-rc-base              sign-off      -1.233   -75.60      +0.014    0         0      2,496,305
+chol-tap-place              placement     -0.535   -32.24      -0.669    n/a       n/a    2,311,996
 ==========================  ============  =======  ==========  ========  ========  =====  ============

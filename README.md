@@ -13,40 +13,52 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 ![Routed base revision](runs/base_route.png)
 
 The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `readpath-base` at commit 4861d36.
+Metal5, SRAMs in light green), from run `corner-rc-base` at commit afaab06.
 
 ## Status
 
 The base revision is routed to a filled GDS, and it is not signed off. The
 RTL, its reference model, the testbench, coverage and mutants, and the flow
 through global placement run in CI, and `make signoff` builds the routed
-layout from a clean checkout and judges it.
+layout and judges it.
 
-The first whole sign-off ran on the routed layout of commit ea2756f (run
-record "Routing the base revision through the SRAM pockets"). The latest
-routed layout is that of commit 4861d36 (run record "Sample buffer read path
-and the ECO stage"). It moved the sample buffer's derotation to its write
-port, which took the read path, the worst of the layout before it, from
--1.084 ns on 11 endpoints to -0.361 ns on one, buffered every data port,
-and repaired antennas on the detailed wires. The command judged that layout in parts.
-Routing, LVS, antennas, clocks, parasitics, corners, placement, the grid,
+The latest whole sign-off ran on the routed layout of commit afaab06, built
+by `make signoff` (run record "Corner wire capacitance and the whole
+sign-off"). Every check of the command ran on it, in both modes and at
+every corner. Routing, antennas, LVS, DRC (no violation of the kit's 862
+rules; density not checked), parasitics, corners, placement, the grid,
 macros, equivalence with the RTL and the synthesized netlist, crossings,
-power, IR drop, the SDC checks, gate simulation, size and structure passed,
-and so did the project's scan shift and reset simulations. Setup misses by 0.863 ns on 273 endpoints, 140 of
-them in the trellis, 69 in the solver and 61 in the MAC lanes, and hold by 0.047 ns on five scan
-links at the fast corner, and the electrical limits are open. The routed
-ECO written to repair them on extracted parasitics is switched off, because
-its repair stopped on an inconsistent parasitics state. DRC was not judged
-on this layout, and its goals check, which reads the bench's figures, ran
-without them and did not judge. The routed floorplan check
-found one scan chain ending on a flop that captures a ring-clock register;
-the scan stage no longer does that (commit 1d6792b), but that layout keeps
-the fault. `signoff/pending` lists every open miss with its figure and run.
+power (39.5 mW), IR drop, the SDC checks, gate simulation, size, structure,
+the bench, coverage, mutants and the goals passed, and so did the
+project's routed floorplan check and its scan shift and reset simulations.
+Hold is met at every corner. Setup misses by 1.233 ns on 277 endpoints: 51
+in the solver, 153 in the MAC lanes, 71 in the trellis and 2 in the sample
+buffer. Five trellis clock pins in an east pocket have 186 ps of slew at
+the typical corner against 150, two clock nets drive 16 loads against 8,
+and 40 pins at the slow corner are over the slew limit and 40 over the
+capacitance limit. The routed ECO stays switched off. `signoff/pending`
+lists every open miss with its figure and run.
 
-RTL freeze is declared at commit ea8dd09, the last change of the RTL. The
-routed die is 2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2,
-51.4% used (run `readpath-base`, 4861d36). The remaining misses are for the
-flow. The shrink revision is not started.
+The worst path of this layout and of the one before it runs from the
+solver's conversion flag through the tap select and the tap's conversion
+into the multiplier operand, about 8 ns of logic in one cycle. Commit
+e1b7974, merged at 6153dd5, registers the tap select a cycle ahead with no
+cycle added to the schedule. It took the placed WNS from -0.933 to
+-0.535 ns (on six threads, against eight for afaab06), with the worst path
+now on the sample buffer's SRAM read, and the bench, coverage and mutants
+gave the same figures. No routed layout of it has been built yet. The
+global-route repair of its first build stopped with GRT-0228; with buffer
+removal switched off in that repair, as the flow now does, the repair ran
+through and the global route read -1.272 ns against -1.813 for afaab06,
+and that build was stopped before detailed routing. The clock
+split that left the two fanout misses is fixed in the flow (commit
+4b791bc), also not yet in a routed layout.
+
+RTL freeze is declared at commit ea8dd09, and the solver's tap register
+above is the only change since, made for the worst setup path of two routed
+sign-offs. The routed die is 2,794.56 x 1,750.14 um (4.891 mm2) with a core
+of 4.815 mm2, 51.8% used (run `corner-rc-base`, afaab06). The shrink
+revision is not started.
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -65,16 +77,16 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.863 ns, TNS -59.12 ns, 273 endpoints | `readpath-base`, 4861d36 |
-| Hold, slow and fast corners | >= 0 | routed -0.047 ns at the fast corner on 5 scan links; met at the slow and typical corners | `readpath-base`, 4861d36 |
-| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.38 ns from `ring_in_valid`, the least among the ring paths | `readpath-base`, 4861d36 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, ea8dd09 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, ea8dd09; a938121 |
-| Utilization, base | 50% routed | 51.4% routed (core 4.815 mm2, die 4.891 mm2) | `readpath-base`, 4861d36 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -1.233 ns, TNS -75.60 ns, 277 endpoints | `corner-rc-base`, afaab06 |
+| Hold, slow and fast corners | >= 0 | routed +0.014 ns, met at every corner | `corner-rc-base`, afaab06 |
+| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +20.19 ns from `ring_in_valid`, the least among the ring paths | `corner-rc-base`, afaab06 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, afaab06 and e1b7974 |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, afaab06 and e1b7974 |
+| Utilization, base | 50% routed | 51.8% routed (core 4.815 mm2, die 4.891 mm2) | `corner-rc-base`, afaab06 |
 | Utilization, shrink | 56% routed | not built | |
-| Static IR drop | <= 3% per rail | 0.098% (1.17 mV) on the worse rail at 38.47 mW | `readpath-base`, 4861d36 |
+| Static IR drop | <= 3% per rail | 0.085% (1.03 mV) on the worse rail at 39.5 mW | `corner-rc-base`, afaab06 |
 | Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
-| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only mutants`, ea8dd09 |
+| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, afaab06 and e1b7974 |
 
 ## Layout of the repository
 
