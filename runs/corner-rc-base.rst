@@ -170,8 +170,8 @@ results (28 of 30 and 19 of 20), and a temporary assertion, not kept,
 compared the registered tap with the old select at every use in the twelve
 bench runs and the solver's unit bench without a mismatch.
 
-Its build (run ``chol-tap-place``, on six threads, so its placement is not
-the one of afaab06):
+Its build (run ``chol-tap-place``, on six threads; a placement on eight
+threads in a clean checkout of commit a4cd3c8 gave the same figures):
 
 ==============================  ========  ========  ========  ==========
 Point                           WNS ns    TNS ns    Hold ns   Area um2

@@ -44,7 +44,7 @@ solver's conversion flag through the tap select and the tap's conversion
 into the multiplier operand, about 8 ns of logic in one cycle. Commit
 e1b7974, merged at 6153dd5, registers the tap select a cycle ahead with no
 cycle added to the schedule. It took the placed WNS from -0.933 to
--0.535 ns (on six threads, against eight for afaab06), with the worst path
+-0.535 ns (the same on six and eight threads), with the worst path
 now on the sample buffer's SRAM read, and the bench, coverage and mutants
 gave the same figures. No routed layout of it has been built yet. The
 global-route repair of its first build stopped with GRT-0228; with buffer
