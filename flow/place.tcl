@@ -6,6 +6,16 @@ source $::env(FLOW_DIR)/open.tcl
 open_stage $::env(STAGE_DIR)/grid.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
+# ------------------------------------------------------------- SRAM lead --
+# The tree stage clocks the SRAMs from a branch of their own, ahead of the
+# registers: at the slow corner the tap-register build's SRAM pins were
+# 1.47 ns ahead of the registers' mean and 0.95 ns ahead of the earliest
+# register. With ideal clocks the read paths would be judged without that
+# lead and steer the placer, so it is modelled here as an ideal latency,
+# a little under the smaller figure. The tree stage reads the constraints
+# afresh and propagates the clocks, which drops it.
+set_clock_latency -0.9 [get_pins */A_CLK]
+
 # ------------------------------------------------------------ entry checks --
 check_macros
 check_constraints
