@@ -166,6 +166,55 @@ detailed_placement
 # moves buffers placed over a macro into a pocket.
 pockets::keep clock sg13g2_buf_8
 
+# A mouth buffer hung on a leaf net stretches that net's wire to the mouth.
+# At commit afaab06 one leaf carried 0.30 pF that way, 1 mm to the mouth
+# besides 290 um to its four registers, whose clock pins then missed the
+# typical corner's 150 ps (186 ps). Such a mouth buffer gets a driver of
+# its own, a copy of the leaf's driver beside it on the same input.
+proc isolate_clock_mouths {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match pocket_* [$inst getName]]} {
+      continue
+    }
+    set mouth_input [$inst findITerm A]
+    set net [$mouth_input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers == 0 || $driver eq "NULL"} {
+      continue
+    }
+    set source [[$driver getInst] findITerm A]
+    if {$source eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set name "[$inst getName]_driver"
+    set copy [place_buffer $name [[[$driver getInst] getMaster] getName] $x $y]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect [$source getNet]
+    drive $copy $branch
+    $mouth_input disconnect
+    $mouth_input connect $branch
+    incr count
+  }
+  utl::info FLW 51 "$count clock mouth buffers given a driver of their own"
+}
+
+isolate_clock_mouths
+detailed_placement
+pockets::keep clock sg13g2_buf_8
+
 # ----------------------------------------------------------- constraints --
 # Port budgets count from the mean clock arrival at the registers, which
 # the tree has just set, so the constraints are read again.

@@ -66,10 +66,16 @@ close $stream
 # route corrupts its edge usage, and the first build of commit e1b7974
 # stopped at its first move with GRT-0228 (usage 65535), as the chain
 # removal had at commit 3d41da0. The same build ran through without it.
+#
+# Detailed routes came out longer than these estimates: the routed layout
+# of commit afaab06 had 40 pins over the slew limit (3.19 ns against 2.51)
+# and 40 drivers over the capacitance limit (343 fF against 300, an SRAM
+# output 76 fF against 64). Both repairs here keep a quarter of each limit
+# in reserve for that.
 if {$overflow == 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
   detailed_placement
@@ -81,7 +87,7 @@ if {$overflow == 0} {
   # on their own global routes (see the tree stage).
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 25 -cap_margin 25
   detailed_placement
   pockets::keep signal sg13g2_buf_4
   global_route -end_incremental -allow_congestion \
