@@ -1156,14 +1156,20 @@ or a back-to-back gap hang below a buffer at that pocket's mouth, which gets
 a subtree of its own, and the tree builder balances the levels below the
 clock gates and these buffers against the rest. A clock net that the tree
 builder leaves with more than eight loads is split by x into runs of at
-most eight, each driven by a copy of its driver.
+most eight, each driven by a copy of its driver. A mouth buffer that hangs
+on a leaf net beside registers gets a driver of its own, a copy of the
+leaf's driver beside it, so that the leaf's wire stays with its registers
+and does not run on to the mouth.
 
 The SRAM clock pins are taken off the register tree and get a branch of
 their own from the ``clk`` port: a buffer beside the port, one beside each
 column and one at each macro's clock pin. They are clocked about 1.3 ns
 ahead of the registers at the slow corner, because the read path binds
 the period (section 13.3) and the write and address paths have the margin
-for it. The ``ring_clk`` tree serves only the ring node and the ring side
+for it. Placement, which times ideal clocks, models this lead as a latency
+of -0.9 ns on the SRAM clock pins, a little under the lead against the
+earliest register (0.95 ns at the slow corner for the tap-register build).
+The tree stage propagates the clocks, which drops it. The ``ring_clk`` tree serves only the ring node and the ring side
 of the crossing. The clock gates sit with the register banks they serve.
 
 11.5  Routing and the routed ECO
@@ -1172,25 +1178,28 @@ of the crossing. The clock gates sit with the register banks they serve.
 Every stage estimates wires from the platform's layer values with their
 capacitance scaled as in the sign-off's parasitics, by 1.12 at the slow
 corner and 0.88 at the fast one. The global route is repaired for slew,
-capacitance, setup and hold on its own parasitics, without removing
-buffers, because a removal inside the incremental global route corrupts
-its edge usage (GRT-0228). Its antennas are repaired on its guides. The nets into and out of the mouth buffers that
-the tree stage and this repair add are repaired once more after them. The detailed
-route follows, and the antennas are then read and repaired again on the
-detailed wires. The routed layout is extracted with the kit's OpenRCX rules
-in a process of its own, because extraction rewrites the database's wires.
-One extraction serves both corners, with the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast one, the scaling of the sign-off
-command's own parasitics. The last repair of slew, capacitance, setup and
-hold (0.1 ns margin) is written to work on these parasitics, with only its
-new and resized cells moving in legalization and the router, still loaded,
-routing only the nets that the repair changed. It is switched off, because
-its repair stopped on an inconsistent parasitics state in the routing
-session, and in a session of its own the repair put the global route's
-estimate back on the nets it timed and then stopped inside the incremental
-global route (run record "Corner wire capacitance and the whole
-sign-off"). The routed layout therefore keeps the global route's repair. Fill cells
-follow in a stage of their own.
+capacitance, setup and hold on its own parasitics, keeping a quarter of each
+slew and capacitance limit in reserve and removing no buffers. The reserve
+is there because the detailed routes of commit afaab06 came out up to 27%
+over their estimates at the pins that missed. Buffers stay because a removal
+inside the incremental global route corrupts its edge usage (GRT-0228). Its
+antennas are repaired on its guides. The nets into and out of the mouth
+buffers that the tree stage and this repair add are repaired once more after
+them. The detailed route follows, and the antennas are then read and
+repaired again on the detailed wires. The routed layout is extracted with
+the kit's OpenRCX rules in a process of its own, because extraction rewrites
+the database's wires. One extraction serves both corners, with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, the
+scaling of the sign-off command's own parasitics. The last repair of slew,
+capacitance, setup and hold (0.1 ns margin) is written to work on these
+parasitics, with only its new and resized cells moving in legalization and
+the router, still loaded, routing only the nets that the repair changed. It
+is switched off, because its repair stopped on an inconsistent parasitics
+state in the routing session, and in a session of its own the repair put the
+global route's estimate back on the nets it timed and then stopped inside
+the incremental global route (run record "Corner wire capacitance and the
+whole sign-off"). The routed layout therefore keeps the global route's
+repair. Fill cells follow in a stage of their own.
 
 12  Power grid
 ==============
