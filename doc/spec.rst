@@ -1354,3 +1354,27 @@ The estimate leaves about 1 ns, which is tight, and the trellis was built
 and timed first. With placement parasitics at 7 lanes the loop meets its
 period, and the trellis's worst path is the LLR maximum tree, at -0.456 ns
 (run record "Placement of the base revision at seven lanes").
+
+13.5  MAC lane sum
+------------------
+
+Each lane adds its 32-bit product to its 32-bit sum in one cycle. Written
+as a plain addition, the sum came out of synthesis as a carry chain about
+35 gates deep, because the ABC passes rewrite the adder for node count, and
+in the routed layout of commit afaab06 it missed setup by 0.758 ns on 153
+endpoints. The sum is therefore a Brent-Kung carry tree over bits 30 to 0,
+four levels up and four down, whose generate and propagate nodes are kept
+through synthesis. It is proven equal to the addition for every operand
+pair. The lane alone, synthesized and timed at the slow corner without
+wires, gives the figures below.
+
+===================================  ==========  ==========
+Item                                 Addition    Carry tree
+===================================  ==========  ==========
+Product to sum, ns                   3.91        2.80
+Gates on the path                    35          16
+Lane cell area, um2                  37,710      40,049
+===================================  ==========  ==========
+
+The kept nodes carry buffers out of synthesis, which the floorplan stage
+removes with the others.
