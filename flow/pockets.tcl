@@ -260,3 +260,44 @@ proc pockets::keep {kind master} {
     utl::error FLW 72 "[llength $left] $kind nets still join two pockets, the first [[lindex $left 0] getName]"
   }
 }
+
+# A repair can put a buffer inside a pocket upstream of that pocket's own
+# mouth buffer, and the signal then leaves the pocket for the mouth and
+# comes back in. The tree stage of the first shrink build strung five such
+# pairs on the sample buffer's read select, 0.4 ns each. A signal mouth
+# buffer whose driver sits in its own pocket is taken out, its loads moved
+# onto its input net. Returns the count. Not for use inside an incremental
+# global route, where a removal corrupts the edge usage.
+proc pockets::collapse {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^pocket_([a-z]+[0-9]+)_[0-9]+$} [$inst getName] -> pocket]} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [is_clock $input]} {
+      continue
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || [of_iterm $driver] ne $pocket} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr count
+  }
+  utl::info FLW 73 "$count signal mouth buffers inside their own pocket's path removed"
+  return $count
+}
