@@ -1080,18 +1080,21 @@ whole. With cells free to fill a channel, the busiest one held 1,349 cells
 and 451 nets crossed its mouth, where its two SRAMs need about 280 (run
 record "Channel blockages, chain removal and pocket clock roots").
 
-Each free space between two macros of a column, and the space under and
-over a column, is a pocket that opens only toward the centre column. No
-wire crosses a column north to south, so a net with pins in two pockets
-would have to leave one by its mouth and enter the other, a detour that the
-global router does not search. Such a net gets a buffer 50 um outside the
-mouth of each pocket that holds loads and not the driver, and that buffer
-drives the pocket's loads. The placement, scan and clock-tree stages insert
-these buffers, clock nets included. The routing stage stops on any net that
-still joins two pockets, and inserts them again after its own repair. A channel carries the signals of its two
-SRAMs out of its mouth on Metal3 and Metal5, about 270 in the busiest
-channel, so the global router's reserve is 0.1 on Metal3 and none on
-Metal5.
+Each free space between two macros of a column, and the space under and over
+a column, is a pocket that opens only toward the centre column. No wire
+crosses a column north to south, so a net with pins in two pockets would
+have to leave one by its mouth and enter the other, a detour that the global
+router does not search. Such a net gets a buffer 50 um outside the mouth of
+each pocket that holds loads and not the driver, and that buffer drives the
+pocket's loads. The placement, scan and clock-tree stages insert these
+buffers, clock nets included. The routing stage stops on any net that still
+joins two pockets, and inserts them again after its own repair. A repair can
+later put a buffer inside a pocket ahead of that pocket's own mouth buffer,
+so that the signal leaves the pocket and comes back in. Placement and the
+tree stage take such mouth buffers out before their design repairs, outside
+any incremental global route. A channel carries the signals of its two SRAMs
+out of its mouth on Metal3 and Metal5, about 270 in the busiest channel, so
+the global router's reserve is 0.1 on Metal3 and none on Metal5.
 
 11.3  Pins
 ----------
