@@ -49,4 +49,8 @@ buffer, which then serves its own driver's pocket. On this tree database,
 taking out the nine mouth buffers whose driver sits in their own pocket
 and repairing the design again gave -0.867 ns (TNS -3.518), on a scan
 output whose register drives 0.28 pF without setup repair. The removal is
-on branch ``pocket-collapse`` and is not yet in the flow of the main line.
+in the flow from commit 86d28e4. Built with it on one thread, the base
+outline at the MAC change's RTL lost two mouth buffers at placement and
+none in the tree stage, and gave the same WNS and TNS at both points as
+the four-thread build without it (+0.004 ns placed, -0.036 ns after the
+tree). No shrink build has used it yet.
