@@ -1088,13 +1088,10 @@ router does not search. Such a net gets a buffer 50 um outside the mouth of
 each pocket that holds loads and not the driver, and that buffer drives the
 pocket's loads. The placement, scan and clock-tree stages insert these
 buffers, clock nets included. The routing stage stops on any net that still
-joins two pockets, and inserts them again after its own repair. A repair can
-later put a buffer inside a pocket ahead of that pocket's own mouth buffer,
-so that the signal leaves the pocket and comes back in. Placement and the
-tree stage take such mouth buffers out before their design repairs, outside
-any incremental global route. A channel carries the signals of its two SRAMs
-out of its mouth on Metal3 and Metal5, about 270 in the busiest channel, so
-the global router's reserve is 0.1 on Metal3 and none on Metal5.
+joins two pockets, and inserts them again after its own repair. A channel
+carries the signals of its two SRAMs out of its mouth on Metal3 and Metal5,
+about 270 in the busiest channel, so the global router's reserve is 0.1 on
+Metal3 and none on Metal5.
 
 11.3  Pins
 ----------

@@ -233,8 +233,6 @@ utl::teeFileEnd
 
 # --------------------------------------------------------------- repair --
 # The mouth buffers added after the tree drive wires that no repair has seen.
-pockets::collapse
-estimate_parasitics -placement
 repair_design
 
 # Setup repair cannot close paths that miss by whole nanoseconds. It works
@@ -260,7 +258,6 @@ pockets::keep signal sg13g2_buf_4
 # has seen: the routed layout of commit 4861d36 missed the slew limit by
 # 1.16 ns at a mouth buffer's input. Those nets are repaired, and any net
 # that the repair makes to join two pockets gets its own mouth buffer.
-pockets::collapse
 estimate_parasitics -placement
 repair_design
 detailed_placement

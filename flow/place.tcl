@@ -58,7 +58,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100 -skip_buffering
 detailed_placement
 pockets::keep signal sg13g2_buf_4
-pockets::collapse
 
 # The mouth buffers of the last split drive long wires that no repair has
 # seen yet.

@@ -48,9 +48,14 @@ a later repair can put a buffer inside the pocket upstream of the mouth
 buffer, which then serves its own driver's pocket. On this tree database,
 taking out the nine mouth buffers whose driver sits in their own pocket
 and repairing the design again gave -0.867 ns (TNS -3.518), on a scan
-output whose register drives 0.28 pF without setup repair. The removal is
-in the flow from commit 86d28e4. Built with it on one thread, the base
-outline at the MAC change's RTL lost two mouth buffers at placement and
-none in the tree stage, and gave the same WNS and TNS at both points as
-the four-thread build without it (+0.004 ns placed, -0.036 ns after the
-tree). No shrink build has used it yet.
+output whose register drives 0.28 pF without setup repair.
+
+The removal was added to placement and the tree stage at commit 86d28e4
+and taken out again. Rewiring the database by hand left the timer with
+stale pins, and a placement of the solver-adder RTL crashed in the next
+``repair_design`` (signal 11 in ``dbNetwork::findFlatDbNet``) after eight
+removals. Done with ``remove_buffers`` after fresh parasitics, the same
+placement ran through, but its WNS was -0.605 ns on one sample-buffer
+read path, and no build compared it with and without the removal on the
+same RTL. The flow therefore keeps the mouth buffers as they are, and the
+chains stay open for the shrink revision.
