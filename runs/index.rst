@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Slacks are
 for the functional mode at slow_1p08V_125C (setup) and over both corners
 (hold), and area is the standard cells' and SRAMs' together. A sign-off row
 gives the command's figures on extracted parasitics (hold over all three
-corners), and its DRC column the detailed router's own count.
+corners), and its DRC column the detailed router's own count. A routed row
+gives the same figures from the command's timing checks alone.
 
 ==========================  ============  =======  ==========  ========  ========  =====  ============
 Run                         Stage         WNS ns   TNS ns      Hold ns   Overflow  DRC    Area um2
@@ -20,4 +21,7 @@ closure-channels-base       sign-off      -1.084   -36.94      +0.009    0      
 readpath-base               sign-off      -0.863   -59.12      -0.047    0         0      2,476,704
 corner-rc-base              sign-off      -1.233   -75.60      +0.014    0         0      2,496,305
 chol-tap-place              placement     -0.535   -32.24      -0.669    n/a       n/a    2,311,996
+shrink-first                tree          -1.097   -2.713      +0.050    n/a       n/a    2,473,904
+sram-lead-base              sign-off      -0.695   -206.3      +0.010   0         0      2,497,081
+mac-sum-base                routed        -0.590   -12.39      +0.004    0         0      2,486,605
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -13,7 +13,7 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 ![Routed base revision](runs/base_route.png)
 
 The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `corner-rc-base` at commit afaab06.
+Metal5, SRAMs in light green), from run `sram-lead-base` at commit 5508d65.
 
 ## Status
 
@@ -22,43 +22,50 @@ RTL, its reference model, the testbench, coverage and mutants, and the flow
 through global placement run in CI, and `make signoff` builds the routed
 layout and judges it.
 
-The latest whole sign-off ran on the routed layout of commit afaab06, built
-by `make signoff` (run record "Corner wire capacitance and the whole
-sign-off"). Every check of the command ran on it, in both modes and at
-every corner. Routing, antennas, LVS, DRC (no violation of the kit's 862
-rules; density not checked), parasitics, corners, placement, the grid,
-macros, equivalence with the RTL and the synthesized netlist, crossings,
-power (39.5 mW), IR drop, the SDC checks, gate simulation, size, structure,
-the bench, coverage, mutants and the goals passed, and so did the
-project's routed floorplan check and its scan shift and reset simulations.
-Hold is met at every corner. Setup misses by 1.233 ns on 277 endpoints: 51
-in the solver, 153 in the MAC lanes, 71 in the trellis and 2 in the sample
-buffer. Five trellis clock pins in an east pocket have 186 ps of slew at
-the typical corner against 150, two clock nets drive 16 loads against 8,
-and 40 pins at the slow corner are over the slew limit and 40 over the
-capacitance limit. The routed ECO stays switched off. `signoff/pending`
-lists every open miss with its figure and run.
+The latest whole sign-off ran on the routed layout of the solver's tap
+register, built by `make signoff` from a clean build folder with the flow of
+commit 5508d65 (run record "SRAM lead at placement and the tap register's
+routed sign-off"). Every check of the command ran on it, in both modes and
+at every corner, except the lock, which that checkout did not have beside it
+(the lock check passed on its own from this one). DRC found no violation
+(density not checked, SRAM insides not checked). Routing, antennas, LVS,
+parasitics, corners, placement, the grid, macros, equivalence with the RTL
+and the synthesized netlist, crossings, power (39.1 mW), IR drop (0.11% on
+the worse rail), the SDC checks, gate simulation, size, structure, the
+bench, coverage, mutants and the goals passed, and so did the project's
+routed floorplan check and its scan shift and reset simulations. Hold is met
+at every corner. Setup misses by 0.695 ns on 1,004 endpoints (720 in the
+solver, 78 in the trellis and 206 in the MAC array), one trellis clock pin
+has 167.5 ps of slew at the typical corner against 150, and 12 pins at the
+slow corner are over the slew limit and 12 over the capacitance limit, with
+SRAM data pins over their limits at the typical and fast corners.
+`signoff/pending` lists every open miss with its figure and run.
 
-The worst path of this layout and of the one before it runs from the
-solver's conversion flag through the tap select and the tap's conversion
-into the multiplier operand, about 8 ns of logic in one cycle. Commit
-e1b7974, merged at 6153dd5, registers the tap select a cycle ahead with no
-cycle added to the schedule. It took the placed WNS from -0.933 to
--0.535 ns (the same on six and eight threads), with the worst path
-now on the sample buffer's SRAM read, and the bench, coverage and mutants
-gave the same figures. No routed layout of it has been built yet. The
-global-route repair of its first build stopped with GRT-0228; with buffer
-removal switched off in that repair, as the flow now does, the repair ran
-through and the global route read -1.272 ns against -1.813 for afaab06,
-and that build was stopped before detailed routing. The clock
-split that left the two fanout misses is fixed in the flow (commit
-4b791bc), also not yet in a routed layout.
+Two RTL changes for timing followed the freeze at ea8dd09, each with the
+bench bit-exact (burst 10,382 cycles), coverage passed and the same three
+mutant survivors. The solver's tap register (e1b7974) took the solver's
+conversion path off the worst list. The MAC lane sum became a Brent-Kung
+carry tree with kept nodes (095750f), since synthesis had folded the 32-bit
+addition into a 35-gate chain. Routed with the same flow (run `mac-sum-base`,
+timing and electrical checks only), that RTL misses setup by 0.590 ns on
+70 endpoints (6 in the sample buffer's read select, 44 in the trellis, 20
+in the MAC array), with hold met and a clock-pin slew of 148.3 ps at the
+typical corner; the SRAM output pins still exceed their capacitance limit
+(86.4 fF against 64). No whole sign-off of that RTL has been run.
 
-RTL freeze is declared at commit ea8dd09, and the solver's tap register
-above is the only change since, made for the worst setup path of two routed
-sign-offs. The routed die is 2,794.56 x 1,750.14 um (4.891 mm2) with a core
-of 4.815 mm2, 51.8% used (run `corner-rc-base`, afaab06). The shrink
-revision is not started.
+Placement now models the SRAM clock branch's lead as a latency of -0.9 ns
+on the SRAM clock pins. With it the placed WNS is -0.396 ns for the
+tap-register RTL (run `sram-lead-base`, commit bf7d1fd, eight threads) and
++0.004 ns for the MAC change (run `mac-sum-base`, commit 095750f, four
+threads), against -0.535 ns without it. A removal of mouth buffers whose
+driver sits in their own pocket was tried and taken out again (run record
+"First build of the shrink revision"), so such chains of mouth and repair
+buffers remain.
+
+The shrink revision has been placed and taken through the tree stage once
+(run `shrink-first`: 54% placed, -1.097 ns after the tree), and it has no
+routed layout. The routed base die is 2,794.56 x 1,750.14 um (4.891 mm2)
+with a core of 4.815 mm2 (run `sram-lead-base`).
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -77,16 +84,18 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -1.233 ns, TNS -75.60 ns, 277 endpoints | `corner-rc-base`, afaab06 |
-| Hold, slow and fast corners | >= 0 | routed +0.014 ns, met at every corner | `corner-rc-base`, afaab06 |
-| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +20.19 ns from `ring_in_valid`, the least among the ring paths | `corner-rc-base`, afaab06 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, afaab06 and e1b7974 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, afaab06 and e1b7974 |
-| Utilization, base | 50% routed | 51.8% routed (core 4.815 mm2, die 4.891 mm2) | `corner-rc-base`, afaab06 |
-| Utilization, shrink | 56% routed | not built | |
-| Static IR drop | <= 3% per rail | 0.085% (1.03 mV) on the worse rail at 39.5 mW | `corner-rc-base`, afaab06 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.695 ns, TNS -206.3 ns, 1,004 endpoints | `sram-lead-base`, 5508d65 |
+| Same, MAC change | 8.333 ns, WNS >= 0 | routed WNS -0.590 ns, TNS -12.39 ns, 70 endpoints (timing checks only) | `mac-sum-base`, 095750f |
+| Hold, all corners | >= 0 | routed +0.010 ns, met at every corner | `sram-lead-base`, 5508d65 |
+| Placed WNS, slow corner, func | >= -0.42 ns | -0.396 ns (SRAM lead modelled) | `sram-lead-base`, bf7d1fd |
+| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.60 ns from `ring_in_valid`, the least among the ring port paths | `sram-lead-base`, 5508d65 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 095750f |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 095750f |
+| Utilization, base | 50% routed | 51.9% routed (core 4.815 mm2, die 4.891 mm2) | `sram-lead-base`, 5508d65 |
+| Utilization, shrink | 56% routed | 54% placed, not routed | `shrink-first`, 6e14d95 |
+| Static IR drop | <= 3% per rail | 0.11% (1.29 mV) on the worse rail at 39.1 mW | `sram-lead-base`, 5508d65 |
 | Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
-| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, afaab06 and e1b7974 |
+| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, 5508d65 and 095750f |
 
 ## Layout of the repository
 
