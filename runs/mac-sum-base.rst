@@ -24,6 +24,11 @@ propagate nodes kept, the tree reaches the flow's ABC node by node.
 Stages
 ------
 
+A rehearsal of CI on a clean checkout of commit e464e39 placed the same
+netlist on eight threads and gave the same figures as the four-thread
+placement below (+0.004 ns, TNS 0, 2,306,517 um2); its ``make test``
+passed in 1,665 s.
+
 The table sets the two builds side by side. Both placed the same netlist
 apart from the lane sum, with the SRAM lead modelled at placement.
 

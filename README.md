@@ -57,7 +57,9 @@ Placement now models the SRAM clock branch's lead as a latency of -0.9 ns
 on the SRAM clock pins. With it the placed WNS is -0.396 ns for the
 tap-register RTL (run `sram-lead-base`, commit bf7d1fd, eight threads) and
 +0.004 ns for the MAC change (run `mac-sum-base`, commit 095750f, four
-threads), against -0.535 ns without it. A removal of mouth buffers whose
+threads, and the same on eight in a rehearsal of CI on a clean checkout of
+commit e464e39, whose `make test` passed in 1,665 s), against -0.535 ns
+without it. A removal of mouth buffers whose
 driver sits in their own pocket was tried and taken out again (run record
 "First build of the shrink revision"), so such chains of mouth and repair
 buffers remain.
@@ -87,7 +89,8 @@ figures. Each figure names the run and the commit that made it.
 | Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.695 ns, TNS -206.3 ns, 1,004 endpoints | `sram-lead-base`, 5508d65 |
 | Same, MAC change | 8.333 ns, WNS >= 0 | routed WNS -0.590 ns, TNS -12.39 ns, 70 endpoints (timing checks only) | `mac-sum-base`, 095750f |
 | Hold, all corners | >= 0 | routed +0.010 ns, met at every corner | `sram-lead-base`, 5508d65 |
-| Placed WNS, slow corner, func | >= -0.42 ns | -0.396 ns (SRAM lead modelled) | `sram-lead-base`, bf7d1fd |
+| Placed WNS, slow corner, func | >= -0.42 ns | +0.004 ns, TNS 0 (SRAM lead modelled; eight threads, the same as on four) | clean checkout of e464e39, `make test` |
+| Same, tap-register RTL | >= -0.42 ns | -0.396 ns (SRAM lead modelled) | `sram-lead-base`, bf7d1fd |
 | Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.60 ns from `ring_in_valid`, the least among the ring port paths | `sram-lead-base`, 5508d65 |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 095750f |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 095750f |
