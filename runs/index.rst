@@ -22,6 +22,6 @@ readpath-base               sign-off      -0.863   -59.12      -0.047    0      
 corner-rc-base              sign-off      -1.233   -75.60      +0.014    0         0      2,496,305
 chol-tap-place              placement     -0.535   -32.24      -0.669    n/a       n/a    2,311,996
 shrink-first                tree          -1.097   -2.713      +0.050    n/a       n/a    2,473,904
-sram-lead-base              sign-off      -0.695   -206.3      +0.010   0         0      2,497,081
+sram-lead-base              sign-off      -0.695   -206.3      +0.010    0         0      2,497,081
 mac-sum-base                routed        -0.590   -12.39      +0.004    0         0      2,486,605
 ==========================  ============  =======  ==========  ========  ========  =====  ============

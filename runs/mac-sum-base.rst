@@ -41,7 +41,7 @@ Tree after repair, WNS / TNS   -0.403 / -48.02        -0.036 / -0.187
 Global route, WNS / TNS        -1.110 / -1,065        -0.737 / -92.38
 Routed, WNS / TNS ns           -0.695 / -206.3        -0.590 / -12.39
 Failing endpoints, routed      1,004                  70
-Hold, routed                   met                    +0.004 ns (fast)
+Hold, routed                   +0.010 ns (fast)       +0.004 ns (fast)
 Clock-pin slew, typical        167.5 ps               148.3 ps
 Area after global route, um2   2,495,095              2,484,455
 =============================  =====================  =====================

@@ -20,12 +20,11 @@ Tree, before repair            -1.148    -70.67    -0.239
 Tree, after repair             -1.097    -2.713    +0.050    2,473,904
 =============================  ========  ========  ========  ==========
 
-Placement used 54% of the core (the base revision's placement of the
-same RTL used 48%). Its one failing endpoint is an SRAM input, from the
-sequencer's ``pack_carrier`` register into the sample buffer's fourth
-SRAM, which the
-SRAM lead modelled at placement (section 11.4 of the specification) makes
-0.9 ns tighter.
+Placement used 54% of the core (the base revision's placement of the same
+RTL used 48%). Its one failing endpoint is an SRAM input, from the
+sequencer's ``pack_carrier`` register into the sample buffer's fourth SRAM,
+which the SRAM lead modelled at placement (section 11.4 of the
+specification) makes 0.9 ns tighter.
 
 After the tree, the worst path is the sample buffer's read select, which
 leaves its pocket through a ``nand4_1`` with 2.56 ns of slew and then runs
@@ -52,10 +51,12 @@ output whose register drives 0.28 pF without setup repair.
 
 The removal was added to placement and the tree stage at commit 86d28e4
 and taken out again. Rewiring the database by hand left the timer with
-stale pins, and a placement of the solver-adder RTL crashed in the next
+stale pins, and a placement of a later RTL, with the solver multiplier's
+sums as kept carry trees (not on the main line), crashed in the next
 ``repair_design`` (signal 11 in ``dbNetwork::findFlatDbNet``) after eight
 removals. Done with ``remove_buffers`` after fresh parasitics, the same
-placement ran through, but its WNS was -0.605 ns on one sample-buffer
-read path, and no build compared it with and without the removal on the
-same RTL. The flow therefore keeps the mouth buffers as they are, and the
-chains stay open for the shrink revision.
+placement ran through with a WNS of -0.605 ns (TNS -0.620) on one
+sample-buffer read path, and without the removal it gave the same WNS
+(TNS -1.613), so the removal did not decide that figure. No tree stage
+has compared the two on one RTL, so the flow keeps the mouth buffers as
+they are, and the chains stay open for the shrink revision.

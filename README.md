@@ -53,16 +53,15 @@ in the MAC array), with hold met and a clock-pin slew of 148.3 ps at the
 typical corner; the SRAM output pins still exceed their capacitance limit
 (86.4 fF against 64). No whole sign-off of that RTL has been run.
 
-Placement now models the SRAM clock branch's lead as a latency of -0.9 ns
-on the SRAM clock pins. With it the placed WNS is -0.396 ns for the
+Placement now models the SRAM clock branch's lead as a latency of -0.9 ns on
+the SRAM clock pins. With it the placed WNS is -0.396 ns for the
 tap-register RTL (run `sram-lead-base`, commit bf7d1fd, eight threads) and
 +0.004 ns for the MAC change (run `mac-sum-base`, commit 095750f, four
 threads, and the same on eight in a rehearsal of CI on a clean checkout of
 commit e464e39, whose `make test` passed in 1,665 s), against -0.535 ns
-without it. A removal of mouth buffers whose
-driver sits in their own pocket was tried and taken out again (run record
-"First build of the shrink revision"), so such chains of mouth and repair
-buffers remain.
+without it. A removal of mouth buffers whose driver sits in their own pocket
+was tried and taken out again (run record "First build of the shrink
+revision"), so such chains of mouth and repair buffers remain.
 
 The shrink revision has been placed and taken through the tree stage once
 (run `shrink-first`: 54% placed, -1.097 ns after the tree), and it has no
