@@ -9,6 +9,7 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_256x16.sv",
     "rtl/smp_buffer.sv",
+    "rtl/prefix_adder.sv",
     "rtl/mac_lane.sv",
     "rtl/mac_array.sv",
     "rtl/sf_mul.sv",

@@ -1378,3 +1378,30 @@ Lane cell area, um2                  37,710      40,049
 
 The kept nodes carry buffers out of synthesis, which the floorplan stage
 removes with the others.
+
+13.6  Solver multiplier sums
+----------------------------
+
+The carry tree is one adder module with a width parameter and a carry
+input, and the lane sum is its 32-bit instance. The solver's multiplier
+uses the same module for the sums of its second stage: the 13-bit lower
+part and the 14-bit upper part for either carry. Written as additions,
+these came out of synthesis as ripple chains, and the upper sum was about
+2.8 ns of the routed solver paths from the half products into the
+multiplier's own operands, which missed setup by up to 0.695 ns on about
+720 endpoints. Both widths in use, 14 and 32 bits, are proven equal to the
+addition with its carry by a SAT proof among the unit tests.
+The multiplier alone, synthesized and timed at the slow corner without
+wires, gives the figures below.
+
+===================================  ==========  ==========
+Item                                 Addition    Carry tree
+===================================  ==========  ==========
+Half product to result, ns           5.20        3.24
+Cells on the path                    31          15
+Multiplier cell area, um2            35,383      36,038
+===================================  ==========  ==========
+
+The delays are taken with the synthesis buffers removed, as for the lane.
+Both paths then drive the result's carry select at a fanout near 30
+without buffers, which is about 1.5 ns of either figure.

@@ -116,49 +116,17 @@ module mac_lane (
   end
 
   // ------------------------------------------------------------ lane sum --
-  // Brent-Kung carry tree over bits 30:0, four steps up and four down. Its
-  // nodes are kept, because the abc passes of synthesis otherwise fold any
-  // adder here into a near-ripple chain about 35 gates deep.
   logic signed [31:0] lane_sum;
   logic signed [31:0] accumulated;
-  logic [31:0]        bit_propagate;
-  logic [8:0][30:0]   group_generate;
-  logic [8:0][30:0]   group_propagate;
 
-  assign bit_propagate      = lane_sum ^ product;
-  assign group_generate[0]  = 31'(lane_sum & product);
-  assign group_propagate[0] = bit_propagate[30:0];
-
-  for (genvar step = 0; step < 8; step++) begin : g_step
-    localparam int Span  = step < 4 ? 1 << step : 1 << (7 - step);
-    localparam int First = step < 4 ? 2 * Span - 1 : 3 * Span - 1;
-
-    for (genvar position = 0; position < 31; position++) begin : g_position
-      localparam bit Node = position >= First && (position - First) % (2 * Span) == 0;
-
-      if (Node) begin : g_generate
-        (* keep *) logic node_generate;
-
-        assign node_generate = group_generate[step][position]
-                             | (group_propagate[step][position] & group_generate[step][position - Span]);
-        assign group_generate[step+1][position] = node_generate;
-      end else begin : g_generate_pass
-        assign group_generate[step+1][position] = group_generate[step][position];
-      end
-
-      // Only groups that stop short of bit 0 need a propagate
-      if (Node && step < 4 && position > First) begin : g_propagate
-        (* keep *) logic node_propagate;
-
-        assign node_propagate = group_propagate[step][position] & group_propagate[step][position - Span];
-        assign group_propagate[step+1][position] = node_propagate;
-      end else begin : g_propagate_pass
-        assign group_propagate[step+1][position] = group_propagate[step][position];
-      end
-    end
-  end
-
-  assign accumulated = bit_propagate ^ {group_generate[8], 1'b0};
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_lane_adder (
+    .a        (lane_sum),
+    .b        (product),
+    .carry_in (1'b0),
+    .sum      (accumulated)
+  );
 
   always_ff @(posedge lane_clk) begin
     lane_sum <= lane_first ? product : accumulated;

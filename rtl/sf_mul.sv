@@ -73,14 +73,30 @@ module sf_mul #(
   logic signed [EXP_BITS-1:0] exp_led [2];
 
   assign low_wide = 36'(low_product);
-  assign sum_low  = {1'b0, low_wide[21:9]} + {1'b0, high_product[12:0]};
+
+  prefix_adder #(
+    .WIDTH (14)
+  ) u_low_adder (
+    .a        ({1'b0, low_wide[21:9]}),
+    .b        ({1'b0, high_product[12:0]}),
+    .carry_in (1'b0),
+    .sum      (sum_low)
+  );
 
   for (genvar carry = 0; carry < 2; carry++) begin : g_carry
     logic [3:0] top;
 
-    assign sum_high[carry] = low_wide[35:22] + high_product[26:13] + 14'(carry);
-    assign product[carry]  = {sum_high[carry], sum_low[12:0], low_wide[8:0]};
-    assign top             = product[carry][35:32] ^ {4{product[carry][35]}};
+    prefix_adder #(
+      .WIDTH (14)
+    ) u_high_adder (
+      .a        (low_wide[35:22]),
+      .b        (high_product[26:13]),
+      .carry_in (1'(carry)),
+      .sum      (sum_high[carry])
+    );
+
+    assign product[carry] = {sum_high[carry], sum_low[12:0], low_wide[8:0]};
+    assign top            = product[carry][35:32] ^ {4{product[carry][35]}};
 
     always_comb begin
       if (top[2]) begin
