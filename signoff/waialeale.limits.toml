@@ -86,3 +86,9 @@ max    = 11000
 [[goal]]
 figure = "bench_min_deadline_slack_cycles"
 min    = 0
+
+# Outline: the base revision's die at 50% utilization, from the routed
+# standard-cell and SRAM area of the frozen RTL (2.487 mm2), 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max    = 5100000
