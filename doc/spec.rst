@@ -398,13 +398,14 @@ metric is built from the ISI table T::
 State metrics are 12 bits wide and computed modulo 4096. ge(a, b) is true
 when (a - b) mod 4096 < 2048, and signed12(x) maps x mod 4096 into
 [-2048, 2047]. The forward recursion stores alpha[k] at address k of the
-forward-metric SRAMs for k = 0 to 147. In a known step, each state whose
-input contradicts the known bit is set 128 below its partner state, which
-holds the computed value::
+forward-metric SRAMs for each k in D, since the backward pass reads no other.
+In a known step, each state whose input contradicts the known bit is set
+128 below its partner state, which holds the computed value::
 
     alpha[0][0] = 0;  alpha[0][s] = 4096 - 128 for s = 1..15
     for k = 0 to 147
-        store alpha[k] at address k
+        if k in D
+            store alpha[k] at address k
         for s' = 0 to 15
             u  = s' & 1
             c0 = alpha[k][p0] + G(k, p0, u)
@@ -761,8 +762,8 @@ reads the other half. Writes and processing reads do not meet on one macro.
 The matched-filter SRAM holds z[k] in bits [15:0] of address k
 (k = 0 to 147) and 0 in the other bits. The forward metrics alpha[k] of step
 k form a 192-bit word at address k, with the metric of state s in bits
-[12s + 11 : 12s]. The word is split over the three forward-metric SRAMs as
-below.
+[12s + 11 : 12s]. Only addresses in D are written. The word is split over
+the three forward-metric SRAMs as below.
 
 ==================  ===========  =======================================
 SRAM                Word bits    States
@@ -771,6 +772,16 @@ SRAM                Word bits    States
 ``u_alpha1``        [127:64]     State 5 bits [11:4], 6 to 9, 10 bits [7:0]
 ``u_alpha2``        [191:128]    State 10 bits [11:8], 11 to 15
 ==================  ===========  =======================================
+
+Going backward, alpha[k] is read in the same cycle as z[k] and registered
+twice, at the macros' pin edge and again before the LLR logic. The second
+register was added because the wire from the east column to the LLR pair
+stage missed setup at the slow corner (run records "MAC lane sum as a kept
+carry tree, routed" and "SRAM lead at placement and the tap register's
+routed sign-off"). Reading one cycle earlier keeps the trellis at 310
+cycles. The first backward read (k = 144) falls in the cycle in which
+alpha[147] would be written, so the port stays free only because known
+steps store nothing.
 
 7.4  LLR and soft-symbol SRAMs
 ------------------------------

@@ -34,9 +34,11 @@ module trellis
   // The ISI table is built in cycles 0 to 10 of the job. Symbols are then
   // read from the matched-filter SRAM for k = 0..147 going forward from
   // cycle 9, and after one idle cycle for k = 147 down to 3 going backward.
-  // Each read carries its direction and k down a tag pipeline:
-  //   stage 1  read in flight (alpha read issued here going backward)
-  //   stage 2  z[k] captured, branch values computed
+  // Going backward, alpha[k] is read from the forward metric SRAMs in the
+  // same cycle as z[k]. Each read carries its direction and k down a tag
+  // pipeline:
+  //   stage 1  reads in flight
+  //   stage 2  z[k] and alpha[k] captured, branch values computed
   //   stage 3  branch values of k and alpha[k] held, ACS weights computed
   //   stage 4  ACS step k
   localparam logic [3:0] TABLE_LAST_STEP = 4'd10;
@@ -146,10 +148,12 @@ module trellis
   logic symbol_clk;
   logic metric_clk;
   logic alpha_clk;
+  logic held_clk;
   logic sum_enable;
   logic metric_enable;
   logic alpha_read;
   logic alpha_pending;
+  logic alpha_loaded;
 
   assign sum_enable = accept || table_building;
   assign metric_enable = accept || stage_valid[4];
@@ -187,6 +191,13 @@ module trellis
     .enable      (alpha_pending),
     .test_enable (scan_en),
     .gated_clk   (alpha_clk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (alpha_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -394,10 +405,10 @@ module trellis
 
   // alpha[k] is copied into a write register at the end of forward step k,
   // so the metric register sees no load from the macro pins. It is written
-  // one cycle later and read back in stage 1 of backward symbol k. The last
-  // write (k = 147) comes one cycle before the first backward read
-  // (k = 144), owing to the idle cycle at the turn, so the single port never
-  // sees both.
+  // one cycle later and read back with z[k] going backward. Known symbols
+  // are never read, so their alpha is not written either. This keeps the
+  // port free at the turn, where the write of k = 147 would otherwise meet
+  // the first backward read (k = 144).
   logic         alpha_write;
   logic         alpha_enable;
   logic [7:0]   alpha_write_k;
@@ -405,10 +416,11 @@ module trellis
   logic [7:0]   alpha_address;
   logic [191:0] alpha_rdata;
   logic [191:0] alpha_word;
+  logic [191:0] alpha_held;
   logic         alpha_copy;
   logic         write_clk;
 
-  assign alpha_copy = stage_valid[4] && !stage_backward[4];
+  assign alpha_copy = stage_valid[4] && !stage_backward[4] && !is_known(stage_k[4]);
 
   clock_gate u_gate_write (
     .clk         (clk),
@@ -430,9 +442,16 @@ module trellis
     alpha_write_word <= metric_word;
   end
 
-  assign alpha_read = stage_valid[1] && stage_backward[1] && !is_known(stage_k[1]);
+  assign alpha_read = read_active && read_backward && !is_known(read_k);
   assign alpha_enable = alpha_write || alpha_read;
-  assign alpha_address = alpha_write ? alpha_write_k : stage_k[1];
+  assign alpha_address = alpha_write ? alpha_write_k : read_k;
+
+  // Single port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(alpha_write && alpha_read));
+    end
+  end
 
   sram_256x64 u_alpha0 (
     .clk   (clk),
@@ -464,13 +483,21 @@ module trellis
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha_pending <= 1'b0;
+      alpha_loaded <= 1'b0;
     end else begin
       alpha_pending <= alpha_read;
+      alpha_loaded <= alpha_pending;
     end
   end
 
   always_ff @(posedge alpha_clk) begin
     alpha_word <= alpha_rdata;
+  end
+
+  // alpha_word stays beside the macros. The copy below gives the wire to
+  // the LLR pair stage a cycle of its own.
+  always_ff @(posedge held_clk) begin
+    alpha_held <= alpha_word;
   end
 
   // --------------------------------------------------------------------------
@@ -487,7 +514,7 @@ module trellis
     .scan_en      (scan_en),
     .symbol_valid (symbol_valid),
     .symbol_k     (stage_k[3]),
-    .alpha        (alpha_word),
+    .alpha        (alpha_held),
     .branch       (branch_lead_word),
     .beta         (metric_word),
     .llr_valid    (llr_valid),

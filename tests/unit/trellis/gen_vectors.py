@@ -6,8 +6,8 @@
 
 The expected values come from the project's reference model of the trellis.
 Every record holds one job: the ISI taps, the training sequence code,
-z[0..147], the 116 LLRs in output order and the 148 alpha words that the
-forward pass stores.
+z[0..147], the 116 LLRs in output order and the 148 alpha words of the
+forward pass, of which the bench compares the 116 that are stored.
 
 The output file is generated; it belongs under build/, never in the tree.
 """

@@ -188,10 +188,13 @@ module trellis_tb;
     end
   endtask
 
-  // Forward metrics kept in the three alpha SRAMs
+  // Forward metrics kept in the three alpha SRAMs, for unknown symbols only
   task automatic check_alpha(input int index);
     logic [63:0] stored;
     for (int k = 0; k < SYMBOLS; k++) begin
+      if (waialeale_pkg::is_known(8'(k))) begin
+        continue;
+      end
       for (int part = 0; part < 3; part++) begin
         case (part)
           0: stored = dut.u_alpha0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[k];
