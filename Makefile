@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place route signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan gplace place route signoff ci-flow check-floorplan check-floorplan-fault prove-adder prove-adder-fault \
         check-scan size picture early test test-function clean FORCE
 all: place
 
@@ -67,7 +67,8 @@ floorplan_INPUT = $(SYNTH_RESULTS)/1_synth.odb
 macros_INPUT    = $(BUILD)/floorplan.odb
 pins_INPUT      = $(BUILD)/macros.odb
 grid_INPUT      = $(BUILD)/pins.odb
-place_INPUT     = $(BUILD)/grid.odb flow/pockets.tcl
+gplace_INPUT    = $(BUILD)/grid.odb flow/sram_edge.tcl
+place_INPUT     = $(BUILD)/gplace.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
@@ -89,7 +90,8 @@ $(BUILD)/floorplan.stamp: | $(SYNTH_RESULTS)/1_synth.odb
 $(BUILD)/macros.stamp: | $(BUILD)/floorplan.odb
 $(BUILD)/pins.stamp: | $(BUILD)/macros.odb
 $(BUILD)/grid.stamp: | $(BUILD)/pins.odb
-$(BUILD)/place.stamp: | $(BUILD)/grid.odb
+$(BUILD)/gplace.stamp: | $(BUILD)/grid.odb
+$(BUILD)/place.stamp: | $(BUILD)/gplace.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb
@@ -103,6 +105,7 @@ $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/fill.odb
 .PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.stamp
 
 floorplan: $(BUILD)/grid.odb
+gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 
 # ------------------------------------------------------------------- GDS --
@@ -150,13 +153,14 @@ signoff: route
 	signoff run signoff/waialeale.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
-check-floorplan: $(BUILD)/place.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place.def
+# The globally placed design, as CI builds it
+check-floorplan: $(BUILD)/gplace.odb
+	python3 scripts/check_floorplan.py $(BUILD)/gplace.def
 
 # The check must fail, on that pin, for the placed design with one west pin
 # moved to the north edge.
-check-floorplan-fault: $(BUILD)/place.odb
-	python3 scripts/move_pin.py $(BUILD)/place.def $(BUILD)/fault_pin_north.def smp_valid north
+check-floorplan-fault: $(BUILD)/gplace.odb
+	python3 scripts/move_pin.py $(BUILD)/gplace.def $(BUILD)/fault_pin_north.def smp_valid north
 	! python3 scripts/check_floorplan.py $(BUILD)/fault_pin_north.def > $(BUILD)/fault_pin_north.txt
 	grep "^FAIL  pin smp_valid " $(BUILD)/fault_pin_north.txt
 
@@ -165,26 +169,35 @@ check-floorplan-fault: $(BUILD)/place.odb
 check-scan: $(BUILD)/scan.odb
 	python3 scripts/check_floorplan.py --stitched $(BUILD)/scan.def
 
-# Core outline from the scan netlist of the floorplan stage
-size: build/base/floorplan.odb
-	python3 scripts/size_core.py build/base/reports/floorplan_cells.txt
+# Core outline from the scan netlist and the placed design
+size: build/base/place.odb
+	python3 scripts/size_core.py build/base/reports/floorplan_cells.txt build/base/reports/place_summary.txt
 
 picture: $(BUILD)/final.odb
 	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/$(VARIANT)_route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -gui flow/picture.tcl
 
-early: $(BUILD)/place.odb
-	signoff run signoff/waialeale.toml -D variant=$(VARIANT) --early $(BUILD)/place.odb
+early: $(BUILD)/gplace.odb
+	signoff run signoff/waialeale.toml -D variant=$(VARIANT) --early $(BUILD)/gplace.odb
 
-ci-flow: place check-floorplan check-floorplan-fault
+# CI's flow ends at global placement. The repairs belong to make place.
+ci-flow: gplace check-floorplan check-floorplan-fault
 
 # ------------------------------------------------------------------- test --
 # The landing checks: the sign-off's function checks on the RTL, the flow
 # through global placement with its own checks, and the early sign-off of
 # the placed database.
-test-function:
+test-function: prove-adder prove-adder-fault
 	python3 model/selftest.py
 	signoff run signoff/waialeale.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The carry-tree adder against plain addition, and the same proof against
+# an addition that drops the carry, which must fail
+prove-adder:
+	tests/unit/adder/prove.sh
+
+prove-adder-fault:
+	! REFERENCE=tests/unit/adder/faulty_adder.sv WIDTHS=14 tests/unit/adder/prove.sh
 
 test: test-function ci-flow early reset-sim reset-sim-fault
 

@@ -375,3 +375,57 @@ faults below. No case gave a different phase at the write than at the read.
      - The input register loads only accepted beats, through its own clock
        gate.
      - ``power`` on the bench's activity; bench runs bit-exact
+
+6  Faults found by the routed sign-off runs
+==========================================
+
+The whole sign-off of the tap register's layout (run record "SRAM lead at
+placement and the tap register's routed sign-off") and the routed timing of
+the MAC change (run record "MAC lane sum as a kept carry tree, routed")
+showed the faults of the plan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The outline was sized on a growth of 20% from the scan netlist to the
+       routed design. The routed base came out at 51.9% of its core, and the
+       floorplan check's routed window of 2.5 points would have passed up to
+       52.5%.
+     - moderate
+     - The core is sized from the placed design plus the growth measured
+       from placement to routing (15.1% of the scan netlist's logic), and
+       the routed utilization is held to within one point of the target
+       (Specification, section 13.1).
+     - routed floorplan check, run ``edge-base``
+   * - The rule that each A_DOUT bus goes straight into a flop at the
+       macro's pin edge was left to the global placer, which put the sample
+       buffer's capture flops outside their channel. The routed A_DOUT wire
+       reached 86.4 fF against the pin's 64 fF, the capture flops drove
+       330 fF, and the read select missed setup by 0.590 ns.
+     - serious
+     - The capture flops, and a buffer at each SRAM input pin that logic
+       drives, are placed along the pin edge before global placement
+       (Specification, section 11.2).
+     - sign-off ``electrical`` and ``slack``, run ``edge-base``
+   * - SRAM data inputs were driven straight from registers that also fed
+       other SRAMs, across pockets, and A_DIN slew at the typical corner was
+       0.559 ns against the pin's 0.476 ns.
+     - moderate
+     - Each such input pin has its own buffer beside it (same fix as the
+       row above).
+     - sign-off ``electrical`` at the typical corner, run ``edge-base``
+   * - A net driven from inside one pocket to loads in another was buffered
+       only at the loads' mouth, so its wire, and every repair buffer on it,
+       ran straight across the SRAM column. Each repair then made new
+       crossing nets, and the last split left a 4.4 ns slew on the sample
+       buffer's read select (-3.9 ns placed).
+     - serious
+     - Such a net also gets a buffer at its driver's own mouth, and repair
+       and split alternate until a split inserts nothing (Specification,
+       section 11.2).
+     - placement report, run ``edge-base``

@@ -955,11 +955,11 @@ coordinates. Section 13.1 derives the sizes, which are listed below.
 =========  ======================  ======================  ====  ===========
 Revision   Core (um)               Die (um)                Rows  Utilization
 =========  ======================  ======================  ====  ===========
-base       2,775.36 x 1,735.02     2,794.56 x 1,750.14     459   50%
-shrink     2,775.36 x 1,549.80     2,794.56 x 1,564.92     410   56%
+base       2,800.80 x 1,753.92     2,820.00 x 1,769.04     464   50%
+shrink     2,800.80 x 1,568.70     2,820.00 x 1,583.82     415   56%
 =========  ======================  ======================  ====  ===========
 
-A row holds 5,782 sites of 0.48 um. The shrink removes 49 rows (185.22 um).
+A row holds 5,835 sites of 0.48 um. The shrink removes 49 rows (185.22 um).
 No pin or macro of the block lies in that strip in either revision.
 
 11.2  Macro columns
@@ -1074,8 +1074,8 @@ boundaries and the pin-edge alignment round each up.
    * - ``u_llr0`` to ``u_llr1``, side by side
      - 40.00
 
-The highest macro ends at 1,255.62 um, 301.74 um below the shrink's north
-core edge at 1,557.36 um. Each sample pair is one buffer half, so writes and
+The highest macro ends at 1,255.62 um, 320.64 um below the shrink's north
+core edge at 1,576.26 um. Each sample pair is one buffer half, so writes and
 processing reads use different channels.
 
 No row is left within 10 um of a macro (the macro halo), which keeps
@@ -1102,7 +1102,19 @@ buffers, clock nets included. The routing stage stops on any net that still
 joins two pockets, and inserts them again after its own repair. A channel
 carries the signals of its two SRAMs out of its mouth on Metal3 and Metal5,
 about 270 in the busiest channel, so the global router's reserve is 0.1 on
-Metal3 and none on Metal5.
+Metal3 and none on Metal5. Metal2 keeps a reserve of 0.65 and Metal4 one
+of 0.15, because a crowded Metal2 slows detailed routing most.
+
+Before global placement, each SRAM data output's capture flop and a
+buffer for each input pin that logic drives are placed on the three rows
+of the band along the SRAM's pin edge, as near their pins as the rows
+allow (440 flops and 562 buffers), and held there while the rest is
+placed. A capture flop placed by the global placer alone could land
+outside its channel, and the routed wire from an A_DOUT pin then reached
+86 fF against the pin's limit of 64 fF (run record "MAC lane sum as a kept
+carry tree, routed"). After global placement, tie cells of one kind
+whose pins lie in one 30 um square share one cell, up to eight pins, which
+removes about 5,700 of the 9,758 tie cells.
 
 11.3  Pins
 ----------
@@ -1266,27 +1278,29 @@ RM_IHPSG13_1P_256x16_c2_bm_bist   11.9         15.4         0.33 uW
 13.1  Core area
 ---------------
 
-The core is sized from the scan netlist that the floorplan stage reports at
-LANES = 7 (run record "Placement of the base revision at seven lanes").
-``make size`` derives the outline as below.
+The core is sized from the placed design and the growth measured from
+placement to the routed layout. In run ``mac-sum-base`` the clock tree, the
+global-route repairs and the antenna diodes added 180,088 um2, 15.1% of the
+scan netlist's 1.195 mm2 of logic. ``make size`` derives the outline from
+the scan netlist's report and the placement stage's summary, here from a
+placement of that run's netlist with the SRAM pin cells and shared ties of
+section 11.2, as below.
 
 ==============================================  ==============
 Item                                            Area
 ==============================================  ==============
-Scan netlist, 73,777 cells                      1.148 mm2
-Clock tree and repair, 20%                      0.230 mm2
-Standard cells                                  1.378 mm2
-Macros (section 13.2)                           1.029 mm2
-Core at 50%                                     4.815 mm2
-Core at 56%                                     4.299 mm2
+Placed design, SRAMs included                   2.271 mm2
+Tree, repair and diodes, 15.1% of the logic     0.180 mm2
+Routed estimate                                 2.451 mm2
+Core at 50%                                     4.903 mm2
 ==============================================  ==============
 
-At 1.6 to 1, 4.815 mm2 gives a width of 2,775.6 um, which is cut to 5,782
-sites of 0.48 um (2,775.36 um). The heights are rounded up to whole rows of
-3.78 um, 459 rows (1,735.02 um) for the base and 410 rows (1,549.80 um) for
-the shrink, which give 50.0% and 56.0%. The placed base design stood at
-47.2% before the clock tree. The routed area replaces the 20% allowance
-after the first full pass.
+At 1.6 to 1 the width is cut to 5,835 sites of 0.48 um (2,800.80 um). The
+base height is rounded up to 464 rows of 3.78 um (1,753.92 um), 49.9%, and
+the shrink's is the base's times 50/56, rounded up to 415 rows
+(1,568.70 um), 55.8%. With the margins of 9.60 and 7.56 um the base die is
+2,820.00 x 1,769.04 um (4.989 mm2). The first outline was sized on an
+allowance of 20% from the scan netlist, and its routed base stood at 51.9%.
 
 13.2  Macros and channels
 -------------------------
@@ -1304,7 +1318,7 @@ Total                                                 10     1.029 mm2
 
 The west column is 784.48 um wide and 947.34 um high, four macros, two
 channels and one back-to-back gap. The east column is as wide and 799.18 um
-high. The centre column keeps 2,775.36 - 2 x 784.48 = 1,206.40 um.
+high. The centre column keeps 2,800.80 - 2 x 784.48 = 1,231.84 um.
 
 A channel takes the signals of two macros east or west along its length.
 The floorplan stage lays the horizontal tracks of Metal3 and Metal5 at the

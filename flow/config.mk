@@ -52,12 +52,12 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # -------------------------------------------------------------- floorplan --
-# The core holds the SRAMs and 1.2 times the scan netlist's logic at 50% in
-# the base and 56% in the shrink (scripts/size_core.py). The shrink keeps the
-# width and the south-west origin and loses a strip at the north edge.
-CORE_WIDTH         = 2775.36
-CORE_HEIGHT_base   = 1735.02
-CORE_HEIGHT_shrink = 1549.80
+# The core holds the placed design and the growth measured from placement
+# to routing at 50% in the base (scripts/size_core.py). The shrink keeps the
+# width and the south-west origin, and its height is the base's times 50/56.
+CORE_WIDTH         = 2800.80
+CORE_HEIGHT_base   = 1753.92
+CORE_HEIGHT_shrink = 1568.70
 CORE_MARGIN_X      = 9.60
 CORE_MARGIN_Y      = 7.56
 

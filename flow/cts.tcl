@@ -257,11 +257,17 @@ pockets::keep signal sg13g2_buf_4
 # The signal mouth buffers drive, and are driven over, wires that no repair
 # has seen: the routed layout of commit 4861d36 missed the slew limit by
 # 1.16 ns at a mouth buffer's input. Those nets are repaired, and any net
-# that the repair makes to join two pockets gets its own mouth buffer.
-estimate_parasitics -placement
-repair_design
-detailed_placement
-pockets::keep signal sg13g2_buf_4
+# that the repair makes to join two pockets gets its own mouth buffer, so
+# repair and split alternate until a split inserts nothing.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffer_removal
+  detailed_placement
+  if {![pockets::keep signal sg13g2_buf_4]} {
+    break
+  }
+}
 check_placement -verbose
 global_connect
 

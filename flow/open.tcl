@@ -162,3 +162,14 @@ proc remove_rebuffer_chains {} {
   }
   utl::info FLW 80 "[llength $names] rebuffer cells removed from chains"
 }
+
+# The tree stage clocks the SRAMs from a branch of their own, ahead of the
+# registers: at the slow corner the tap-register build's SRAM pins were
+# 1.47 ns ahead of the registers' mean and 0.95 ns ahead of the earliest
+# register. With ideal clocks the read paths would be judged without that
+# lead and steer the placer, so placement models it as an ideal latency, a
+# little under the smaller figure. The tree stage reads the constraints
+# afresh and propagates the clocks, which drops it.
+proc model_sram_lead {} {
+  set_clock_latency -0.9 [get_pins */A_CLK]
+}

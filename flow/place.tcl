@@ -1,20 +1,12 @@
 # ============================================================================
-# place.tcl : global placement, design repair and legalization
+# place.tcl : port buffers, pocket mouths, repair and legalization
 # ============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
-open_stage $::env(STAGE_DIR)/grid.odb
+open_stage $::env(STAGE_DIR)/gplace.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ------------------------------------------------------------- SRAM lead --
-# The tree stage clocks the SRAMs from a branch of their own, ahead of the
-# registers: at the slow corner the tap-register build's SRAM pins were
-# 1.47 ns ahead of the registers' mean and 0.95 ns ahead of the earliest
-# register. With ideal clocks the read paths would be judged without that
-# lead and steer the placer, so it is modelled here as an ideal latency,
-# a little under the smaller figure. The tree stage reads the constraints
-# afresh and propagates the clocks, which drops it.
-set_clock_latency -0.9 [get_pins */A_CLK]
+model_sram_lead
 
 # ------------------------------------------------------------ entry checks --
 check_macros
@@ -22,9 +14,8 @@ check_constraints
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# ------------------------------------------------------------------ place --
+# ----------------------------------------------------------------- repair --
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # Every data port meets a buffer of its own beside its pin, so that the
 # port's load and drive do not depend on the logic behind it. The clock
@@ -59,12 +50,20 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100 -skip_buf
 detailed_placement
 pockets::keep signal sg13g2_buf_4
 
-# The mouth buffers of the last split drive long wires that no repair has
-# seen yet.
-estimate_parasitics -placement
-repair_design
-detailed_placement
-pockets::keep signal sg13g2_buf_4
+# The mouth buffers of a split drive long wires that no repair has seen
+# yet, and a repair can make a net cross again. With the SRAM capture flops
+# at their pins, five buffers of the last split left a 4.4 ns slew on the
+# sample buffer's read select, -3.9 ns, so repair and split alternate until
+# a split inserts nothing.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+  detailed_placement
+  if {![pockets::keep signal sg13g2_buf_4]} {
+    break
+  }
+}
 check_placement -verbose
 global_connect
 

@@ -211,6 +211,32 @@ proc pockets::split {kind master {tallest 0}} {
   set count 0
   foreach net [crossing $kind] {
     lassign [of_net $net] driver loads
+
+    # A signal driven inside a pocket reaches the rest through a buffer at
+    # its own mouth. Without it, the wire and the repair buffers on it ran
+    # straight across the column, and every repair made new crossing nets.
+    if {$driver ne "" && $kind eq "signal"} {
+      set name "pocket_${driver}_exit_[incr serial]"
+      set buffer [odb::dbInst_create $block $cell $name]
+      lassign [dict get $mouths $driver] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set outside [odb::dbNet_create $block ${name}_net]
+      $outside setSigType [$net getSigType]
+      dict for {pocket moved} $loads {
+        if {$pocket ne $driver} {
+          foreach load $moved {
+            $load disconnect
+            $load connect $outside
+          }
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $outside
+      set net $outside
+      incr count
+    }
+
     foreach pocket [dict keys $loads] {
       if {$pocket eq "" || $pocket eq $driver} {
         continue
@@ -246,13 +272,15 @@ proc pockets::split {kind master {tallest 0}} {
 }
 
 # Splits the crossing nets and legalizes, until none is left or three
-# rounds have passed; the stage fails on a net still crossing.
+# rounds have passed; the stage fails on a net still crossing. Returns the
+# count of buffers inserted.
 proc pockets::keep {kind master} {
+  set inserted 0
   for {set round 0} {$round < 3} {incr round} {
     if {![llength [crossing $kind]]} {
-      return
+      return $inserted
     }
-    split $kind $master
+    incr inserted [split $kind $master]
     detailed_placement
   }
   set left [crossing $kind]

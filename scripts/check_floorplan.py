@@ -149,9 +149,10 @@ def check_utilization(report, design, masters, core, variant, routed):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
     target = UTILIZATION[variant]
-    # Placement leaves room for the tree, scan and repairs; the routed
-    # design is held to the target itself.
-    low, high = (-2.5, 2.5) if routed else (-6.0, 2.0)
+    # Global placement leaves room for the repairs, the tree and antenna
+    # diodes, which added 11.8% to the scan netlist's area in run
+    # mac-sum-base. The routed design is held to the target itself.
+    low, high = (-1.0, 1.0) if routed else (-8.0, 2.0)
     stage = "routed" if routed else "placed"
     report.check(target + low <= percent <= target + high, "utilization",
                  f"{percent:.1f}% of the core (target {target:.0f}%, {stage} window {low:+.1f} to {high:+.1f} points)")

@@ -4,13 +4,18 @@
 # ============================================================================
 
 import argparse
+import re
 from pathlib import Path
 
-# Core outline and TopMetal1 straps, as flow/config.mk and flow/grid.tcl set them
-CORE_X0 = 9.60
-CORE_Y0 = 7.56
-CORE_WIDTH = 2775.36
-CORE_HEIGHT = {"base": 1735.02, "shrink": 1549.80}
+# Core outline from flow/config.mk
+SETTINGS = dict(re.findall(r"^(CORE_\w+)\s*=\s*([\d.]+)\s*$",
+                           (Path(__file__).resolve().parent.parent / "flow/config.mk").read_text(), re.M))
+CORE_X0 = float(SETTINGS["CORE_MARGIN_X"])
+CORE_Y0 = float(SETTINGS["CORE_MARGIN_Y"])
+CORE_WIDTH = float(SETTINGS["CORE_WIDTH"])
+CORE_HEIGHT = {variant: float(SETTINGS[f"CORE_HEIGHT_{variant}"]) for variant in ("base", "shrink")}
+
+# TopMetal1 straps, as flow/grid.tcl sets them
 STRAP_WIDTH = 2.2
 STRAP_PITCH = 75.6
 FIRST_VSS = 13.6

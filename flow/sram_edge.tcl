@@ -1,0 +1,187 @@
+# ============================================================================
+# sram_edge.tcl : capture flops and input buffers at SRAM pins
+# ============================================================================
+#
+# Every SRAM data output goes straight into a flop, and the read leaves
+# under 1 ns of the period for the wire between them. Left to the placer,
+# the capture flops of the sample buffer landed outside their channel, and
+# the routed wire from an A_DOUT pin reached 86 fF against the pin's limit
+# of 64. Each input pin driven by logic gets a buffer of its own, because
+# the routed A_DIN slew at the typical corner was 0.559 ns against 0.476.
+#
+# Before global placement, both kinds are placed on the rows along the
+# SRAM's pin edge, just beyond the halo, each as near its pin as the rows
+# allow, and held there while the rest is placed. Afterwards they may move
+# only as legalization needs, since a dont-touch cell stops repair_design
+# from buffering the net into it.
+
+namespace eval sram_edge {
+  variable rows_used 3
+}
+
+# Rows beside the pin edge of a macro, nearest first, as {y orient x0 x1}
+# in database units, merged over the row pieces that the halos cut.
+proc sram_edge::rows_of {inst} {
+  variable rows_used
+  set box    [$inst getBBox]
+  set facing [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$facing eq "north" && [$row_box yMin] >= [$box yMax]} {
+      set distance [expr {[$row_box yMin] - [$box yMax]}]
+    } elseif {$facing eq "south" && [$row_box yMax] <= [$box yMin]} {
+      set distance [expr {[$box yMin] - [$row_box yMax]}]
+    } else {
+      continue
+    }
+    lappend found [list $distance [$row_box yMin] [$row getOrient] \
+                     [expr {max([$row_box xMin], [$box xMin])}] [expr {min([$row_box xMax], [$box xMax])}]]
+  }
+  set found [lsort -integer -index 0 $found]
+  set rows {}
+  foreach entry $found {
+    lassign $entry distance y orient x0 x1
+    if {[dict exists $rows $y]} {
+      lassign [dict get $rows $y] orient old_x0 old_x1
+      dict set rows $y [list $orient [expr {min($x0, $old_x0)}] [expr {max($x1, $old_x1)}]]
+    } elseif {[dict size $rows] < $rows_used} {
+      dict set rows $y [list $orient $x0 $x1]
+    }
+  }
+  set result {}
+  foreach entry $found {
+    set y [lindex $entry 1]
+    if {[dict exists $rows $y]} {
+      lappend result [list $y {*}[dict get $rows $y]]
+      dict unset rows $y
+    }
+  }
+  return $result
+}
+
+# The pins of one macro that get a cell, as {iterm kind}: A_DOUT bits that
+# go into exactly one flop's data pin, and inputs other than the clock that
+# logic drives.
+proc sram_edge::pins_of {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name eq "A_CLK"} {
+      continue
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend others $other
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    if {[string match A_DOUT* $name]} {
+      if {[llength $others] == 1} {
+        set load [lindex $others 0]
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+          lappend pins [list $iterm capture [$load getInst]]
+        }
+      }
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver ""
+      foreach other $others {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne "" && ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        lappend pins [list $iterm input ""]
+      }
+    }
+  }
+  return $pins
+}
+
+# Places the cells of every SRAM and fixes them. A cell goes on the row and
+# at the free site nearest its pin, the nearer row first when both are as
+# close.
+proc sram_edge::place {buffer_master} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set site   [[lindex [$block getRows] 0] getSite]
+  set pitch  [$site getWidth]
+  set origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+  set count  {capture 0 input 0}
+  set placed {}
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set rows [rows_of $inst]
+    if {![llength $rows]} {
+      utl::error FLW 70 "no row beside the pin edge of [$inst getName]"
+    }
+    set free {}
+    foreach row $rows {
+      lappend free [lindex $row 2]
+    }
+
+    set pins [pins_of $inst]
+    set order {}
+    foreach entry $pins {
+      set pin_box [[lindex $entry 0] getBBox]
+      lappend order [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $entry]
+    }
+
+    foreach item [lsort -integer -index 0 $order] {
+      lassign $item pin_x entry
+      lassign $entry iterm kind cell
+      if {$kind eq "input"} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] \
+                      -buffer_name sram_edge]
+        set cell [sta::sta_to_db_inst $buffer]
+        if {$cell eq "NULL" || [[$cell getMaster] getName] ne $buffer_master} {
+          utl::error FLW 71 "no buffer inserted at $pin_name"
+        }
+      }
+      set width [[$cell getMaster] getWidth]
+
+      # Nearest free site, row by row
+      set best {}
+      for {set index 0} {$index < [llength $rows]} {incr index} {
+        lassign [lindex $rows $index] y orient x0 x1
+        set want [expr {$pin_x - $width / 2}]
+        set x [expr {max($want, [lindex $free $index])}]
+        set x [expr {$origin + (($x - $origin + $pitch - 1) / $pitch) * $pitch}]
+        if {$x + $width > $x1} {
+          continue
+        }
+        set cost [expr {abs($x - $want) + $index}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $index $x $y $orient]
+        }
+      }
+      if {![llength $best]} {
+        utl::error FLW 72 "no free site beside [$inst getName] for [$cell getName]"
+      }
+      lassign $best cost index x y orient
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      lset free $index [expr {$x + $width}]
+      dict incr count $kind
+      lappend placed $cell
+    }
+  }
+  utl::info FLW 73 "placed [dict get $count capture] capture flops and [dict get $count input] input buffers at SRAM pins"
+  return $placed
+}
+
