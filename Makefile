@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan gplace place route signoff ci-flow check-floorplan check-floorplan-fault prove-adder prove-adder-fault \
+.PHONY: all synth floorplan gplace place route views update-views signoff ci-flow check-floorplan check-floorplan-fault prove-adder prove-adder-fault \
         check-scan size picture early test test-function clean FORCE
 all: place
 
@@ -144,12 +144,92 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 route: $(BUILD)/final.gds check-scan
 
+# ------------------------------------------------------------------ views --
+# The hand-off views of a revision, from its routed and filled layout. They
+# build none of the flow: make signoff routes first, and the views fail
+# when the layout is missing. Each session takes two threads, so that the
+# views can be built beside a flow run.
+VIEWS        = $(BUILD)/views
+VIEW_KEPT    = views/$(VARIANT)
+VIEW_CORNERS = slow typ fast
+VIEW_THREADS ?= 2
+ROUTED       = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
+
+VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
+             $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(DESIGN_NAME)_pins.csv
+KEPT_FILES = $(DESIGN_NAME).lef $(notdir $(VIEW_LIBS)) $(DESIGN_NAME)_pins.csv
+
+VIEW_SESSION = openroad -exit -no_init -no_splash -threads $(VIEW_THREADS)
+
+$(VIEWS)/routed.stamp: FORCE
+	@mkdir -p $(VIEWS) $(BUILD)/logs $(BUILD)/reports
+	@$(STAMP) $@ $(ROUTED)
+
+$(VIEWS)/$(DESIGN_NAME).gds: | $(VIEWS)/routed.stamp
+	ln -sf ../final.gds $@
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(VIEWS)/routed.stamp flow/abstract.tcl
+	VIEW_ODB=$(BUILD)/final.odb VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
+	  $(VIEW_SESSION) flow/abstract.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_abstract.log; rm -f $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v; exit 1; }
+
+# One extraction gives the typical corner. The slow and fast corners scale
+# its capacitance by 1.12 and 0.88 through the unit line, as the routing
+# stage and the sign-off command do.
+$(VIEWS)/$(DESIGN_NAME)_typ.spef: $(VIEWS)/routed.stamp flow/extract.tcl
+	EXTRACT_ODB=$(BUILD)/final.odb EXTRACT_SPEF=$@ \
+	  $(VIEW_SESSION) flow/extract.tcl > $(BUILD)/logs/views_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_extract.log; rm -f $@; exit 1; }
+	test "$$(grep -c '^\*C_UNIT 1 PF$$' $@)" -eq 1
+
+$(VIEWS)/$(DESIGN_NAME)_slow.spef: SCALE = 1.12
+$(VIEWS)/$(DESIGN_NAME)_fast.spef: SCALE = 0.88
+$(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef: $(VIEWS)/$(DESIGN_NAME)_typ.spef
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SCALE) PF/' $< > $@
+	test "$$(grep -c '^\*C_UNIT $(SCALE) PF$$' $@)" -eq 1
+
+# write_timing_model counts the clock ports' driving cell into every arc,
+# and the chip applies its own drivers, so the models are written from the
+# functional constraints without set_driving_cell.
+$(VIEWS)/model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -q '^set_driving_cell' $<
+	sed -e '/^set_driving_cell/d' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEWS)/model.sdc flow/views.tcl flow/open.tcl \
+                               scripts/clock_report.tcl $(VIEWS)/routed.stamp
+	VIEW_CORNER=$* VIEW_ODB=$(BUILD)/final.odb VIEW_SPEF=$< VIEW_SDC=$(VIEWS)/model.sdc \
+	  VIEW_LIB=$@ VIEW_REPORTS=$(BUILD)/reports \
+	  $(VIEW_SESSION) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_pins.csv: $(VIEWS)/routed.stamp scripts/pin_table.py
+	python3 scripts/pin_table.py $(BUILD)/final.def $@
+
+.PRECIOUS: $(VIEWS)/%
+
+views: $(VIEW_FILES)
+
+# The LEF, the timing models and the pin table are kept in the repository,
+# and the sign-off command holds them equal to the built ones.
+update-views: views
+	@mkdir -p $(VIEW_KEPT)
+	cp $(addprefix $(VIEWS)/,$(KEPT_FILES)) $(VIEW_KEPT)/
+
 # ----------------------------------------------------------------- signoff --
 # The whole sign-off of the routed block, with the project's own checks of
 # the routed layout and the netlists ahead of it
 signoff: route
 	python3 scripts/check_floorplan.py --stitched --routed $(BUILD)/final.def
 	$(MAKE) --no-print-directory scan-sim scan-sim-fault reset-sim reset-sim-fault
+	$(MAKE) --no-print-directory views
 	signoff run signoff/waialeale.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --

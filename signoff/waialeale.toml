@@ -114,3 +114,16 @@ scheme = "qualified"
 from   = ["u_seq.ack_rdata"]
 to     = ["u_ring.read_data"]
 reason = "register read data, held from before the acknowledge toggle until the next request, and captured in the ring domain on the synchronized toggle"
+
+# --------------------------------------------------------------- hand-off --
+[[rebuilt]]
+committed = "views/$variant/waialeale.lef"
+built     = "build/$variant/views/waialeale.lef"
+
+[[rebuilt]]
+committed = "views/$variant/waialeale_*.lib"
+built     = "build/$variant/views/waialeale_*.lib"
+
+[[rebuilt]]
+committed = "views/$variant/waialeale_pins.csv"
+built     = "build/$variant/views/waialeale_pins.csv"
