@@ -6,17 +6,26 @@ Waialeale-IRC Integration Notes
 ========
 
 Waialeale-IRC is the interference-rejection GMSK equalizer for six carriers
-with two receive antennas. The chip carries two instances for its twelve
+received on two antennas. The chip carries two instances for its twelve
 carriers. Each is a flat hard block in IHP SG13G2, placed below the EDGE
 equalizer, with its samples entering from the channel filters on the west
 edge and its LLRs leaving toward the channel decoder on the east edge. Each
 instance takes its own position on the register ring.
 
+The block comes in two revisions with the same netlist and the same pins.
+The base revision serves the first stepping of the EDGE equalizer. The
+shrink revision serves the second stepping, whose longer feedback filter
+takes a full-width strip from the block's north edge (section 11).
+
+Measured figures carry the run that gave them. No run has signed off yet,
+so every measured figure below comes from a layout that is not signed off,
+and the views will be rebuilt from the run that signs off.
+
 2  Ports and budgets
 ====================
 
 The ports, their clocks and their budgets are given in the Waialeale-IRC
-Interface, section 1. The ports sit on the edges below.
+Interface, section 1. The groups below sit on the edges shown.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +57,10 @@ Interface, section 1. The ports sit on the edges below.
      -
 
 The budgets are taken from the mean clock arrival at the block's registers,
-so the chip's clock tree must balance the block's insertion delay, which the
-Liberty view gives, against the registers that drive and receive these ports.
-Each input is assumed to be driven by sg13g2_buf_4 and each output to see
-20 fF.
+so the chip's clock tree must balance the block's insertion delay
+(section 4) against the registers that drive and receive these ports. In the
+block's own constraints each input is driven by sg13g2_buf_4 and each
+output sees 20 fF.
 
 ``ts_strobe`` comes from the frame timer across the die, hence its larger
 budget. It must pulse for one cycle 0 to 443 cycles after a timeslot's final
@@ -59,26 +68,132 @@ sample. The block does not stall the west stream outside reset. The decoder
 may stall the east stream, and the stall that a timeslot absorbs without loss
 is given in the Waialeale-IRC Specification, section 6.4.
 
-3  Clocks and resets
-====================
+3  Pins
+=======
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
-other. Both must run whenever either reset is asserted, including at
-power-up.
+The block is a rectangle with its pins on the west, east and south edges and
+none on the north edge. Each pin is a rectangle 1.0 um deep and 0.3 um wide
+at the die edge, on Metal3 at the west and east edges and on Metal2 at the
+south edge. The pins of an edge stand in one row at a fixed pitch, with the
+buses in increasing bit order from south to north and from west to east.
+
+The pin table of each revision gives the centre of every signal pin
+(``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
+um, from the die's south-west corner). The rows below summarize the base
+table of run ``mac-sum-base``. West pins have their centre at x = 0.50 um,
+east pins at x = 2,794.06 um and south pins at y = 0.50 um.
+
+=====================  =====  =======  ====  ===========  ==========================
+Ports                  Side   Layer    Pins  Pitch (um)   Centres (um)
+=====================  =====  =======  ====  ===========  ==========================
+``smp_data[47:0]``     west   Metal3   48    4.2          y = 37.80 to 235.20
+``smp_carrier[2:0]``   west   Metal3   3     4.2          y = 239.40 to 247.80
+``smp_start``          west   Metal3   1                  y = 252.00
+``smp_valid``          west   Metal3   1                  y = 256.20
+``smp_ready``          west   Metal3   1                  y = 260.40
+``scan_in[7:0]``       south  Metal2   8     4.8          x = 1,300.80 to 1,334.40
+``scan_en``            south  Metal2   1                  x = 1,339.20
+``test_mode``          south  Metal2   1                  x = 1,344.00
+``rst_n``              south  Metal2   1                  x = 1,348.80
+``clk``                south  Metal2   1                  x = 1,353.60
+``ts_strobe``          south  Metal2   1                  x = 1,358.40
+``ring_clk``           south  Metal2   1                  x = 1,363.20
+``ring_rst_n``         south  Metal2   1                  x = 1,368.00
+``ring_in_valid``      south  Metal2   1                  x = 1,372.80
+``ring_in[7:0]``       south  Metal2   8     4.8          x = 1,377.60 to 1,411.20
+``ring_out_valid``     south  Metal2   1                  x = 1,416.00
+``ring_out[7:0]``      south  Metal2   8     4.8          x = 1,420.80 to 1,454.40
+``scan_out[7:0]``      south  Metal2   8     4.8          x = 1,459.20 to 1,492.80
+``llr_data[31:0]``     east   Metal3   32    4.2          y = 71.40 to 201.60
+``llr_carrier[2:0]``   east   Metal3   3     4.2          y = 205.80 to 214.20
+``llr_last``           east   Metal3   1                  y = 218.40
+``llr_valid``          east   Metal3   1                  y = 222.60
+``llr_ready``          east   Metal3   1                  y = 226.80
+=====================  =====  =======  ====  ===========  ==========================
+
+The west and east rows are centred on the middle of the south band and the
+south row on the middle of the die, so the y coordinates depend only on the
+core origin and the south band, and the x coordinates of the south and east
+pins follow the die width. Run ``mac-sum-base`` has the earlier outline,
+2,794.56 um wide. The present outline (section 11) is 2,820.00 um wide, so
+the south and east pins of the rebuilt views will stand at other x
+coordinates. The highest pin lies at y = 260.40 um
+in both revisions, far below the shrink's strip.
+
+4  Clocks
+=========
+
+``clk`` runs at 120 MHz (8.333 ns) and ``ring_clk`` at 25 MHz (40 ns), and
+the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
+lead straight into the block's trees, with no buffer at the pin, and the
+chip's clock driver sees the input capacitance below (run
+``mac-sum-base``, from the timing models).
+
+==============  ========  ========  ========
+Pin             slow      typ       fast
+==============  ========  ========  ========
+``clk``         207.4 fF  193.7 fF  180.6 fF
+``ring_clk``    107.3 fF  101.4 fF  96.0 fF
+==============  ========  ========  ========
+
+The insertion delay from each clock pin, measured on the routed layout of
+run ``mac-sum-base``, is listed below. Each figure is the rising-edge
+arrival in ns, midway between the early and the late path, with the
+extracted wires of section 9. The port registers are the registers that
+the stream, strobe, ring and scan ports reach, or are reached from.
+
+================  ============  =====  ======================  ======================  ======================
+Sinks             Clock         Pins   slow (min/mean/max)     typ (min/mean/max)      fast (min/mean/max)
+================  ============  =====  ======================  ======================  ======================
+All registers     ``clk``       9,280  2.663 / 2.945 / 3.142   1.730 / 1.898 / 2.014   1.202 / 1.319 / 1.395
+Port registers    ``clk``       69     2.840 / 2.890 / 3.039   1.831 / 1.870 / 1.963   1.274 / 1.309 / 1.382
+SRAM clock pins   ``clk``       10     0.832 / 0.887 / 0.957   0.561 / 0.599 / 0.649   0.400 / 0.426 / 0.465
+All registers     ``ring_clk``  67     0.600 / 0.658 / 0.708   0.386 / 0.432 / 0.465   0.270 / 0.304 / 0.323
+Port registers    ``ring_clk``  41     0.600 / 0.647 / 0.703   0.386 / 0.425 / 0.461   0.270 / 0.300 / 0.319
+================  ============  =====  ======================  ======================  ======================
+
+The SRAM clock pins have a branch of their own and are clocked ahead of the
+registers, by 2.058 ns at the slow corner, 1.300 ns at the typical and
+0.893 ns at the fast corner, against the registers' mean. Their read
+paths end inside the block, so the lead does not reach the ports. The port
+budgets are referred to the mean arrival over all the block's registers
+(2.945 ns at the slow corner). The chip must clock the registers that face
+the block's ports to that arrival, or count the difference in its own
+timing.
+
+5  Resets
+=========
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low, asserted asynchronously and released through synchronizers inside the
-block. The chip needs no synchronizer for them. Each reset, alone or
-with the other, must be held for at least 240 ns (six ``ring_clk`` periods).
-Either domain can be reset alone while the other runs, with the effects
-given in the Waialeale-IRC Specification, section 9.
+block, so the chip needs no synchronizer for them. Both clocks must run
+whenever either reset is asserted, including at power-up. What each reset
+clears is given in the Waialeale-IRC Specification, section 9.1, and the
+behaviour of the ports during each reset in the Waialeale-IRC Interface,
+section 7.
 
-A core reset cuts a burst that is being sent on the east stream, and the
-decoder must discard a burst that ends without ``llr_last``. The ring
-controller must not send frames while any node is in ring reset, because a
-node takes its first valid beat after the reset as the start of a frame.
+The power-up sequence is as follows:
 
-4  Register ring
+1. Start both clocks and hold ``rst_n`` and ``ring_rst_n`` low, with
+   ``scan_en`` and ``test_mode`` at 0.
+2. Keep both resets low for at least 240 ns (six ``ring_clk`` periods, 29
+   core cycles). The reset of one domain clears the crossing in the other
+   domain through two synchronizers, which takes 193.3 ns at worst.
+3. Release the resets. The core leaves reset at most 25 ns after ``rst_n``
+   rises, and the ring node two or three ``ring_clk`` edges after
+   ``ring_rst_n`` rises.
+4. Send the first ring frame after the ring node has left reset. The node
+   takes the first valid beat after its reset as the start of a frame.
+
+Either domain can be reset alone while the other runs, with the same
+minimum length. A core reset cuts a burst that is being sent on the east
+stream, and the decoder must discard a burst that ends without ``llr_last``.
+While the core is in reset, the ring node forwards frames and refuses those
+for this node with ERR, and it may still refuse a frame up to 120 ns after
+``rst_n`` rises. The ring controller must not send frames while any node is
+in ring reset.
+
+6  Register ring
 ================
 
 The ring node of each block serves a frame when it arrives with DONE at 0
@@ -94,82 +209,185 @@ position. Frames for one node must start at least 11 ``ring_clk`` cycles
 apart, and a register is read with two read frames. The frame format and the
 registers are given in the Waialeale-IRC Interface, sections 5 and 6.
 
-5  Floorplan, pins and power
-============================
-
-The block is a rectangle with its pins on the west, east and south edges and
-none on the north edge. The die's south-west corner is the origin in both
-revisions, and the outlines are listed below.
-
-=========  ======================  ======================
-Revision   Die (um)                Core (um)
-=========  ======================  ======================
-base       2,794.56 x 1,750.14     2,775.36 x 1,735.02
-shrink     2,794.56 x 1,564.92     2,775.36 x 1,549.80
-=========  ======================  ======================
-
-The core sits 9.60 um inside the west and east die edges and 7.56 um inside
-the south and north edges. It holds ten SRAM macros (1.029 mm2) and, at
-LANES = 7, a scan netlist of 73,777 standard cells (1.148 mm2 before the
-clock tree and repair). Signals use Metal2 to Metal5. TopMetal2 is left
-entirely to the chip.
-
-The shrink revision serves the second stepping of the EDGE equalizer, whose
-longer feedback filter takes a full-width strip of 49 rows (185.22 um) from
-the block's north edge. The scan-inserted netlist of the base revision is
-frozen and the shrink stays equivalent to it. The west, east and south pins
-keep their exact positions, and no pin or macro lies in the strip in either
-revision. The highest macro ends at y = 1,219.50 um and the highest pin at
-y = 260.40 um, against the shrink's north core edge at y = 1,557.36 um.
-
-Each pin is a rectangle 1.0 um deep and 0.3 um wide at the die edge, and the
-pins of an edge stand in one row at a fixed pitch, as below. Buses run in
-increasing bit order from south to north and from west to east. The
-Waialeale-IRC Specification, section 11.3, gives the order of the ports, and
-the LEF of each revision gives every pin's position.
-
-======  =======  ====  ==========  ==========================
-Edge    Layer    Pins  Pitch (um)  Extent (um)
-======  =======  ====  ==========  ==========================
-West    Metal3   54    4.2         y = 37.80 to 260.40
-East    Metal3   38    4.2         y = 71.40 to 226.80
-South   Metal2   41    4.8         x = 1,300.80 to 1,492.80
-======  =======  ====  ==========  ==========================
-
-The supply pins VDD and VSS are the block's TopMetal1 straps, 2.2 um wide,
-which run vertically with a VDD and a VSS strap in every 75.6 um. The chip's
-TopMetal2 straps must cross the block with both nets at a pitch of 302.4 um
-or less. The block holds its static drop to 3% of the supply when fed only
-at those crossings. The chip's drop down to the block's pins adds to that
-and belongs to the chip's share of the supply budget.
-
-6  Scan
+7  Scan
 =======
 
 The block is full scan with eight chains, chain i from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``.
-In shift mode both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are
-1, and both resets are held high. ``scan_en`` opens all clock gates and
-``test_mode`` bypasses the reset synchronizers. In functional mode both are
-0. The chain lengths and their order are those of the delivered netlist.
+``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and shift on ``clk``,
+and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
+chains of run ``mac-sum-base`` are listed below. The order of each chain is
+that of the delivered netlist, and the scan stage writes it out.
 
-7  Views
-========
+=========  ============  =====================
+Chains     Clock         Flops in each chain
+=========  ============  =====================
+0 to 6     ``clk``       1,325 or 1,326
+7          ``ring_clk``  67
+=========  ============  =====================
 
-Both revisions are delivered with the views below and with the sign-off
-record of each. The views are built by make from the block's repository and
-are not kept in it.
+A test runs as follows:
 
-=============  ==========================================================
-View           Content
-=============  ==========================================================
-GDS            Full layout
-LEF            Abstract with outline, pins, obstructions and supply pins
-Liberty        Timing model at the slow, typical and fast corners
-Netlist        Final Verilog netlist with scan
-SPEF           Extracted parasitics for each corner
-SDC            Constraints for the functional and shift modes
-=============  ==========================================================
+1. Hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1.
+   ``test_mode`` bypasses both reset synchronizers, so that the internal
+   resets follow the reset pins.
+2. Set ``scan_en`` to 1, which opens every clock gate, and run both clocks
+   at 25 MHz.
+3. Shift for the length of the longest chain (1,326 cycles, 53.04 us).
+4. Set ``scan_en`` to 0 for the capture cycles, then shift the response out
+   while the next pattern shifts in.
+5. Return ``scan_en`` and ``test_mode`` to 0 and apply the power-up reset of
+   section 5 before functional operation.
 
-The kept edges' pins of the two revisions are compared at hand-off and must
-match.
+The shift mode is timed in sign-off with its own constraints. Capture has
+no constraint mode of its own. Its paths are the functional ones, timed at
+120 MHz, and the reset bypass, timed in shift mode.
+
+8  Supply
+=========
+
+The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
+2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
+apart, and the straps run over the whole core height. The base LEF of run
+``mac-sum-base`` carries 38 VDD and 38 VSS straps and one short VDD strap
+piece. The block uses no TopMetal2, which is left entirely to the chip.
+
+The chip's TopMetal2 straps must cross the block with both nets at a pitch
+of 302.4 um or less. The block's static drop is analysed with each net fed
+only where its straps cross horizontal TopMetal2 straps at that pitch, the
+first 151.2 um above the south core edge, which gives 222 feed points a net
+in the base and 185 in the shrink. The drop measured in run
+``sram-lead-base``, at the typical corner with the power of the sustained
+workload (39.13 mW in all), is listed below.
+
+======  =========  ========  ======
+Net     Drop (mV)  Drop      Limit
+======  =========  ========  ======
+VDD     1.29       0.108%    3%
+VSS     0.956      0.080%    3%
+======  =========  ========  ======
+
+The chip's drop down to the block's pins adds to the block's own drop, and
+the two together must stay within the specification's limit of 3% per rail.
+
+9  Timing models
+================
+
+Each revision has a Liberty timing model at three corners. The models use
+the kit's standard-cell and SRAM Liberty files of their corner and the
+routed layout's extracted wires, as listed below. Supply and temperature
+are those of the standard cells.
+
+======  =======  ======  ===============================  ==================
+Corner  Supply   Temp.   SRAM Liberty                     Wire capacitance
+======  =======  ======  ===============================  ==================
+slow    1.08 V   125 C   slow, 1.08 V, 125 C              extracted x 1.12
+typ     1.20 V   25 C    typical, 1.20 V, 25 C            extracted
+fast    1.32 V   -40 C   fast, 1.32 V, -55 C              extracted x 0.88
+======  =======  ======  ===============================  ==================
+
+The layout is extracted once with the kit's OpenRCX rules. The slow and
+fast corners scale all its capacitance by 1.12 and 0.88, as the flow and
+the sign-off command do, and the resistance is left unscaled.
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session that
+holds only its own corner, because with several corners loaded the tool
+gives every model the slow corner's clock-to-output, which would hide hold
+misses at the chip.
+The models are written in functional mode (``scan_en`` and ``test_mode`` at
+0, which therefore have no arcs) from the functional constraints without
+their ``set_driving_cell`` line, because the tool counts that driver into
+every arc and the chip applies its own drivers. The models carry no
+on-chip variation: a typical model written without the block's 5% derate
+was identical to the one written with it (run ``mac-sum-base``), so the
+chip applies its own derate to the arcs. ``rst_n`` and ``ring_rst_n`` have
+a setup arc and no hold arc, because the block's constraints do not time the
+hold side of their paths. Shift mode has no model, and the chip times it from the
+netlist, the SPEF and the shift constraints.
+
+The arcs of the base models of run ``mac-sum-base`` are summarized below,
+in ns against the rising edge at the clock pin. Each figure is the worst
+over the group, setup and hold as the largest constraint and
+clock-to-output at a load of 20 fF.
+
+==================================  ===============  ===============  ===============
+Group and arc                       slow             typ              fast
+==================================  ===============  ===============  ===============
+West inputs, setup / hold           -0.998 / 1.972   -0.715 / 1.304   -0.557 / 0.925
+``llr_ready``, setup / hold         0.086 / 1.345    -0.019 / 0.898   -0.107 / 0.661
+``ts_strobe``, setup / hold         -1.740 / 1.849   -1.150 / 1.215   -0.840 / 0.877
+Ring inputs, setup / hold           3.102 / 0.132    1.825 / 0.119    1.103 / 0.104
+``scan_in[6:0]``, setup / hold      -1.336 / 2.320   -0.880 / 1.517   -0.649 / 1.078
+``scan_in[7]``, setup / hold        -0.178 / 0.289   -0.121 / 0.186   -0.098 / 0.142
+``rst_n``, setup                    -2.649           -1.704           -1.192
+``ring_rst_n``, setup               -0.264           -0.183           -0.137
+``smp_ready``, clock to output      3.880 to 3.928   2.466 to 2.500   1.704 to 1.721
+East outputs, clock to output       3.318 to 3.962   2.139 to 2.522   1.475 to 1.714
+Ring outputs, clock to output       1.378 to 1.667   0.852 to 1.027   0.569 to 0.672
+``scan_out[6:0]``, clock to output  3.570 to 4.328   2.283 to 2.733   1.571 to 1.836
+``scan_out[7]``, clock to output    1.471 to 1.571   0.911 to 0.978   0.612 to 0.650
+==================================  ===============  ===============  ===============
+
+The large hold and negative setup figures of the ``clk`` inputs come from
+the clock's insertion delay, which the arcs include. They are met when the
+chip's registers are clocked to the block's port registers as in section 4.
+The models give the insertion delay on the clock pins as clock tree paths
+(``clk`` 0.832 to 3.211 ns at the slow corner).
+
+10  Views
+=========
+
+``make views`` builds the hand-off views of a revision from its routed and
+filled database. ``make update-views`` copies the LEF, the timing models and
+the pin table into ``views/REVISION``, and the sign-off command checks that
+these equal what ``make views`` builds (Liberty figures within 1%). The
+other views are built under ``build/REVISION/views`` and are not kept in the
+repository. The views are listed below.
+
+=============  =============================  ==================================================
+View           File                           Content
+=============  =============================  ==================================================
+GDS            ``waialeale.gds``              Full layout, the flow's own stream
+LEF            ``waialeale.lef``              Outline, signal and supply pins, every layer up
+                                              to TopMetal1 blocked over the block
+Liberty        ``waialeale_CORNER.lib``       Timing model at the slow, typ and fast corners
+Netlist        ``waialeale.v``                Final Verilog netlist with scan, without fill
+SPEF           ``waialeale_CORNER.spef``      Extracted parasitics of each corner
+SDC            ``func.sdc``, ``shift.sdc``    Constraints of the functional and shift modes
+Pin table      ``waialeale_pins.csv``         Pin, layer, side and centre of every signal pin
+=============  =============================  ==================================================
+
+The SDC files refer their port budgets to the registers' mean clock
+arrival through the sign-off command's ``at_mean_arrival`` procedure, which
+they source from its installation.
+
+The committed base views come from run ``mac-sum-base``, which is not
+signed off and has the earlier outline (section 3). Building them took
+5 min 49 s on two threads. The shrink revision has no views yet.
+
+11  Revisions
+=============
+
+Both revisions share the scan-inserted netlist of the base, which is frozen,
+and the shrink's sign-off holds its logic equal to that netlist. The west, east and south pins
+keep their exact positions, and no pin or macro lies in the strip in either
+revision. The macros stand at the same positions in both. The shrink's
+placement, clock tree and routing are built afresh inside its own outline.
+The outlines of the specification (section 11.1) are listed below.
+
+=========  ======================  ======================  ====  ===========
+Revision   Core (um)               Die (um)                Rows  Utilization
+=========  ======================  ======================  ====  ===========
+base       2,800.80 x 1,753.92     2,820.00 x 1,769.04     464   50%
+shrink     2,800.80 x 1,568.70     2,820.00 x 1,583.82     415   56%
+=========  ======================  ======================  ====  ===========
+
+The shrink's core is the base's height times 50/56, rounded up to whole
+rows, with the same width and the same south-west origin. The strip of
+49 rows (185.22 um) is removed at the north edge. The core sits 9.60 um
+inside the west and east die edges and 7.56 um inside the south and north
+edges in both revisions.
+
+For the chip, the shrink differs from the base only in its height, its
+north edge, the number of supply feed points (185 a net instead of 222) and
+its own insertion delay, timing models and SPEF, which come from its own
+clock tree and routing. The pin table is the same in both revisions.
