@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 .PHONY: all synth floorplan place route signoff ci-flow check-floorplan check-floorplan-fault \
-        check-scan size picture early test test-function clean FORCE
+        clock-slew clock-slew-fault check-scan size picture early test test-function clean FORCE
 all: place
 
 # -------------------------------------------------------------- synthesis --
@@ -92,7 +92,7 @@ $(BUILD)/grid.stamp: | $(BUILD)/pins.odb
 $(BUILD)/place.stamp: | $(BUILD)/grid.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
-$(BUILD)/route.stamp: | $(BUILD)/cts.odb
+$(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
 $(BUILD)/fill.stamp: | $(BUILD)/route.odb
 
 
@@ -150,6 +150,25 @@ signoff: route
 	signoff run signoff/waialeale.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
+# Slew at every register and SRAM clock pin of the tree at the typical
+# corner, alone in its session, ahead of routing. The report fails on a pin
+# over 150 ps.
+CLOCK_SLEW = openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
+
+$(BUILD)/reports/cts_clock_slew_typ.txt: $(BUILD)/cts.odb scripts/clock_report.tcl
+	@CLOCK_REPORT_ODB=$< CLOCK_REPORT_FILE=$@ $(CLOCK_SLEW) > $(BUILD)/logs/clock_slew.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/clock_slew.log; rm -f $@; exit 1; }
+
+clock-slew: $(BUILD)/reports/cts_clock_slew_typ.txt
+
+# With a limit of 100 ps the report must fail on the tree, and name the pins
+# over it.
+clock-slew-fault: $(BUILD)/cts.odb
+	! CLOCK_REPORT_ODB=$< CLOCK_REPORT_FILE=$(BUILD)/reports/fault_clock_slew.txt CLOCK_REPORT_LIMIT=0.100 \
+	  $(CLOCK_SLEW) > $(BUILD)/logs/clock_slew_fault.log 2>&1
+	grep -E "ERROR FLW-0092\] [0-9]+ clock pins over 100 ps" $(BUILD)/logs/clock_slew_fault.log
+	grep -E "^[1-9][0-9]* pins over 100 ps" $(BUILD)/reports/fault_clock_slew.txt
+
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 

@@ -1161,6 +1161,18 @@ on a leaf net beside registers gets a driver of its own, a copy of the
 leaf's driver beside it, so that the leaf's wire stays with its registers
 and does not run on to the mouth.
 
+The tree builder ends the branches of a small gated tree a few levels below
+its gate and wires the registers to the last buffer wherever they lie. A
+leaf of ``u_chol.arrived_clk`` ran 1.9 mm to seven registers that way, and
+one of ``u_trellis.alpha_clk_regs`` 600 um to four registers that lie
+together. Every clock net with a register clock pin over 130 ps at the slow
+corner is therefore split at the widest gaps between its loads, until no
+group spans more than 250 um. The group nearest to the driver stays on it,
+and the driver moves to that group when it lies more than 250 um away.
+Every other group gets a copy of the driver at its centre, on the same
+input, so that the tree keeps its levels. The target is derived in section
+13.6.
+
 The SRAM clock pins are taken off the register tree and get a branch of
 their own from the ``clk`` port: a buffer beside the port, one beside each
 column and one at each macro's clock pin. They are clocked about 1.3 ns
@@ -1378,3 +1390,35 @@ Lane cell area, um2                  37,710      40,049
 
 The kept nodes carry buffers out of synthesis, which the floorplan stage
 removes with the others.
+
+13.6  Clock-pin slew
+--------------------
+
+The slew at every register clock pin is limited to 150 ps at the typical
+corner, which the flow does not time. The tree stage holds the slow corner
+to a tighter target instead, on placement parasitics. The ratio of the slow
+to the typical slew is lowest where the wire sets the edge, because the
+wire's capacitance grows only by 1.12 at the slow corner. The table gives
+the ratio for the clock buffer alone, from its Liberty output transition at
+an input slew of 19 ps and a load of 1.04 pF, and the lowest ratio measured
+at both corners over the clock pins above 100 ps of the tree of commit
+fa19f17.
+
+==============================================  ========  ========  =====
+Edge                                            Slow ps   Typ ps    Ratio
+==============================================  ========  ========  =====
+``sg13g2_buf_16`` output, rising                420       273       1.54
+``sg13g2_buf_16`` output, falling               342       209       1.64
+Leaf, placement parasitics                      270.3     239.7     1.13
+Leaf, global route parasitics                   250.9     219.4     1.14
+==============================================  ========  ========  =====
+
+The leaves' ratio binds, so a target of 130 ps at the slow corner keeps the
+typical corner at 115 ps on placement parasitics. The global route read one
+leaf of the split tree 18% over its placement estimate (``u_mac.stage_valid[1]``,
+116 ps to 137 ps at the typical corner), which gives at most 136 ps there.
+The extracted layout reads long clock leaves lower still: the worst leaf of
+commit fa19f17 read 266 ps at the typical corner on placement parasitics and
+148 ps once routed. ``make clock-slew`` reads every register and SRAM clock
+pin of the tree at the typical corner alone and fails on a pin over 150 ps,
+and routing waits on it.

@@ -215,6 +215,130 @@ isolate_clock_mouths
 detailed_placement
 pockets::keep clock sg13g2_buf_8
 
+# ------------------------------------------------------- long leaf nets --
+# The tree builder wires the registers of a small gated tree straight to
+# its last buffer wherever they lie (a leaf of u_chol.arrived_clk ran
+# 1.9 mm to seven registers), and repair_design leaves clock nets alone.
+# Such a leaf is split at the widest gaps between its loads, and every
+# group away from the driver gets a copy of it on the same input, so the
+# tree keeps its levels. A driver far from its nearest group moves there.
+proc clock_groups {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut 1
+  set gap -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  return [concat [clock_groups [lrange $sorted 0 $cut-1] $span] [clock_groups [lrange $sorted $cut end] $span]]
+}
+
+proc split_clock_leaf {net span} {
+  set block  [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set source [[$driver_inst findITerm A] getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+
+  set groups  [clock_groups $loads $span]
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
+         [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  }]
+  set distances [lmap centre $centres {
+    expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+  }]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+
+  set changes 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $centres $index] x y
+    if {$index == $nearest} {
+      if {[lindex $distances $index] > $span} {
+        $driver_inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $driver_inst setPlacementStatus PLACED
+        incr changes
+      }
+      continue
+    }
+    set serial 0
+    set name "[$driver_inst getName]_leaf$serial"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "[$driver_inst getName]_leaf[incr serial]"
+    }
+    set copy   [place_buffer $name [[$driver_inst getMaster] getName] $x $y]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach load [lindex $groups $index] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $branch
+    }
+    [$copy findITerm A] connect $source
+    drive $copy $branch
+    incr changes
+  }
+  return $changes
+}
+
+proc split_long_clock_leaves {slew_limit span_limit} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set span   [expr {round($span_limit * $micron)}]
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $slew_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+
+  set changes 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      utl::warn FLW 53 "$name: clock net over the slew target without a buffer driving it"
+      continue
+    }
+    incr changes [split_clock_leaf $net $span]
+  }
+  utl::info FLW 52 "[dict size $nets] clock nets over [expr {round($slew_limit * 1000)}] ps, $changes drivers copied or moved"
+  return $changes
+}
+
+# The slew is read at the slow corner on placement parasitics. Where the
+# wire sets the edge it is as little as 1.13 times the typical corner's,
+# and the global route read one leaf 18% over its estimate, so 130 ps keeps
+# the typical corner near 130 ps. A split lengthens the driver's input net,
+# so the nets still over are split again, for three rounds at most. The
+# clocks are propagated first, because an ideal clock gives its register
+# pins the ideal slew.
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  if {![split_long_clock_leaves 0.130 250]} {
+    break
+  }
+  detailed_placement
+  pockets::keep clock sg13g2_buf_8
+}
+
 # ----------------------------------------------------------- constraints --
 # Port budgets count from the mean clock arrival at the registers, which
 # the tree has just set, so the constraints are read again.
@@ -285,6 +409,7 @@ utl::teeFileEnd
 
 source [file dirname $::env(FLOW_DIR)]/scripts/clock_report.tcl
 report_clock_arrivals $::env(STAGE_DIR)/reports/cts_clocks.txt
+report_clock_pin_slew $::env(STAGE_DIR)/reports/cts_clock_slew.txt
 
 utl::redirectFileBegin $::env(STAGE_DIR)/reports/cts_setup.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock arrival at port registers and SRAMs
+# clock_report.tcl : clock arrival and clock-pin slew
 # ============================================================================
 
 # Ports whose registers carry the interface budgets. scan_en, test_mode and
@@ -96,4 +96,100 @@ proc report_clock_arrivals {file} {
     puts $stream [format "  %-16s %8.3f" $key [expr {$mean - [dict get $means $key]}]]
   }
   close $stream
+}
+
+# ------------------------------------------------------- clock pin slew --
+# Worst slew at every register and SRAM clock pin over the session's
+# corners, as {ns pin}, worst first.
+proc clock_pin_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    lappend slews [list [get_property $pin slew_max] $pin]
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+
+# The worst pins with the leaf net that drives them: its driver, loads and
+# the half perimeter of its pins. With a limit, the report fails on any pin
+# over it.
+proc report_clock_pin_slew {file {limit ""} {rows 25}} {
+  set slews [clock_pin_slews]
+  if {![llength $slews]} {
+    utl::error FLW 90 "no register clock pins found"
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set stream [open $file w]
+  puts $stream "Slew at register and SRAM clock pins, worst of rise and fall, over [llength $slews] pins."
+  puts $stream ""
+  puts $stream [format "%-52s %8s  %-36s %-14s %5s %8s" pin "slew ps" driver cell loads "span um"]
+  foreach entry [lrange $slews 0 [expr {$rows - 1}]] {
+    lassign $entry slew pin
+    set net   [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set xs {}
+    set ys {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$driver eq "NULL"} {
+      set driver_name port
+      set cell ""
+    } else {
+      set driver_name [[$driver getInst] getName]
+      set cell [[[$driver getInst] getMaster] getName]
+    }
+    puts $stream [format "%-52s %8.1f  %-36s %-14s %5d %8.1f" [get_full_name $pin] [expr {$slew * 1000}] \
+      $driver_name $cell [expr {[llength [$net getITerms]] - 1}] $span]
+  }
+
+  set over 0
+  if {$limit ne ""} {
+    foreach entry $slews {
+      if {[lindex $entry 0] > $limit} {
+        incr over
+      }
+    }
+    puts $stream ""
+    puts $stream [format "%d pins over %.0f ps" $over [expr {$limit * 1000}]]
+  }
+  close $stream
+
+  set worst [lindex $slews 0]
+  utl::info FLW 91 [format "worst clock pin slew %.1f ps at %s" [expr {[lindex $worst 0] * 1000}] \
+    [get_full_name [lindex $worst 1]]]
+  if {$over} {
+    utl::error FLW 92 [format "%d clock pins over %.0f ps" $over [expr {$limit * 1000}]]
+  }
+}
+
+# ---------------------------------------------------- typical corner run --
+# Run on its own, the script opens CLOCK_REPORT_ODB at the typical corner
+# alone and fails on any clock pin over CLOCK_REPORT_LIMIT (ns), whose
+# default is the specification's 150 ps. Its wires are the placement
+# estimate at nominal capacitance, unless CLOCK_REPORT_SPEF names
+# extracted parasitics.
+if {[ord::get_db_block] eq "NULL"} {
+  source $::env(FLOW_DIR)/open.tcl
+  define_corners typ
+  foreach lib $::env(TYP_LIB_FILES) {
+    read_liberty -corner typ $lib
+  }
+  read_db $::env(CLOCK_REPORT_ODB)
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  source_rc {typ 1.0}
+  if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+  set limit [expr {[info exists ::env(CLOCK_REPORT_LIMIT)] ? $::env(CLOCK_REPORT_LIMIT) : 0.150}]
+  report_clock_pin_slew $::env(CLOCK_REPORT_FILE) $limit
 }
