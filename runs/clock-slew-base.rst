@@ -73,7 +73,7 @@ Buffers on clock nets                 2,692                 2,710
 Cell area, um2                        2,465,525             2,466,347
 Register arrival spread, slow         0.582 ns              0.664 ns
 Port register spread, slow            0.256 ns              0.337 ns
-Tree stage, three threads             about 453 s           589 s
+Tree stage, three threads             530 s                 589 s
 ====================================  ====================  ====================
 
 The worst pins after the split are ``u_trellis.z[10]`` and
@@ -83,9 +83,11 @@ driver whose input net is now longer, which widens the spread. The port
 registers stay within 145 ps of their mean. The setup figure after repair
 lost 47 ps, with the same WNS before repair (-1.149 ns).
 
-The baseline's stage time is read from its files' dates, on a machine with
-less load. The split and its legalization took about 20 s in a test session on the
-same database.
+The baseline's tree was built again from the same scan database with the
+flow of commit fa19f17, on the same machine, and gave the same figures as
+run ``mac-sum-base``. Other jobs shared the machine, so the stage times
+vary by about a minute between runs. The split and its legalization took
+about 20 s in a test session on the same database.
 
 Not run
 -------
