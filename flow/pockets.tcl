@@ -217,6 +217,9 @@ proc pockets::split {kind master {tallest 0}} {
     # straight across the column, and every repair made new crossing nets.
     if {$driver ne "" && $kind eq "signal"} {
       set name "pocket_${driver}_exit_[incr serial]"
+      while {[$block findInst $name] ne "NULL"} {
+        set name "pocket_${driver}_exit_[incr serial]"
+      }
       set buffer [odb::dbInst_create $block $cell $name]
       lassign [dict get $mouths $driver] x y
       $buffer setLocation $x $y
