@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 .PHONY: all synth floorplan place route signoff ci-flow check-floorplan check-floorplan-fault \
-        check-scan size picture early test test-function clean FORCE
+        check-scan size picture early test test-function prove-mutants prove-mutants-fault clean FORCE
 all: place
 
 # -------------------------------------------------------------- synthesis --
@@ -187,6 +187,18 @@ test-function:
 	signoff run signoff/waialeale.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test: test-function ci-flow early reset-sim reset-sim-fault
+
+# ----------------------------------------------------------------- proofs --
+# Each mutant that survives the bench is proven equal to the original RTL at
+# the ports of its module by k-induction. A proof that fails or stays
+# undecided fails the target.
+prove-mutants:
+	python3 tests/formal/prove.py
+
+# The packer's read limit raised by one changes the SRAM reads, and its
+# proof must end in a counterexample.
+prove-mutants-fault:
+	python3 tests/formal/prove.py --fault
 
 # ------------------------------------------------------------ simulations --
 # Scan shift through every chain of the routed netlist, and the four-state
