@@ -1378,3 +1378,119 @@ Lane cell area, um2                  37,710      40,049
 
 The kept nodes carry buffers out of synthesis, which the floorplan stage
 removes with the others.
+
+14  Mutant proofs
+=================
+
+The sign-off's mutant check leaves three mutants that no run of the
+testbench catches. Each is proven to change no output with SymbiYosys in
+prove mode, by k-induction on smtbmc with Yices. A miter holds the original
+module and a second copy, which start from the same state and get the same
+inputs. The core reset is asserted from the start until the first clock
+edge, and it may be asserted again in any later cycle and for any length.
+Every output and every register of the two copies is asserted equal, except
+the registers that the mutation can change. For these the miter asserts the
+only conditions in which they may differ, and those assertions are proven
+with the rest. ``make prove-mutants`` runs the proofs and fails on a proof
+that fails or ends undecided. ``make prove-mutants-fault`` raises the
+packer's read limit from 7 to 8 bytes, which is not equivalent, and its proof
+must end in a counterexample.
+
+The mutants are given below as the mutant report of the RTL of commit
+e464e39 lists them. The RTL is unchanged since.
+
+=========================  ================================================  ======================
+Place                      Change                                            Proven at the ports of
+=========================  ================================================  ======================
+``soft_out.sv:127``        ``pack_rd_q1`` stuck at 1 in the occupancy sum    ``soft_out``
+``chol_stream.sv:431``     stream A's ``active`` flag is never reset         ``chol_solver``
+``pass_seq.sv:277``        ``remaining != 0`` stuck at 1 for ``proc_tsc``    ``pass_seq``, ``mac_array``, ``trellis``
+=========================  ================================================  ======================
+
+14.1  Results
+-------------
+
+The proofs gave the figures below. The depth is counted in formal steps,
+two to a clock cycle.
+
+====================  ============  ==========  ====================  ================
+Proof                 Depth, steps  Time, s     Registers held equal  Result
+====================  ============  ==========  ====================  ================
+``soft_out``          20            18.0        29 of 29              PASS
+``chol_solver``       8             365.6       252 of 259            PASS
+``pass_seq``          8             2.4         48 of 49              PASS
+``mac_array``         8             265.2       197 of 197            PASS
+``trellis``           8             295.9       118 of 118            PASS
+Packer fault          20            17.4        29 of 29              FAIL, step 19
+====================  ============  ==========  ====================  ================
+
+The registers that a proof lets differ are stream A's flag, its operand
+addresses and address step, the two issue address registers and the tap
+register in the solver, and ``proc_tsc`` in the sequencer. Register arrays
+count one register per word. All proofs
+together take 950 s on two threads. The packer fault fails in the base case
+at step 19, where the copies' LLR SRAM 1 enables differ.
+
+14.2  Stand-ins and environment
+-------------------------------
+
+Every proof runs in ``func`` mode (section 10). The clock gates follow the
+kit cell, a latch that is open while the clock is low and an AND gate. The
+SRAMs, the solver's multiplier and adder, the MAC lanes and the trellis's
+add-compare-select cells are stand-ins. Their results are free in every step
+but the same for both copies, and the proof asserts that both copies give
+them the same inputs: the operands only with ``issue``, which loads the
+units' operand registers, and the SRAM pins only with ``A_MEN``. A unit that
+starts from the same state and sees the same inputs returns the same
+results, so the stand-ins add no behaviour. They leave the arithmetic and
+the SRAM contents out of the proofs, which no mutation touches.
+
+The packer's proof takes its environment from sections 5.10 and 6.4. From
+the cycle after ``pack_start`` until ``llr_last`` is accepted, no LLR is
+written into LLR SRAM 1 and no other ``pack_start`` comes. The unit takes
+the SRAM of an LLR from ``wr_sel`` one cycle after ``llr_in_valid``, and
+``llr_ready`` is free. Without this assumption the mutant is not
+equivalent. An LLR write into SRAM 1 blocks a read while a beat waits on a
+stalled east port, and the original then reads a byte one cycle before the
+mutant (counterexample at step 21 of a bounded run with free inputs). The
+occupancy reaches the mutated condition only in that case, which the
+sequencer's hold before the trellis of pass 1 rules out. Reachable states
+of the original packer, as assertions, make the proof inductive: at most 4
+bytes in assembly and 8 in all, bytes read equal to 4 per beat plus those in
+flight, and no state with 7 bytes, a waiting beat and no read in the first
+stage.
+
+The solver's proof leaves all its inputs free. The mutant's flag of stream
+A can stay set through a reset until the next restart. The restart then also
+steps the mutant's operand addresses of stream A, which only the stream's
+next task loads again, so they, the issue address registers and the tap
+register may differ until then. The miter asserts that they are read in no
+such cycle. The solver's own assertion on ``convert_done`` is left out of
+the proof and is checked by the testbench.
+
+The training code goes only to the MAC array and the trellis, so its proof
+is made of three. The sequencer's proof asserts every output equal except
+``proc_tsc``, and that ``proc_tsc`` differs only in cycles without
+``mac_start`` and outside every trellis job, which runs from
+``trellis_start`` until ``trellis_done``. It also asserts that the trellis is
+never started in a job, and it assumes that the trellis raises done only in
+a job. The MAC array's proof gives the copies codes that are equal in every
+cycle of ``start`` and free in any other, and asserts every output equal.
+The trellis's proof gives them codes that are equal from ``start`` until
+``done``, assumes no start in a job, and asserts every output equal and done
+only in a job. The symbol pipeline's states make it inductive: nothing is
+held while the trellis is idle, and backward symbols pass down the pipeline
+in falling k, down to 3.
+
+14.3  What stays unproven
+-------------------------
+
+- The three proofs of the training code are joined by the argument above,
+  each using the others' assertions as assumptions, and not by one run on
+  the whole block, which was not attempted at full size.
+- The packer's environment rests on the sequencer's hold (section 6.4). The
+  testbench's stall runs exercise the hold, and no proof covers it.
+- The proofs are of the RTL as Yosys reads it with ``read_slang``. The
+  netlists are held to the RTL by the sign-off's equivalence check.
+- The SRAM contents and the arithmetic of the stand-ins are outside the
+  proofs.

@@ -16,12 +16,12 @@ HERE = ROOT / "tests" / "formal"
 WORK = ROOT / "build" / "formal"
 
 CLOCK_GATE = "tests/formal/models/sg13g2_slgcp_1.sv"
-SRAM_MODELS = ["tests/formal/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
-               "tests/formal/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv",
+SRAM_MODELS = ["tests/formal/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv",
                "tests/formal/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 UNIT_MODELS = ["tests/formal/models/sf_mul.sv",
                "tests/formal/models/sf_add.sv",
-               "tests/formal/models/mac_lane.sv"]
+               "tests/formal/models/mac_lane.sv",
+               "tests/formal/models/trellis_acs.sv"]
 
 # Inputs that a unit or SRAM takes only in a cycle with its enable: the
 # units' operand registers sit behind a clock gate on issue, and an SRAM
@@ -29,26 +29,26 @@ UNIT_MODELS = ["tests/formal/models/sf_mul.sv",
 ENABLES = {
     "sf_mul": ("issue", ["a_mant", "a_exp", "b_mant", "b_exp", "exp_offset", "force_zero"]),
     "sf_add": ("issue", ["subtract", "a_mant", "a_exp", "b_mant", "b_exp"]),
-    "RM_IHPSG13_1P_512x64_c2_bm_bist": ("A_MEN", ["A_WEN", "A_REN", "A_ADDR", "A_DIN"]),
     "RM_IHPSG13_1P_256x64_c2_bm_bist": ("A_MEN", ["A_WEN", "A_REN", "A_ADDR", "A_DIN"]),
     "RM_IHPSG13_1P_256x16_c2_bm_bist": ("A_MEN", ["A_WEN", "A_REN", "A_ADDR", "A_DIN"]),
 }
 
-DESIGN_FILES = json.loads((ROOT / "design.json").read_text())["files"]
 
 # ---------------------------------------------------------------- proofs --
 # Each proof names the module under its miter, the RTL and the stand-ins
 # that it reads, the k-induction depth in formal steps (two per clock
-# cycle), the edits that make the mutant from the RTL (every edit must
+# cycle), the edits that make the second copy from the RTL (every edit must
 # match exactly once), and the registers that may differ between the two
-# copies. Every other register is asserted equal. The fault edits make a
-# mutant that is not equivalent, whose proof must fail.
+# copies. Every other register is asserted equal. The second copy is the
+# mutant, or for a unit that reads the training code an unchanged copy fed
+# with another code. The fault edits make a mutant that is not equivalent,
+# whose proof must fail.
 PROOFS = {
     "soft_out": {
         "top": "soft_out",
         "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_256x16.sv",
                 "rtl/soft_out.sv"],
-        "models": [CLOCK_GATE, SRAM_MODELS[2]],
+        "models": [CLOCK_GATE, SRAM_MODELS[1]],
         "depth": 20,
         "mutant": {
             "rtl/soft_out.sv": [
@@ -93,6 +93,47 @@ PROOFS = {
                  "g_stream[0].u_stream.cur_b", "g_stream[0].u_stream.cur_a_step",
                  "mul_a_addr", "mul_b_addr", "tap_value"],
     },
+
+    # The training code goes only to the MAC array and the trellis. The
+    # sequencer's proof shows that the mutant's code differs only outside
+    # every MAC start and trellis job, and the next two show that neither
+    # unit reads its code there.
+    "pass_seq": {
+        "top": "pass_seq",
+        "rtl": ["rtl/waialeale_pkg.sv", "rtl/sync_2ff.sv", "rtl/clock_gate.sv", "rtl/pass_seq.sv"],
+        "models": [CLOCK_GATE],
+        "depth": 8,
+        "mutant": {
+            "rtl/pass_seq.sv": [
+                ("module pass_seq", "module pass_seq_mutant"),
+                ("        ST_SELECT: begin\n          if (remaining != 6'd0) begin\n",
+                 "        ST_SELECT: begin\n          proc_tsc <= shadow_tsc[3 * first_carrier +: 3];\n"
+                 "          if (remaining != 6'd0) begin\n"),
+                ("            proc_tsc                 <= shadow_tsc[3 * first_carrier +: 3];\n", ""),
+            ],
+        },
+        "free": ["proc_tsc"],
+    },
+
+    "mac_array": {
+        "top": "mac_array",
+        "parameters": "-G LANES=7",
+        "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/mac_array.sv"],
+        "models": [CLOCK_GATE, UNIT_MODELS[2]],
+        "depth": 8,
+        "mutant": {"rtl/mac_array.sv": [("module mac_array", "module mac_array_copy")]},
+        "free": [],
+    },
+
+    "trellis": {
+        "top": "trellis",
+        "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_256x64.sv",
+                "rtl/trellis_llr.sv", "rtl/trellis.sv"],
+        "models": [CLOCK_GATE, SRAM_MODELS[0], UNIT_MODELS[3]],
+        "depth": 8,
+        "mutant": {"rtl/trellis.sv": [("module trellis\n", "module trellis_copy\n")]},
+        "free": [],
+    },
 }
 
 
@@ -124,46 +165,6 @@ def unit_inputs(model):
     return re.findall(r"^\s*input\s+logic\s+(?:signed\s+)?(?:\[[^\]]*\]\s+)?(\w+)", text, re.M)
 
 
-# ------------------------------------------------------------ stand-ins --
-# A module that the mutation does not reach is replaced by its ports, with
-# free outputs tied between the copies like the SRAMs'
-def write_standin(module):
-    folder = WORK / "standins"
-    folder.mkdir(parents=True, exist_ok=True)
-    netlist = folder / f"{module}.json"
-    files = " ".join(DESIGN_FILES + [CLOCK_GATE] + SRAM_MODELS)
-    script = f"read_slang --top {module} {files}; write_json {netlist}"
-    subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True)
-    ports = json.loads(netlist.read_text())["modules"][module]["ports"]
-
-    declarations = []
-    outputs = []
-    for port, info in ports.items():
-        width = len(info["bits"])
-        direction = "input " if info["direction"] == "input" else "output"
-        declarations.append(f"  {direction} logic [{width - 1}:0] {port}")
-        if info["direction"] == "output":
-            outputs.append((port, width))
-    total = sum(width for _, width in outputs)
-
-    lines = [f"// Generated by tests/formal/prove.py from the ports of {module}",
-             "",
-             f"module {module} (",
-             ",\n".join(declarations),
-             ");",
-             "",
-             f"  logic [{total - 1}:0] free_value;",
-             "",
-             "  assign free_value = 'x;",
-             "  assign {" + ", ".join(port for port, _ in outputs) + "} = free_value;",
-             "",
-             "endmodule",
-             ""]
-    target = folder / f"{module}.sv"
-    target.write_text("\n".join(lines))
-    return str(target.relative_to(ROOT))
-
-
 # ---------------------------------------------------- registers and units --
 # Registers and latches of the original module, flattened as read_slang
 # names them, and the stand-ins (SRAMs and arithmetic units) found by their
@@ -172,7 +173,8 @@ def design_state(name):
     proof = PROOFS[name]
     netlist = WORK / "src" / f"{name}.json"
     files = " ".join(proof["rtl"] + proof["models"])
-    script = f"read_slang --top {proof['top']} {files}; proc; flatten; write_json {netlist}"
+    script = (f"read_slang --top {proof['top']} {proof.get('parameters', '')} {files}; "
+              f"proc; flatten; memory_collect; write_json {netlist}")
     subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True)
     module = json.loads(netlist.read_text())["modules"][proof["top"]]
 
@@ -200,6 +202,14 @@ def design_state(name):
             continue
         if all(bit in state_bits for bit in wire["bits"]):
             registers.append(net)
+
+    # Register arrays stay memories, and are compared word by word
+    for cell in module["cells"].values():
+        parameters = cell["parameters"]
+        if cell["type"] == "$mem_v2" and int(parameters["WR_PORTS"], 2) > 0:
+            memory = parameters["MEMID"].lstrip("\\")
+            offset = int(parameters["OFFSET"], 2)
+            registers += [f"{memory}[{index}]" for index in range(offset, offset + int(parameters["SIZE"], 2))]
     return sorted(registers), sorted(units)
 
 
@@ -258,7 +268,7 @@ def write_sby(name, mutants):
         lines += [f"chformal -remove {unchecked}"]
     lines += ["proc",
               "memory_collect",
-              "memory_map -rom-only",
+              "memory_map",
               "setundef -anyseq w:*.free_value %ci1",
               "read_verilog -formal -overwrite formal_clock.v",
               f"prep -top {name}_miter", ""]
@@ -294,8 +304,6 @@ def main():
     names = [name for name in args.names if kind in PROOFS[name]]
     misses = 0
     for name in names:
-        proof = PROOFS[name]
-        proof["models"] = proof["models"] + [write_standin(module) for module in proof.get("standins", [])]
         registers_all, registers_kept, units = write_state(name)
         mutants = write_mutant(name, "mutant")
         if "fault" in PROOFS[name]:

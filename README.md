@@ -70,13 +70,18 @@ with a core of 4.815 mm2 (run `sram-lead-base`).
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
-bench. Each is shown to change no port by reasoning or enumeration, and no
-formal proof was run for them: the packer's occupancy never reaches the
-mutated condition (all 17 reachable states enumerated), the solver stream's
-active flag is cleared on every restart before it is read, and the
-training-code register that the sequencer rewrites after its last carrier is
-read only while a job runs, and every job is preceded by the selection that
-sets it again.
+bench, and `make prove-mutants` proves each of them equivalent to the RTL by
+k-induction (Waialeale-IRC Specification, section 14). The packer's
+occupancy mutant is equivalent at the ports of `soft_out` only under the
+sequencer's hold before the trellis of pass 1, which the proof takes as an
+assumption. With free inputs it is not: an LLR written into SRAM 1 while a
+beat waits on a stalled east port lets the mutated condition be reached.
+The solver stream's
+unreset flag is equivalent at the ports of `chol_solver` with free inputs,
+although the restart does not clear all that it changes: the stream's
+operand addresses stay stepped until its next task. The training-code
+mutant is proven by three proofs, of the sequencer, the MAC array and the
+trellis, joined by hand, and no proof of the whole block was run.
 
 ## Targets
 
@@ -107,6 +112,7 @@ figures. Each figure names the run and the commit that made it.
 | `model/` | bit-exact reference model, GMSK scenario generator and case generator |
 | `tests/cases/` | generated test cases (stimulus, expected LLRs, expected counters) |
 | `tests/unit/` | unit benches of the solver, MAC array, trellis and control units |
+| `tests/formal/` | k-induction proofs of the surviving mutants, their miters and stand-ins |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | ORFS synthesis settings and the project's own Tcl stages |
@@ -118,8 +124,8 @@ figures. Each figure names the run and the commit that made it.
 
 The project needs the installed `signoff` command, which is the sign-off of
 the block, OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
-Verilator, Icarus Verilog, Python 3 with NumPy, KLayout and the IHP SG13G2
-kit in `$PDK_ROOT`. `.ci/run` checks for them and installs the Debian
+Verilator, Icarus Verilog, SymbiYosys with Yices for the mutant proofs,
+Python 3 with NumPy, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` checks for them and installs the Debian
 packages it needs.
 
 ## Test
@@ -135,6 +141,11 @@ make test
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision), and `make picture` redraws the picture above.
+
+`make prove-mutants` runs the mutant proofs, which take about 16
+minutes on two threads and stay outside `make test` for that reason.
+`make prove-mutants-fault` runs the packer's proof on a mutation that is not
+equivalent, which must end in a counterexample.
 
 `make signoff` builds the routed and filled GDS from a clean checkout and
 judges it. It runs the floorplan check on the routed layout (utilization,
