@@ -34,7 +34,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 .PHONY: all synth floorplan gplace place route views update-views signoff ci-flow check-floorplan check-floorplan-fault \
-        prove-adder prove-adder-fault clock-slew clock-slew-fault check-scan size picture early test test-function clean FORCE
+        prove-adder prove-adder-fault prove-mutants prove-mutants-fault clock-slew clock-slew-fault check-scan size \
+        picture early test test-function clean FORCE
 all: place
 
 # -------------------------------------------------------------- synthesis --
@@ -299,6 +300,18 @@ prove-adder-fault:
 	! REFERENCE=tests/unit/adder/faulty_adder.sv WIDTHS=14 tests/unit/adder/prove.sh
 
 test: test-function ci-flow early reset-sim reset-sim-fault
+
+# ----------------------------------------------------------------- proofs --
+# Each mutant that survives the bench is proven equal to the original RTL at
+# the ports of its module by k-induction. A proof that fails or stays
+# undecided fails the target.
+prove-mutants:
+	python3 tests/formal/prove.py
+
+# The packer's read limit raised by one changes the SRAM reads, and its
+# proof must end in a counterexample.
+prove-mutants-fault:
+	python3 tests/formal/prove.py --fault
 
 # ------------------------------------------------------------ simulations --
 # Scan shift through every chain of the routed netlist, and the four-state
