@@ -71,7 +71,8 @@ place_INPUT     = $(BUILD)/grid.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
-fill_INPUT      = $(BUILD)/route.odb
+eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/extract.tcl
+fill_INPUT      = $(BUILD)/eco.odb
 
 $(BUILD)/%.stamp: FORCE
 	@$(STAMP) $@ flow/$*.tcl $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
@@ -93,7 +94,8 @@ $(BUILD)/place.stamp: | $(BUILD)/grid.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb
-$(BUILD)/fill.stamp: | $(BUILD)/route.odb
+$(BUILD)/eco.stamp: | $(BUILD)/route.odb
+$(BUILD)/fill.stamp: | $(BUILD)/eco.odb
 
 
 # The fill stage writes the final database and its DEF.

@@ -1190,16 +1190,20 @@ repaired again on the detailed wires. The routed layout is extracted with
 the kit's OpenRCX rules in a process of its own, because extraction rewrites
 the database's wires. One extraction serves both corners, with the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, the
-scaling of the sign-off command's own parasitics. The last repair of slew,
-capacitance, setup and hold (0.1 ns margin) is written to work on these
-parasitics, with only its new and resized cells moving in legalization and
-the router, still loaded, routing only the nets that the repair changed. It
-is switched off, because its repair stopped on an inconsistent parasitics
-state in the routing session, and in a session of its own the repair put the
-global route's estimate back on the nets it timed and then stopped inside
-the incremental global route (run record "Corner wire capacitance and the
-whole sign-off"). The routed layout therefore keeps the global route's
-repair. Fill cells follow in a stage of their own.
+scaling of the sign-off command's own parasitics.
+
+The routed ECO is a stage of its own between routing and fill. It
+extracts the routing stage's database in the same way, then repairs slew
+and capacitance with a fifth of each limit in reserve, setup, and hold with a
+0.05 ns margin, again removing no buffers. Nets that the repair changes
+are timed without wire until they are routed (EST-0027), and the reserve
+covers the wire that they then get. Only new and resized cells move in
+legalization, and every other cell is locked for it. The wires of each
+net whose pins changed or moved are removed, the global router routes
+those nets incrementally, and the detailed router lays them and keeps
+every other net's wires. Antennas are read and repaired on the wires, and
+the layout is extracted once more for the stage's report. Fill cells
+follow in a stage of their own.
 
 12  Power grid
 ==============
