@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan gplace place route views update-views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan gplace place eco route views update-views signoff ci-flow check-floorplan check-floorplan-fault \
         prove-adder prove-adder-fault prove-mutants prove-mutants-fault clock-slew clock-slew-fault check-scan size \
         picture early test test-function clean FORCE
 all: place
@@ -73,6 +73,7 @@ place_INPUT     = $(BUILD)/gplace.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
+eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/extract.tcl
 fill_INPUT      = $(BUILD)/route.odb
 
 $(BUILD)/%.stamp: FORCE
@@ -96,6 +97,7 @@ $(BUILD)/place.stamp: | $(BUILD)/gplace.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
+$(BUILD)/eco.stamp: | $(BUILD)/route.odb
 $(BUILD)/fill.stamp: | $(BUILD)/route.odb
 
 
@@ -108,6 +110,12 @@ $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/fill.odb
 floorplan: $(BUILD)/grid.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
+
+# The routed ECO on the extracted layout. Its first try mended setup but
+# sized the changed nets without wire (EST-0027) and left more SRAM input
+# pins over their slew limit, so fill still reads the routing stage's
+# database.
+eco: $(BUILD)/eco.odb
 
 # ------------------------------------------------------------------- GDS --
 # KLayout streams the final DEF with the kit's cells and SRAMs, as ORFS
