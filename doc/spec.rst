@@ -1102,8 +1102,9 @@ buffers, clock nets included. The routing stage stops on any net that still
 joins two pockets, and inserts them again after its own repair. A channel
 carries the signals of its two SRAMs out of its mouth on Metal3 and Metal5,
 about 270 in the busiest channel, so the global router's reserve is 0.1 on
-Metal3 and none on Metal5. Metal2 keeps a reserve of 0.65 and Metal4 one
-of 0.15, because a crowded Metal2 slows detailed routing most.
+Metal3 and none on Metal5. Metal2 keeps a reserve of 0.5 and Metal4 one of
+0.1. Reserves of 0.65 and 0.15, which would shorten detailed routing, left
+the global route of run ``edge-base`` with an overflow of 4,405.
 
 Before global placement, each SRAM data output's capture flop and a
 buffer for each input pin that logic drives are placed on the three rows

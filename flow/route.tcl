@@ -32,16 +32,15 @@ check_power_grid -net VSS
 # on Metal3 and Metal5 alone, up to 270 of them on 400 tracks. At reserves
 # of 0.35 and 0.15 the mouths filled and 185 nets overflowed across the
 # macros, and at 0.2 and 0.05 still 102, so both reserves are small.
-# Detailed routing took two hours with Metal2 at 0.5, its first iteration
-# left 30,755 violations, and crowding on Metal2 slows it most. At 0.65 on
-# Metal2 and 0.15 on Metal4, the tree database of run mac-sum-base still
-# routed globally without overflow (Metal2 at 42% of its capacity, 0.5%
-# more wire).
+# Reserves of 0.65 on Metal2 and 0.15 on Metal4, meant to shorten detailed
+# routing, routed the tree database of run mac-sum-base without overflow,
+# but that of run edge-base overflowed by 4,405 around the east column's
+# forward-metric channel (run record "SRAM pin cells and exit buffers").
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.00
 
 # The congestion is judged here, and detailed routing starts only when no
