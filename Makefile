@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan gplace place route signoff ci-flow check-floorplan check-floorplan-fault prove-adder prove-adder-fault \
+.PHONY: all synth floorplan gplace place route signoff signoff-base signoff-shrink signoff-variant ci-flow check-floorplan check-floorplan-fault check-base-pins-fault check-shrink-strip-fault prove-adder prove-adder-fault \
         check-scan size picture early test test-function clean FORCE
 all: place
 
@@ -74,19 +74,47 @@ cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
 fill_INPUT      = $(BUILD)/route.odb
 
+# ----------------------------------------------------------------- shrink --
+# The shrink is an ECO on the base's scan database. Its floorplan stage cuts
+# the outline and drops the base's placement, its pins stage keeps the base's
+# pins, and its scan stage buffers the scan enable for the new placement and
+# keeps the base's chains. The other stages are the base's own.
+BASE_BUILD := build/base
+export BASE_ODB = $(CURDIR)/$(BASE_BUILD)/scan.odb
+export BASE_DIR = $(CURDIR)/$(BASE_BUILD)
+
+floorplan_AFTER = $(SYNTH_RESULTS)/1_synth.odb
+
+ifeq ($(VARIANT),shrink)
+floorplan_SCRIPT = flow/shrink.tcl
+floorplan_INPUT  = $(BASE_BUILD)/scan.odb
+floorplan_AFTER  = $(BASE_BUILD)/scan.odb
+scan_SCRIPT      = flow/shrink_scan.tcl
+scan_INPUT       = $(BUILD)/place.odb $(BASE_BUILD)/scan_chains.txt flow/pockets.tcl
+
+# The base's own make decides whether its database is current.
+$(BASE_BUILD)/scan.odb: FORCE
+	@$(MAKE) --no-print-directory VARIANT=base $@
+
+$(BASE_BUILD)/scan_chains.txt: $(BASE_BUILD)/scan.odb
+
+$(BUILD)/pins.odb: $(BUILD)/macros.odb
+	cp $< $@
+endif
+
 $(BUILD)/%.stamp: FORCE
-	@$(STAMP) $@ flow/$*.tcl $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
+	@$(STAMP) $@ $(or $($*_SCRIPT),flow/$*.tcl) $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $*"; start=$$(date +%s); \
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 \
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(or $($*_SCRIPT),flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$*.time
 
 # The previous database is an order-only prerequisite: its content enters the
 # stamp, and its date plays no part.
-$(BUILD)/floorplan.stamp: | $(SYNTH_RESULTS)/1_synth.odb
+$(BUILD)/floorplan.stamp: | $(floorplan_AFTER)
 $(BUILD)/macros.stamp: | $(BUILD)/floorplan.odb
 $(BUILD)/pins.stamp: | $(BUILD)/macros.odb
 $(BUILD)/grid.stamp: | $(BUILD)/pins.odb
@@ -145,24 +173,65 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 route: $(BUILD)/final.gds check-scan
 
 # ----------------------------------------------------------------- signoff --
-# The whole sign-off of the routed block, with the project's own checks of
-# the routed layout and the netlists ahead of it
-signoff: route
-	python3 scripts/check_floorplan.py --stitched --routed $(BUILD)/final.def
-	$(MAKE) --no-print-directory scan-sim scan-sim-fault reset-sim reset-sim-fault
-	signoff run signoff/waialeale.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out build/signoff/$(VARIANT)
+# The whole sign-off of both revisions, each routed block with the project's
+# own checks of its layout and netlists ahead of it. The shrink is built and
+# judged even when the base misses, since it starts from the base's scan
+# database and not from its verdict.
+SIGNOFF_CONFIG_base   = signoff/waialeale.toml -D variant=base
+SIGNOFF_CONFIG_shrink = signoff/waialeale_shrink.toml
+SIMS_base             = reset-sim reset-sim-fault
+SIMS_shrink           =
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-shrink || status=1; \
+	exit $$status
+
+signoff-base signoff-shrink: signoff-%:
+	$(MAKE) --no-print-directory VARIANT=$* signoff-variant
+
+# Both revisions share the synthesized netlist, whose reset simulation runs
+# with the base.
+signoff-variant: route
+	python3 scripts/check_floorplan.py --stitched --routed $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/final.def
+	$(MAKE) --no-print-directory $(PIN_FAULTS_$(VARIANT)) scan-sim scan-sim-fault $(SIMS_$(VARIANT))
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -j $(NUM_CORES) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
+# The shrink starts with its chains stitched, and its signal pins are also
+# held to those of the base's scan database, from which it starts.
+CHECK_OPTIONS_shrink = --stitched --base $(BASE_BUILD)/scan.def
+PIN_FAULTS_shrink    = check-base-pins-fault check-shrink-strip-fault
+
 # The globally placed design, as CI builds it
 check-floorplan: $(BUILD)/gplace.odb
-	python3 scripts/check_floorplan.py $(BUILD)/gplace.def
+	python3 scripts/check_floorplan.py $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/gplace.def
 
 # The check must fail, on that pin, for the placed design with one west pin
 # moved to the north edge.
 check-floorplan-fault: $(BUILD)/gplace.odb
 	python3 scripts/move_pin.py $(BUILD)/gplace.def $(BUILD)/fault_pin_north.def smp_valid north
-	! python3 scripts/check_floorplan.py $(BUILD)/fault_pin_north.def > $(BUILD)/fault_pin_north.txt
+	! python3 scripts/check_floorplan.py $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/fault_pin_north.def > $(BUILD)/fault_pin_north.txt
 	grep "^FAIL  pin smp_valid " $(BUILD)/fault_pin_north.txt
+
+# The shrink's check must fail on the comparison with the base for its
+# placed design with one west pin moved along the west edge.
+check-base-pins-fault: $(BUILD)/gplace.odb
+	python3 scripts/move_pin.py $(BUILD)/gplace.def $(BUILD)/fault_pin_west.def smp_valid west
+	! python3 scripts/check_floorplan.py $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/fault_pin_west.def > $(BUILD)/fault_pin_west.txt
+	grep "^FAIL  pin smp_valid as in the base " $(BUILD)/fault_pin_west.txt
+
+# The shrink outline must stop on a base database with one west pin moved
+# into the strip that the shrink gives up.
+check-shrink-strip-fault: | $(BASE_BUILD)/scan.odb
+	@mkdir -p build/shrink_fault/logs
+	SOURCE_ODB=$(BASE_ODB) TARGET_ODB=$(CURDIR)/build/shrink_fault/base_scan.odb PIN=smp_valid \
+	  openroad -exit -no_init -no_splash scripts/strip_pin.tcl > build/shrink_fault/logs/strip_pin.log 2>&1
+	! BASE_ODB=$(CURDIR)/build/shrink_fault/base_scan.odb STAGE_DIR=$(CURDIR)/build/shrink_fault FLOOR_VARIANT=shrink \
+	  CORE_HEIGHT=$(SHRINK_CORE_HEIGHT) openroad -exit -no_init -no_splash flow/shrink.tcl > build/shrink_fault/logs/floorplan.log 2>&1
+	grep -q "FLW-0093.*pin smp_valid reaches" build/shrink_fault/logs/floorplan.log
+	grep -q "FLW-0094\] 1 pin shapes lie in the removed strip" build/shrink_fault/logs/floorplan.log
 
 # Every flop on one of the eight chains, each chain on one clock and ending
 # on no synchronizer's first stage
@@ -178,7 +247,7 @@ picture: $(BUILD)/final.odb
 	  openroad -no_init -no_splash -exit -gui flow/picture.tcl
 
 early: $(BUILD)/gplace.odb
-	signoff run signoff/waialeale.toml -D variant=$(VARIANT) --early $(BUILD)/gplace.odb
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) --early $(BUILD)/gplace.odb
 
 # CI's flow ends at global placement. The repairs belong to make place.
 ci-flow: gplace check-floorplan check-floorplan-fault

@@ -1224,6 +1224,48 @@ the incremental global route (run record "Corner wire capacitance and the
 whole sign-off"). The routed layout therefore keeps the global route's
 repair. Fill cells follow in a stage of their own.
 
+11.6  Shrink revision
+---------------------
+
+The shrink is an ECO on the base revision's scan database, the one written
+after the chains are stitched. Its netlist and pins are the base's, and it is
+never synthesized or stitched again. The ECO script cuts the outline to the
+shrink core of section 11.1 and keeps the width and the south-west origin.
+Every signal pin keeps its shapes, and the script stops if a pin reaches into
+the removed strip or differs afterwards. The table below lists what the ECO
+keeps and what it leaves to the stages that follow.
+
+==============================  ==========================================
+Base content                    In the shrink
+==============================  ==========================================
+Netlist, scan flops, chains     Kept, with the chains' port buffers
+Signal pins                     Kept, shapes unchanged
+Placement, macros included      Removed; the stages place again
+Placement buffers               Removed (port, SRAM pin, mouth, repair and
+                                scan enable buffers)
+Tie cells                       One a pin again, shared after placement
+Rows, tracks                    Made again for the shrink core
+Supply grid and supply pins     Removed; the grid stage draws them again
+Placement blockages             Removed; the macro stage sets them again
+==============================  ==========================================
+
+Global placement would replace every start location, and the cells in the
+strip have no site near where they were, so placement starts over. The
+placement buffers served the base's placement, and the stages insert their
+own for the new one. The macro, grid, global placement, placement, tree,
+routing and fill stages are the base's scripts. The pin stage keeps the
+database as the macro stage wrote it. In place of the stitching, the
+shrink's scan stage builds the scan enable tree for the new placement, with
+the scan pins released from their functional case analysis as in the base,
+and copies the base's chain order for the scan shift simulation.
+
+The chains keep the base's order, which followed the base's placement. The
+shrink's placement sees the chain links only as wires on the flops' outputs.
+
+The shrink's sign-off configuration holds its logic and its signal pins to
+the base's scan database, and its floorplan check compares every signal pin
+with the base's.
+
 12  Power grid
 ==============
 

@@ -82,8 +82,10 @@ def read_def(path):
         use = re.search(r"\+ USE (\S+)", rest)
         direction = re.search(r"\+ DIRECTION (\S+)", rest)
         layers = re.findall(r"\+ LAYER (\S+)", rest)
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        shapes = re.findall(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", rest)
         pins[name] = {"net": net, "use": use.group(1) if use else "SIGNAL", "layers": layers,
+                      "shape": (sorted(shapes), place.groups() if place else None),
                       "direction": direction.group(1) if direction else "INPUT",
                       "x": float(place.group(2)) / units if place else None,
                       "y": float(place.group(3)) / units if place else None}
@@ -248,6 +250,18 @@ def check_pins(report, design, core, shrink_top, settings):
                      f"{edge} edge at ({x:.2f}, {y:.2f}) on {','.join(pin['layers'])}")
 
 
+def check_base_pins(report, design, base):
+    """Every signal pin has the base revision's shapes, place and orientation."""
+    signal = {name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    base_signal = {name for name, pin in base["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    report.check(signal == base_signal, "ports as in the base",
+                 f"{len(signal)} signal pins, {len(signal - base_signal)} new, {len(base_signal - signal)} missing")
+    for name in sorted(signal & base_signal):
+        pin, kept = design["pins"][name], base["pins"][name]
+        report.check(pin["shape"] == kept["shape"], f"pin {name} as in the base",
+                     f"({pin['x']:.3f}, {pin['y']:.3f}), base ({kept['x']:.3f}, {kept['y']:.3f})")
+
+
 def check_layers(report, design, settings):
     low, high = settings["min_layer"], settings["max_layer"]
     report.check(low in ROUTING_LAYERS and high == "Metal5", "routing layers", f"{low} to {high}")
@@ -354,6 +368,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
     parser.add_argument("--routed", action="store_true", help="the design is routed and filled")
+    parser.add_argument("--base", metavar="DEF", help="the base revision, whose signal pins this one keeps")
     options = parser.parse_args()
 
     variant = setting("FLOOR_VARIANT")
@@ -376,6 +391,8 @@ def main():
     check_utilization(report, design, masters, core, variant, options.routed)
     check_macros(report, design, masters, core, shrink_top, settings)
     check_pins(report, design, core, shrink_top, settings)
+    if options.base:
+        check_base_pins(report, design, read_def(options.base))
     check_layers(report, design, settings)
     check_scan(report, design, masters, options.stitched)
 

@@ -134,11 +134,18 @@ make test
 ```
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
-shrink revision), and `make picture` redraws the picture above.
+shrink revision, which starts from the base's scan database), and
+`make picture` redraws the picture above.
 
-`make signoff` builds the routed and filled GDS from a clean checkout and
-judges it. It runs the floorplan check on the routed layout (utilization,
-macros, halos, pin sides, none in the shrink strip, routing layers, scan
-chains), the scan shift simulation of the routed netlist through all eight
-chains and its broken-chain fault case, the reset simulation and its fault
-case, and then every check of the `signoff` command in both modes.
+`make signoff` builds the routed and filled GDS of the base revision from a
+clean checkout and judges it, and then does the same for the shrink
+revision, an ECO on the base's scan database (section 11.6 of the
+specification). For each it runs the floorplan check on the routed layout
+(utilization, macros, halos, pin sides, none in the shrink strip, routing
+layers, scan chains, and for the shrink every signal pin against the
+base's, with its moved-pin fault case), the scan shift simulation of the
+routed netlist through all eight chains and its broken-chain fault case,
+and then every check of the `signoff` command in both modes, with
+`signoff/waialeale.toml` for the base and `signoff/waialeale_shrink.toml`
+for the shrink. The reset simulation of the shared synthesized netlist and
+its fault case run with the base.
