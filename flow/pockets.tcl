@@ -199,6 +199,8 @@ proc pockets::crossing {kind} {
 # Every crossing net of the kind gets a buffer of the master at the mouth of
 # each pocket with loads that its driver is not in, except in pockets taller
 # than tallest (database units) when that is given. Returns the count.
+# The serial count starts again in every stage, so a name that an earlier
+# stage took is skipped: odb makes no second instance or net of one name.
 proc pockets::split {kind master {tallest 0}} {
   variable pockets
   variable serial
@@ -217,6 +219,9 @@ proc pockets::split {kind master {tallest 0}} {
     # straight across the column, and every repair made new crossing nets.
     if {$driver ne "" && $kind eq "signal"} {
       set name "pocket_${driver}_exit_[incr serial]"
+      while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name "pocket_${driver}_exit_[incr serial]"
+      }
       set buffer [odb::dbInst_create $block $cell $name]
       lassign [dict get $mouths $driver] x y
       $buffer setLocation $x $y
@@ -249,7 +254,7 @@ proc pockets::split {kind master {tallest 0}} {
       }
       set moved [dict get $loads $pocket]
       set name "pocket_${pocket}_[incr serial]"
-      while {[$block findInst $name] ne "NULL"} {
+      while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
         set name "pocket_${pocket}_[incr serial]"
       }
       set buffer [odb::dbInst_create $block $cell $name]
