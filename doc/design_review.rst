@@ -429,3 +429,35 @@ showed the faults of the plan below.
        and split alternate until a split inserts nothing (Specification,
        section 11.2).
      - placement report, run ``edge-base``
+
+7  Faults found by the shrink's trial runs
+==========================================
+
+The shrink's first builds as an ECO showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan built the shrink as a second flow from the floorplan, which
+       swaps the flops and stitches the chains again on the shrink's own
+       placement. Its chains then differ from the base's scan-inserted
+       netlist, which the late change freezes.
+     - serious
+     - The shrink is an ECO on the base's scan database, which keeps the
+       netlist, the chains and the signal pins (Specification, section
+       11.6).
+     - sign-off ``frozen`` (``logic``, ``pins``) of ``waialeale-shrink``,
+       floorplan check against the base's pins, run ``shrink-eco``
+   * - The chains keep the order stitched for the base's placement. In the
+       shrink's placement they measure 523 mm from pin to pin, against
+       190 mm in the base, about 333 mm more wire on the flops' outputs.
+     - moderate
+     - None: the netlist is frozen, so the chains cannot be stitched again.
+       The shrink's routing must carry the extra wire, and its hold repair
+       covers the links.
+     - run ``shrink-eco`` (tree stage); the shrink's route is not run yet

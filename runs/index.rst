@@ -24,4 +24,5 @@ chol-tap-place              placement     -0.535   -32.24      -0.669    n/a    
 shrink-first                tree          -1.097   -2.713      +0.050    n/a       n/a    2,473,904
 sram-lead-base              sign-off      -0.695   -206.3      +0.010    0         0      2,497,081
 mac-sum-base                routed        -0.590   -12.39      +0.004    0         0      2,486,605
+shrink-eco                  tree          -0.108   -2.756      +0.051    n/a       n/a    2,454,051
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -63,10 +63,12 @@ without it. A removal of mouth buffers whose driver sits in their own pocket
 was tried and taken out again (run record "First build of the shrink
 revision"), so such chains of mouth and repair buffers remain.
 
-The shrink revision has been placed and taken through the tree stage once
-(run `shrink-first`: 54% placed, -1.097 ns after the tree), and it has no
-routed layout. The routed base die is 2,794.56 x 1,750.14 um (4.891 mm2)
-with a core of 4.815 mm2 (run `sram-lead-base`).
+The shrink revision is now an ECO on the base's scan database (section 11.6
+of the specification). Built so from the base at the present outline, it was
+taken through the tree stage (run `shrink-eco`: -0.108 ns and 55.9% of the
+core after the tree), and it has no routed layout. The routed base die is
+2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2 (run
+`sram-lead-base`).
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -94,7 +96,7 @@ figures. Each figure names the run and the commit that made it.
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 095750f |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 095750f |
 | Utilization, base | 50% routed | 51.9% routed (core 4.815 mm2, die 4.891 mm2) | `sram-lead-base`, 5508d65 |
-| Utilization, shrink | 56% routed | 54% placed, not routed | `shrink-first`, 6e14d95 |
+| Utilization, shrink | 56% routed | 55.9% after the tree, not routed | `shrink-eco`, ce4eff6 base |
 | Static IR drop | <= 3% per rail | 0.11% (1.29 mV) on the worse rail at 39.1 mW | `sram-lead-base`, 5508d65 |
 | Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
 | Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, 5508d65 and 095750f |
