@@ -63,10 +63,12 @@ without it. A removal of mouth buffers whose driver sits in their own pocket
 was tried and taken out again (run record "First build of the shrink
 revision"), so such chains of mouth and repair buffers remain.
 
-The shrink revision has been placed and taken through the tree stage once
-(run `shrink-first`: 54% placed, -1.097 ns after the tree), and it has no
-routed layout. The routed base die is 2,794.56 x 1,750.14 um (4.891 mm2)
-with a core of 4.815 mm2 (run `sram-lead-base`).
+The shrink revision is now an ECO on the base's scan database (section 11.6
+of the specification). Built so from the base at the present outline, it was
+taken through the tree stage (run `shrink-eco`: -0.108 ns and 55.9% of the
+core after the tree), and it has no routed layout. The routed base die is
+2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2 (run
+`sram-lead-base`).
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survive the
@@ -99,7 +101,7 @@ figures. Each figure names the run and the commit that made it.
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 095750f |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 095750f |
 | Utilization, base | 50% routed | 51.9% routed (core 4.815 mm2, die 4.891 mm2) | `sram-lead-base`, 5508d65 |
-| Utilization, shrink | 56% routed | 54% placed, not routed | `shrink-first`, 6e14d95 |
+| Utilization, shrink | 56% routed | 55.9% after the tree, not routed | `shrink-eco`, ce4eff6 base |
 | Static IR drop | <= 3% per rail | 0.11% (1.29 mV) on the worse rail at 39.1 mW | `sram-lead-base`, 5508d65 |
 | Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
 | Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, 5508d65 and 095750f |
@@ -141,20 +143,26 @@ make test
 ```
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
-shrink revision), and `make picture` redraws the picture above.
+shrink revision, which starts from the base's scan database), and
+`make picture` redraws the picture above.
 
 `make prove-mutants` runs the mutant proofs, which take about 16
 minutes on two threads and stay outside `make test` for that reason.
 `make prove-mutants-fault` runs the packer's proof on a mutation that is not
 equivalent, which must end in a counterexample.
 
-`make signoff` builds the routed and filled GDS from a clean checkout and
-judges it. It runs the floorplan check on the routed layout (utilization,
-macros, halos, pin sides, none in the shrink strip, routing layers, scan
-chains), the scan shift simulation of the routed netlist through all eight
-chains and its broken-chain fault case, the reset simulation and its fault
-case, the hand-off views, and then every check of the `signoff` command in
-both modes.
+`make signoff` builds the routed and filled GDS of the base revision from a
+clean checkout and judges it, and then does the same for the shrink
+revision, an ECO on the base's scan database (section 11.6 of the
+specification). For each it runs the floorplan check on the routed layout
+(utilization, macros, halos, pin sides, none in the shrink strip, routing
+layers, scan chains, and for the shrink every signal pin against the
+base's, with its moved-pin fault case), the scan shift simulation of the
+routed netlist through all eight chains and its broken-chain fault case,
+the hand-off views, and then every check of the `signoff` command in both modes, with
+`signoff/waialeale.toml` for the base and `signoff/waialeale_shrink.toml`
+for the shrink. The reset simulation of the shared synthesized netlist and
+its fault case run with the base.
 
 `make views` builds the hand-off views of a routed revision under
 `build/REVISION/views` (GDS, LEF, Liberty at three corners, netlist, SPEF,
