@@ -8,6 +8,9 @@
 # the routed wire from an A_DOUT pin reached 86 fF against the pin's limit
 # of 64. Each input pin driven by logic gets a buffer of its own, because
 # the routed A_DIN slew at the typical corner was 0.559 ns against 0.476.
+# The tied pins (BIST, byte masks, delay select) share tie cells on the
+# same rows: with the rows full of the other cells, legalization had moved
+# their one-pin ties across the macro, and their nets then crossed it.
 #
 # Before global placement, both kinds are placed on the rows along the
 # SRAM's pin edge, just beyond the halo, each as near its pin as the rows
@@ -20,12 +23,14 @@ namespace eval sram_edge {
 }
 
 # Rows beside the pin edge of a macro, nearest first, as {y orient x0 x1}
-# in database units, merged over the row pieces that the halos cut.
+# in database units, merged over the row pieces that the halos cut and
+# clipped to the macro's width. Slivers of rows left between two halos are
+# passed over.
 proc sram_edge::rows_of {inst} {
   variable rows_used
   set box    [$inst getBBox]
   set facing [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
-  set found {}
+  set pieces {}
   foreach row [[ord::get_db_block] getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
@@ -38,29 +43,29 @@ proc sram_edge::rows_of {inst} {
     } else {
       continue
     }
-    lappend found [list $distance [$row_box yMin] [$row getOrient] \
-                     [expr {max([$row_box xMin], [$box xMin])}] [expr {min([$row_box xMax], [$box xMax])}]]
+    set x0 [expr {max([$row_box xMin], [$box xMin])}]
+    set x1 [expr {min([$row_box xMax], [$box xMax])}]
+    set y  [$row_box yMin]
+    if {[dict exists $pieces $y]} {
+      lassign [dict get $pieces $y] distance orient old_x0 old_x1
+      set x0 [expr {min($x0, $old_x0)}]
+      set x1 [expr {max($x1, $old_x1)}]
+    }
+    dict set pieces $y [list $distance [$row getOrient] $x0 $x1]
   }
-  set found [lsort -integer -index 0 $found]
+
   set rows {}
-  foreach entry $found {
-    lassign $entry distance y orient x0 x1
-    if {[dict exists $rows $y]} {
-      lassign [dict get $rows $y] orient old_x0 old_x1
-      dict set rows $y [list $orient [expr {min($x0, $old_x0)}] [expr {max($x1, $old_x1)}]]
-    } elseif {[dict size $rows] < $rows_used} {
-      dict set rows $y [list $orient $x0 $x1]
+  foreach {y piece} [lsort -stride 2 -integer -index {1 0} $pieces] {
+    lassign $piece distance orient x0 x1
+    if {$x1 - $x0 < ([$box xMax] - [$box xMin]) / 2} {
+      continue
+    }
+    lappend rows [list $y $orient $x0 $x1]
+    if {[llength $rows] == $rows_used} {
+      break
     }
   }
-  set result {}
-  foreach entry $found {
-    set y [lindex $entry 1]
-    if {[dict exists $rows $y]} {
-      lappend result [list $y {*}[dict get $rows $y]]
-      dict unset rows $y
-    }
-  }
-  return $result
+  return $rows
 }
 
 # The pins of one macro that get a cell, as {iterm kind}: A_DOUT bits that
@@ -100,8 +105,13 @@ proc sram_edge::pins_of {inst} {
           set driver [$other getInst]
         }
       }
-      if {$driver ne "" && ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      if {$driver eq ""} {
+        continue
+      }
+      if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
         lappend pins [list $iterm input ""]
+      } elseif {[llength $others] == 1} {
+        lappend pins [list $iterm tie $driver]
       }
     }
   }
@@ -117,7 +127,7 @@ proc sram_edge::place {buffer_master} {
   set site   [[lindex [$block getRows] 0] getSite]
   set pitch  [$site getWidth]
   set origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
-  set count  {capture 0 input 0}
+  set count  {capture 0 input 0 tie 0 removed 0}
   set placed {}
 
   foreach inst [$block getInsts] {
@@ -128,16 +138,45 @@ proc sram_edge::place {buffer_master} {
     if {![llength $rows]} {
       utl::error FLW 70 "no row beside the pin edge of [$inst getName]"
     }
-    set free {}
-    foreach row $rows {
-      lappend free [lindex $row 2]
-    }
+    set taken [lrepeat [llength $rows] {}]
 
     set pins [pins_of $inst]
     set order {}
+    set tied {}
     foreach entry $pins {
       set pin_box [[lindex $entry 0] getBBox]
-      lappend order [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $entry]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[lindex $entry 1] eq "tie"} {
+        dict lappend tied [[[lindex $entry 2] getMaster] getName] [list $pin_x $entry]
+      } else {
+        lappend order [list $pin_x $entry]
+      }
+    }
+
+    # Tied pins in groups of up to eight, the fanout limit, share one tie
+    # cell between them
+    dict for {master members} $tied {
+      set members [lsort -integer -index 0 $members]
+      for {set first 0} {$first < [llength $members]} {incr first 8} {
+        set group [lrange $members $first [expr {$first + 7}]]
+        lassign [lindex $group 0 1] kept_pin kind kept
+        set kept_net [$kept_pin getNet]
+        set sum 0
+        foreach member $group {
+          lassign $member pin_x entry
+          incr sum $pin_x
+          lassign $entry iterm kind tie
+          if {$tie ne $kept} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $kept_net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            dict incr count removed
+          }
+        }
+        lappend order [list [expr {$sum / [llength $group]}] [list $kept_pin tie $kept]]
+      }
     }
 
     foreach item [lsort -integer -index 0 $order] {
@@ -154,19 +193,28 @@ proc sram_edge::place {buffer_master} {
       }
       set width [[$cell getMaster] getWidth]
 
-      # Nearest free site, row by row
+      # Nearest free gap, row by row
+      set want [expr {$pin_x - $width / 2}]
       set best {}
       for {set index 0} {$index < [llength $rows]} {incr index} {
         lassign [lindex $rows $index] y orient x0 x1
-        set want [expr {$pin_x - $width / 2}]
-        set x [expr {max($want, [lindex $free $index])}]
-        set x [expr {$origin + (($x - $origin + $pitch - 1) / $pitch) * $pitch}]
-        if {$x + $width > $x1} {
-          continue
-        }
-        set cost [expr {abs($x - $want) + $index}]
-        if {![llength $best] || $cost < [lindex $best 0]} {
-          set best [list $cost $index $x $y $orient]
+        set start $x0
+        foreach interval [concat [lindex $taken $index] [list [list $x1 $x1]]] {
+          lassign $interval used_x0 used_x1
+          if {$used_x0 - $start >= $width} {
+            set x [expr {min(max($want, $start), $used_x0 - $width)}]
+            set x [expr {$origin + (($x - $origin) / $pitch) * $pitch}]
+            if {$x < $start} {
+              incr x $pitch
+            }
+            if {$x + $width <= $used_x0} {
+              set cost [expr {abs($x - $want) + $index}]
+              if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $index $x $y $orient]
+              }
+            }
+          }
+          set start [expr {max($start, $used_x1)}]
         }
       }
       if {![llength $best]} {
@@ -176,12 +224,12 @@ proc sram_edge::place {buffer_master} {
       $cell setOrient $orient
       $cell setLocation $x $y
       $cell setPlacementStatus FIRM
-      lset free $index [expr {$x + $width}]
+      lset taken $index [lsort -integer -index 0 [concat [lindex $taken $index] [list [list $x [expr {$x + $width}]]]]]
       dict incr count $kind
       lappend placed $cell
     }
   }
-  utl::info FLW 73 "placed [dict get $count capture] capture flops and [dict get $count input] input buffers at SRAM pins"
+  utl::info FLW 73 "placed [dict get $count capture] capture flops, [dict get $count input] input buffers and [dict get $count tie] shared tie cells at SRAM pins ([dict get $count removed] tie cells removed)"
   return $placed
 }
 
