@@ -1531,7 +1531,7 @@ and routing waits on it.
 14  Mutant proofs
 =================
 
-The sign-off's mutant check leaves three mutants that no run of the
+The sign-off's mutant check left three mutants that no run of the
 testbench catches. Each is proven to change no output with SymbiYosys in
 prove mode, by k-induction on smtbmc with Yices. A miter holds the original
 module and a second copy, which start from the same state and get the same
@@ -1546,7 +1546,11 @@ packer's read limit from 7 to 8 bytes, which is not equivalent, and its proof
 must end in a counterexample.
 
 The mutants are given below as the mutant report of the RTL of commit
-e464e39 lists them. The RTL is unchanged since.
+e464e39 lists them. The trellis has since gained the register stage of
+commit bec8b54 (``alpha_held``), and the draw on that RTL no longer picks
+``pass_seq.sv:277``, leaving the first two as survivors. The proofs are run
+on the current RTL, and the proof of the third stands for the mutant as it
+was drawn on the earlier RTL.
 
 =========================  ================================================  ======================
 Place                      Change                                            Proven at the ports of
@@ -1565,19 +1569,19 @@ two to a clock cycle.
 ====================  ============  ==========  ====================  ================
 Proof                 Depth, steps  Time, s     Registers held equal  Result
 ====================  ============  ==========  ====================  ================
-``soft_out``          20            18.0        29 of 29              PASS
-``chol_solver``       8             365.6       252 of 259            PASS
-``pass_seq``          8             2.4         48 of 49              PASS
-``mac_array``         8             265.2       197 of 197            PASS
-``trellis``           8             295.9       118 of 118            PASS
-Packer fault          20            17.4        29 of 29              FAIL, step 19
+``soft_out``          20            17.8        29 of 29              PASS
+``chol_solver``       8             346.1       252 of 259            PASS
+``pass_seq``          8             2.6         48 of 49              PASS
+``mac_array``         8             296.1       197 of 197            PASS
+``trellis``           2             169.0       121 of 121            PASS
+Packer fault          20            16.4        29 of 29              FAIL, step 19
 ====================  ============  ==========  ====================  ================
 
 The registers that a proof lets differ are stream A's flag, its operand
 addresses and address step, the two issue address registers and the tap
 register in the solver, and ``proc_tsc`` in the sequencer. Register arrays
 count one register per word. All proofs
-together take 950 s on two threads. The packer fault fails in the base case
+together take 832 s on two threads. The packer fault fails in the base case
 at step 19, where the copies' LLR SRAM 1 enables differ.
 
 14.2  Stand-ins and environment
@@ -1629,7 +1633,15 @@ The trellis's proof gives them codes that are equal from ``start`` until
 ``done``, assumes no start in a job, and asserts every output equal and done
 only in a job. The symbol pipeline's states make it inductive: nothing is
 held while the trellis is idle, and backward symbols pass down the pipeline
-in falling k, down to 3.
+in falling k, down to 3. Forward symbols, and the forward-metric write one
+cycle after stage 4, trail the read by their place in the pipeline, also
+across the turn, where the read runs back from k = 147. The write is never
+of a known symbol. These states make the trellis's own assertion of one
+access per cycle on the forward-metric SRAMs inductive.
+
+The trellis's proof is inductive in one step, so its depth is 2 steps, one
+clock cycle. At 8 steps its base case did not end within 40 minutes, while
+the induction step alone takes under 3 minutes.
 
 14.3  What stays unproven
 -------------------------

@@ -130,7 +130,7 @@ PROOFS = {
         "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_256x64.sv",
                 "rtl/trellis_llr.sv", "rtl/trellis.sv"],
         "models": [CLOCK_GATE, SRAM_MODELS[0], UNIT_MODELS[3]],
-        "depth": 8,
+        "depth": 2,
         "mutant": {"rtl/trellis.sv": [("module trellis\n", "module trellis_copy\n")]},
         "free": [],
     },

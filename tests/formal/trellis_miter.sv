@@ -2,7 +2,9 @@
 // trellis_miter.sv : trellis with the training code held through its job
 // ============================================================================
 
-module trellis_miter (
+module trellis_miter
+  import waialeale_pkg::*;
+(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         start,
@@ -153,6 +155,23 @@ module trellis_miter (
     offset        = '{0, 1, 2, 3, 4, 4, 5, 6, 7};
   end
 
+  // Forward symbols, and the alpha write one cycle after stage 4, trail
+  // the read by their offset. Past k = 147 the read turns and runs backward
+  // from 147, which keeps the alpha port to one access per cycle.
+  localparam int FORWARD_POSITIONS = 5;
+
+  logic [FORWARD_POSITIONS:1] forward;
+  logic [7:0]                 forward_k [1:FORWARD_POSITIONS];
+
+  always_comb begin
+    for (int stage = 1; stage <= 4; stage++) begin
+      forward[stage]   = gold.stage_valid[stage] && !gold.stage_backward[stage];
+      forward_k[stage] = gold.stage_k[stage];
+    end
+    forward[5]   = gold.alpha_write;
+    forward_k[5] = gold.alpha_write_k;
+  end
+
   always_comb begin
     if (reset_seen) begin
       if (gold.busy) begin
@@ -192,6 +211,29 @@ module trellis_miter (
               assert (backward[earlier]);
               assert (position_k[earlier] < position_k[later]);
             end
+          end
+        end
+      end
+      if (gold.read_active && !gold.read_backward) begin
+        assert (gold.read_k <= 8'd147);
+      end
+      if (gold.read_turn) begin
+        assert (gold.read_k == 8'd147);
+      end
+      if (gold.alpha_write) begin
+        assert (!is_known(gold.alpha_write_k));
+      end
+      for (int position = 1; position <= FORWARD_POSITIONS; position++) begin
+        if (forward[position]) begin
+          assert (forward_k[position] <= 8'd147);
+          if (forward_k[position] + position <= 147) begin
+            assert (gold.read_active && !gold.read_backward);
+            assert (gold.read_k == 8'(forward_k[position] + position));
+          end else if (forward_k[position] + position == 148) begin
+            assert (gold.read_turn);
+          end else begin
+            assert (gold.read_active && gold.read_backward);
+            assert (gold.read_k == 8'(296 - forward_k[position] - position));
           end
         end
       end

@@ -71,9 +71,10 @@ core after the tree), and it has no routed layout. The routed base die is
 `sram-lead-base`).
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
-Specification, section 6.2). Two mutants and one control mutant survive the
-bench, and `make prove-mutants` proves each of them equivalent to the RTL by
-k-induction (Waialeale-IRC Specification, section 14). The packer's
+Specification, section 6.2). Two mutants and one control mutant survived the
+bench on the RTL of commit e464e39, and `make prove-mutants` proves each of
+them equivalent to the RTL by k-induction (Waialeale-IRC Specification,
+section 14). The packer's
 occupancy mutant is equivalent at the ports of `soft_out` only under the
 sequencer's hold before the trellis of pass 1, which the proof takes as an
 assumption. With free inputs it is not: an LLR written into SRAM 1 while a
@@ -83,7 +84,10 @@ unreset flag is equivalent at the ports of `chol_solver` with free inputs,
 although the restart does not clear all that it changes: the stream's
 operand addresses stay stepped until its next task. The training-code
 mutant is proven by three proofs, of the sequencer, the MAC array and the
-trellis, joined by hand, and no proof of the whole block was run.
+trellis, joined by hand, and no proof of the whole block was run. Since the
+trellis's register stage (commit bec8b54) the draw no longer picks it, and
+its proofs, run on the current RTL, stand for the mutant as it was drawn
+before.
 
 ## Targets
 
@@ -146,7 +150,7 @@ make test
 shrink revision, which starts from the base's scan database), and
 `make picture` redraws the picture above.
 
-`make prove-mutants` runs the mutant proofs, which take about 16
+`make prove-mutants` runs the mutant proofs, which take about 14
 minutes on two threads and stay outside `make test` for that reason.
 `make prove-mutants-fault` runs the packer's proof on a mutation that is not
 equivalent, which must end in a counterexample.
