@@ -1084,7 +1084,7 @@ high in every channel. At the open end of every channel, a partial
 placement blockage 80 um wide, centred on the column's inner edge and as
 high as the channel, holds the cell density to 50%, so that the wires
 leaving the channel find room. Inside the channel, only a band of rows
-12 um high along each pin edge is open to standard cells, for the registers
+16 um high along each pin edge is open to standard cells, for the registers
 and tie cells that serve the pins, and the rest of the channel is a hard
 placement blockage. The back-to-back gaps face no pins and are blocked
 whole. With cells free to fill a channel, the busiest one held 1,349 cells

@@ -148,8 +148,10 @@ foreach y $east_mouths {
 # channel held 1,349 cells and 451 nets crossed its mouth, where the two
 # SRAMs need about 280, and the overflow spilled across the macros. Only a
 # band of rows along each pin edge stays open for the cells that serve the
-# pins, and the middle of the channel is blocked.
-set band 12.0
+# pins, and the middle of the channel is blocked. The band holds four rows:
+# with three, the SRAM pin cells filled 70% of them, and the tree stage's
+# legalization pushed ties and buffers into the next pocket.
+set band 16.0
 foreach y [concat $west_mouths $east_mouths] {
   set bottom [expr {$y + $halo + $band}]
   set top    [expr {$y + $channel - $halo - $band}]

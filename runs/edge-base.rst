@@ -1,0 +1,96 @@
+SRAM pin cells and exit buffers
+===============================
+
+This run (``edge-base``) builds the base revision from a clean build folder
+with ``make signoff`` on eight threads, with the RTL of commit 2027f0b (the
+solver's sums on the kept carry-tree adder and the trellis LLR register
+stage) and the flow changes of commits ce4eff6 to 32988e5. It was stopped
+twice at the global route, mended and continued from the stage that changed,
+so three global routes belong to it. No sign-off command has run on it.
+
+Changes under test
+------------------
+
+The flow changes answer the routed misses of runs ``sram-lead-base`` and
+``mac-sum-base``.
+
+- SRAM pin cells. Before global placement, every A_DOUT capture flop (440)
+  and a buffer at every SRAM input pin that logic drives (562) are placed on
+  the three rows along the macro's pin edge, nearest their pins. Those runs
+  left the capture flops to the placer, and the routed A_DOUT wire reached
+  86.4 fF against 64, with A_DIN at 0.559 ns against 0.476 at the typical
+  corner.
+- Shared ties. Tie cells of one kind whose pins lie in one 30 um square
+  share one cell, eight pins at most.
+- Exit buffers. A signal driven inside a pocket of the SRAM columns leaves
+  it through a buffer at its own mouth, and placement and the tree stage
+  alternate repair and split until a split inserts nothing. On the
+  mac-sum-base netlist, the first version of the pin cells placed at
+  -3.895 ns, with a 4.4 ns slew left on the sample buffer's read select by
+  five mouth buffers of the last split; with exit buffers and the repair
+  rounds it placed at +0.014 ns (four threads).
+- Clock leaves. Long clock leaf nets are split until no group spans more
+  than 250 um (run record "Clock-pin slew at the typical corner").
+- Outline. The core is 2,800.80 x 1,753.92 um, sized from the placed design
+  and the growth measured in run ``mac-sum-base``.
+- Global-route reserves of 0.65 on Metal2 and 0.15 on Metal4, to shorten
+  detailed routing.
+
+First global route
+------------------
+
+Placement, scan and the tree stage ran as below (commit e170582).
+
+==============================  ==================  =====================
+Stage                           Time, s             WNS / TNS ns
+==============================  ==================  =====================
+Global placement                599                 -1.053 / -215.1
+Placement with repair           473                 +0.004 / 0
+Scan                            176                 n/a
+Tree                            750                 -0.438 / -1.137
+==============================  ==================  =====================
+
+After the tree, hold stood at +0.050 ns, the area at 2,452,583 um2 (49.9%
+of the core) and the worst clock-pin slew at the typical corner at
+100.5 ps (``make clock-slew``, placement parasitics), against 148.3 ps
+routed in run ``mac-sum-base``. 5,823 of 9,950 tie cells were shared away.
+
+The global route then overflowed:
+
+.. code-block:: text
+
+   Metal2          348957        152007           43.56%             0 /  4 / 2105
+   Metal3         1133293        435549           38.43%             5 /  0 / 757
+   Metal4          863517        151784           17.58%             0 /  3 / 1346
+   Metal5         1266675        110142            8.70%             5 /  0 / 197
+   Total          3612442        849482           23.52%            10 /  7 / 4405
+   [WARNING FLW-0061] global route left an overflow of 4405, see reports/congestion.rpt
+
+Every overflowing edge lay in the east column between y = 400 and 800 um,
+around the channel of ``u_alpha0`` and ``u_alpha1``, and 1,986 of them
+were vertical edges of no capacity over the two macros. The nets on them
+were the SRAMs' tied pins, whose one-pin tie cells stood up to 160 um away
+on the far side of the macro (the tie of ``u_alpha0``'s ``A_BIST_REN`` at
+y = 391 um, its pin at y = 555 um), mouth buffers feeding tied pins, and
+the capture flops' outputs to ``alpha_held``. The capture flops and input
+buffers filled about 70% of the channel's pin-edge rows, so legalization
+had moved the SRAMs' 1,872 one-pin ties out of the channel, up to 344 um.
+The wire also grew to 7.92 m, against 6.68 m for the tree database of run
+``mac-sum-base`` at the same reserves.
+
+Second global route
+-------------------
+
+With the reserves back at 0.5 on Metal2 and 0.1 on Metal4 (commit 9bdd1cd)
+and the same tree database, the global route was still in its congestion
+iterations after 18 of 30 and was stopped, since the ties were not yet
+mended.
+
+Third try
+---------
+
+Commit 32988e5 places the SRAMs' tied pins with the other pin cells, eight
+pins to a shared tie cell (1,872 pins on 248 cells, 1,624 cells fewer), and
+the row search now takes the nearest free gap in each row. Global
+placement took 449 s and placed at -0.962 / -453.3 ns before repair, with
+2,516 tie cells left of 9,950.
