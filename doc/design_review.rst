@@ -401,7 +401,8 @@ showed the faults of the plan below.
        from placement to routing (15.1% of the scan netlist's logic), and
        the routed utilization is held to within one point of the target
        (Specification, section 13.1).
-     - routed floorplan check, run ``edge-base``
+     - routed floorplan check; run ``edge-base`` has not yet reached a
+       routed layout
    * - The rule that each A_DOUT bus goes straight into a flop at the
        macro's pin edge was left to the global placer, which put the sample
        buffer's capture flops outside their channel. The routed A_DOUT wire
@@ -411,14 +412,16 @@ showed the faults of the plan below.
      - The capture flops, and a buffer at each SRAM input pin that logic
        drives, are placed along the pin edge before global placement
        (Specification, section 11.2).
-     - sign-off ``electrical`` and ``slack``, run ``edge-base``
+     - sign-off ``electrical`` and ``slack``; not yet run on a layout
+       with the fix (run ``edge-base`` stopped before routing)
    * - SRAM data inputs were driven straight from registers that also fed
        other SRAMs, across pockets, and A_DIN slew at the typical corner was
        0.559 ns against the pin's 0.476 ns.
      - moderate
      - Each such input pin has its own buffer beside it (same fix as the
        row above).
-     - sign-off ``electrical`` at the typical corner, run ``edge-base``
+     - sign-off ``electrical`` at the typical corner; not yet run on a
+       layout with the fix
    * - A net driven from inside one pocket to loads in another was buffered
        only at the loads' mouth, so its wire, and every repair buffer on it,
        ran straight across the SRAM column. Each repair then made new
@@ -428,7 +431,28 @@ showed the faults of the plan below.
      - Such a net also gets a buffer at its driver's own mouth, and repair
        and split alternate until a split inserts nothing (Specification,
        section 11.2).
-     - placement report, run ``edge-base``
+     - placement report (+0.004 ns placed, run ``edge-base``); the tree
+       stage's rounds did not converge once the channel bands were full
+       (run record "SRAM pin cells and exit buffers")
+   * - The channel band of 12 um (three rows) was sized for the registers
+       and ties that serve the pins, but the capture flops, the input
+       buffers and the SRAMs' tie cells filled about 70% of it before the
+       tree. The tree stage's legalization then moved ties and buffers into
+       the next pocket, and its repairs did not converge (-3.545 ns, four
+       clock pins over 150 ps at the typical corner).
+     - serious
+     - The band holds four rows (16 um), the pin cells the three nearest
+       the pins (Specification, section 11.2).
+     - tree-stage report and ``make clock-slew``; run ``edge-base``, fourth
+       try
+   * - The SRAMs' tied pins (BIST, byte masks, delay select), 1,872 in all,
+       each had a tie cell of its own, which legalization moved out of the
+       full band and across the macro. The global route overflowed by
+       4,405 on edges over the macros.
+     - serious
+     - Tied SRAM pins share tie cells, eight pins a cell, placed with the
+       other pin cells (Specification, section 11.2).
+     - global route overflow; run ``edge-base``, fourth try
 
 7  Faults found by the shrink's trial runs
 ==========================================

@@ -1124,7 +1124,7 @@ The pins lie in rows along the west, east and south edges, and the north
 edge has none, because the EDGE equalizer sits above it. Each pin is a
 rectangle 1.0 um deep and 0.3 um wide at the die edge. The west and east
 rows are centred on the middle of the south band (y = 147.56 um) and the
-south row on the middle of the die (x = 1,397.28 um). Each pitch is ten
+south row on the middle of the die (x = 1,410.00 um). Each pitch is ten
 routing tracks of the pin layer. The pin stage places the pins as below,
 with the buses in increasing bit order from south to north and from west to
 east.
@@ -1157,7 +1157,7 @@ east.
      - Metal2
      - 41
      - 4.8
-     - x 1,300.80 to 1,492.80
+     - x 1,315.20 to 1,507.20
      - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,
        ``ts_strobe``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in``, ``ring_out_valid``, ``ring_out``, ``scan_out``

@@ -91,6 +91,37 @@ Third try
 
 Commit 32988e5 places the SRAMs' tied pins with the other pin cells, eight
 pins to a shared tie cell (1,872 pins on 248 cells, 1,624 cells fewer), and
-the row search now takes the nearest free gap in each row. Global
-placement took 449 s and placed at -0.962 / -453.3 ns before repair, with
-2,516 tie cells left of 9,950.
+the row search now takes the nearest free gap in each row. 2,516 tie cells
+were left of 9,950.
+
+==============================  ==================  =====================
+Stage                           Time, s             WNS / TNS ns
+==============================  ==================  =====================
+Global placement                449                 -0.962 / -453.3
+Placement with repair           385                 0.000 / 0
+Scan                            186                 n/a
+Tree                            1,285               -3.545 / -158.7
+==============================  ==================  =====================
+
+The tree stage's rounds of repair and split did not converge: each of the
+four inserted 14 to 16 mouth buffers, and 417 to 546 endpoints missed
+setup. Hold ended at -0.018 ns. The worst path runs from ``u_alpha1``'s
+``A_DOUT[63]`` to its own capture flop, which stayed at its pin, through
+four pairs of exit and mouth buffers between the channels of ``u_alpha0``
+and ``u_alpha2``. The ties of the capture flops' reset pins had been moved
+out of the channel, 234 um (to y = 336 um) and 295 um (into the next
+channel), by the tree stage's legalization: with the pin cells and the
+SRAMs' ties on three rows, the channel's band had no room left for the
+tree's buffers. ``make clock-slew`` then stopped the build before routing:
+
+.. code-block:: text
+
+   [INFO FLW-0091] worst clock pin slew 239.1 ps at u_trellis.alpha_word[61]$_DFF_P_/CLK
+   [ERROR FLW-0092] 4 clock pins over 150 ps
+
+Fourth try
+----------
+
+Commit 89106ed opens a band of four rows (16 um) along each pin edge of a
+channel, where three had been, and keeps the pin cells on the three rows
+nearest the pins.

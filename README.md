@@ -17,58 +17,57 @@ Metal5, SRAMs in light green), from run `sram-lead-base` at commit 5508d65.
 
 ## Status
 
-The base revision is routed to a filled GDS, and it is not signed off. The
-RTL, its reference model, the testbench, coverage and mutants, and the flow
-through global placement run in CI, and `make signoff` builds the routed
-layout and judges it.
+The base revision is not signed off. The RTL, its reference model, the
+testbench, coverage, mutants and their proofs, and the flow through global
+placement run in CI, and `make signoff` builds both revisions' routed
+layouts and judges them.
 
 The latest whole sign-off ran on the routed layout of the solver's tap
 register, built by `make signoff` from a clean build folder with the flow of
 commit 5508d65 (run record "SRAM lead at placement and the tap register's
-routed sign-off"). Every check of the command ran on it, in both modes and
-at every corner, except the lock, which that checkout did not have beside it
-(the lock check passed on its own from this one). DRC found no violation
-(density not checked, SRAM insides not checked). Routing, antennas, LVS,
-parasitics, corners, placement, the grid, macros, equivalence with the RTL
-and the synthesized netlist, crossings, power (39.1 mW), IR drop (0.11% on
-the worse rail), the SDC checks, gate simulation, size, structure, the
-bench, coverage, mutants and the goals passed, and so did the project's
-routed floorplan check and its scan shift and reset simulations. Hold is met
-at every corner. Setup misses by 0.695 ns on 1,004 endpoints (720 in the
-solver, 78 in the trellis and 206 in the MAC array), one trellis clock pin
-has 167.5 ps of slew at the typical corner against 150, and 12 pins at the
-slow corner are over the slew limit and 12 over the capacitance limit, with
-SRAM data pins over their limits at the typical and fast corners.
-`signoff/pending` lists every open miss with its figure and run.
+routed sign-off"). DRC, LVS, antennas, equivalence, gate simulation, power
+(39.1 mW), IR drop (0.11%), the goals and the project's own routed checks
+passed there, and hold was met at every corner. Setup missed by 0.695 ns on
+1,004 endpoints, one trellis clock pin had 167.5 ps of slew at the typical
+corner against 150, and 12 slew and 12 capacitance misses remained, with
+SRAM data pins over their limits. `signoff/pending` lists every open miss
+with its figure and run. The MAC change's routed timing (run `mac-sum-base`,
+095750f) read -0.590 ns on 70 endpoints.
 
-Two RTL changes for timing followed the freeze at ea8dd09, each with the
-bench bit-exact (burst 10,382 cycles), coverage passed and the same three
-mutant survivors. The solver's tap register (e1b7974) took the solver's
-conversion path off the worst list. The MAC lane sum became a Brent-Kung
-carry tree with kept nodes (095750f), since synthesis had folded the 32-bit
-addition into a 35-gate chain. Routed with the same flow (run `mac-sum-base`,
-timing and electrical checks only), that RTL misses setup by 0.590 ns on
-70 endpoints (6 in the sample buffer's read select, 44 in the trellis, 20
-in the MAC array), with hold met and a clock-pin slew of 148.3 ps at the
-typical corner; the SRAM output pins still exceed their capacitance limit
-(86.4 fF against 64). No whole sign-off of that RTL has been run.
+Since then the RTL and the flow have changed toward closure, and no routed
+layout of the result exists yet (run record "SRAM pin cells and exit
+buffers", run `edge-base`).
 
-Placement now models the SRAM clock branch's lead as a latency of -0.9 ns on
-the SRAM clock pins. With it the placed WNS is -0.396 ns for the
-tap-register RTL (run `sram-lead-base`, commit bf7d1fd, eight threads) and
-+0.004 ns for the MAC change (run `mac-sum-base`, commit 095750f, four
-threads, and the same on eight in a rehearsal of CI on a clean checkout of
-commit e464e39, whose `make test` passed in 1,665 s), against -0.535 ns
-without it. A removal of mouth buffers whose driver sits in their own pocket
-was tried and taken out again (run record "First build of the shrink
-revision"), so such chains of mouth and repair buffers remain.
+- RTL. The solver multiplier's 14-bit sums use the kept carry-tree adder of
+  the MAC lanes (proven equal to addition), and the trellis LLR path has a
+  register after the forward metrics at no cycle cost. The bench stays
+  bit-exact (burst 10,382 cycles, least deadline slack 175), coverage
+  passes, and 28 of 30 mutants and 20 of 20 control mutants are caught
+  (commit 2027f0b).
+- Flow. Each SRAM capture flop, a buffer at each logic-driven SRAM input
+  and shared ties for the SRAMs' tied pins are placed along the pin edge
+  before global placement. Ties are shared, eight pins a cell (9,950 tie
+  cells down to about 2,500). A net driven inside a pocket of the SRAM
+  columns leaves through an exit buffer at its own mouth. Long clock leaves
+  are split, and the project's clock report fails on a clock pin over
+  150 ps at the typical corner before routing. The core is resized from
+  the measured growth to 2,800.80 x 1,753.92 um (die 4.989 mm2, goal at
+  most 5.1 mm2).
+- Run `edge-base`. Placement met timing (+0.004 ns, then 0.000 ns). The
+  first global route overflowed by 4,405 around the east forward-metric
+  channel, where the SRAMs' one-pin ties had been moved across the macros.
+  With the ties placed at the pins, the tree stage did not converge
+  (-3.545 ns, four clock pins at 239 ps at the typical corner), because
+  the channel bands were full. FOURTH_TRY
+- The routed ECO stage (`make eco`) took the MAC change's layout from
+  -0.590 to -0.209 ns, but left 23 SRAM input pins over their slew limit,
+  where there had been 2, because the nets it changed were sized without
+  wire. It is not yet part of `make signoff`.
 
-The shrink revision is now an ECO on the base's scan database (section 11.6
-of the specification). Built so from the base at the present outline, it was
+The shrink revision is an ECO on the base's scan database (section 11.6 of
+the specification). Built so from the first try of run `edge-base`, it was
 taken through the tree stage (run `shrink-eco`: -0.108 ns and 55.9% of the
-core after the tree), and it has no routed layout. The routed base die is
-2,794.56 x 1,750.14 um (4.891 mm2) with a core of 4.815 mm2 (run
-`sram-lead-base`).
+core after the tree), and it has no routed layout.
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survived the
@@ -99,16 +98,17 @@ figures. Each figure names the run and the commit that made it.
 | Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.695 ns, TNS -206.3 ns, 1,004 endpoints | `sram-lead-base`, 5508d65 |
 | Same, MAC change | 8.333 ns, WNS >= 0 | routed WNS -0.590 ns, TNS -12.39 ns, 70 endpoints (timing checks only) | `mac-sum-base`, 095750f |
 | Hold, all corners | >= 0 | routed +0.010 ns, met at every corner | `sram-lead-base`, 5508d65 |
-| Placed WNS, slow corner, func | >= -0.42 ns | +0.004 ns, TNS 0 (SRAM lead modelled; eight threads, the same as on four) | clean checkout of e464e39, `make test` |
-| Same, tap-register RTL | >= -0.42 ns | -0.396 ns (SRAM lead modelled) | `sram-lead-base`, bf7d1fd |
+| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (SRAM lead modelled, eight threads) | `edge-base` fourth try, 89106ed |
+| Clock-pin slew, typical corner | <= 150 ps | routed 167.5 ps; 100.5 ps after the tree of the new flow (placement parasitics, not routed) | `sram-lead-base`, 5508d65; `edge-base` first try, e170582 |
 | Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.60 ns from `ring_in_valid`, the least among the ring port paths | `sram-lead-base`, 5508d65 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 095750f |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 095750f |
-| Utilization, base | 50% routed | 51.9% routed (core 4.815 mm2, die 4.891 mm2) | `sram-lead-base`, 5508d65 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 2027f0b |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 2027f0b |
+| Utilization, base | 50% routed, within one point | 51.9% routed on the earlier core (4.815 mm2); 49.9% after the tree on the present core (4.912 mm2), not routed | `sram-lead-base`, 5508d65; `edge-base` first try, e170582 |
+| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um), not routed | `edge-base`, 89106ed |
 | Utilization, shrink | 56% routed | 55.9% after the tree, not routed | `shrink-eco`, ce4eff6 base |
 | Static IR drop | <= 3% per rail | 0.11% (1.29 mV) on the worse rail at 39.1 mW | `sram-lead-base`, 5508d65 |
-| Cells | about 33,000 (estimate) | 76,764 in the scan netlist | `readpath-base`, 4861d36 |
-| Mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, 5508d65 and 095750f |
+| Cells | about 33,000 (estimate) | 76,943 in the scan netlist | `edge-base`, 2027f0b RTL |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `signoff run`, 2027f0b |
 
 ## Layout of the repository
 
@@ -145,6 +145,14 @@ four-state reset simulation of the synthesized netlist with its fault case:
 ```
 make test
 ```
+
+On a clean clone of commit e170582 with an empty home folder, `.ci/run`
+passed and `make test` took 1,300 s on eight threads. A whole `make
+signoff` of the present flow has not yet run to its end. Its stages took
+about 10 minutes for global placement, 7 for placement, 3 for scan and 13
+to 21 for the tree in run `edge-base`; routing took 7,416 s and the
+sign-off command about 100 minutes, most of it DRC, in run
+`sram-lead-base`, so a clean run of the base alone takes about five hours.
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision, which starts from the base's scan database), and
