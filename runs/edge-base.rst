@@ -125,3 +125,17 @@ Fourth try
 Commit 89106ed opens a band of four rows (16 um) along each pin edge of a
 channel, where three had been, and keeps the pin cells on the three rows
 nearest the pins.
+
+==============================  ==================  =====================
+Stage                           Time, s             WNS / TNS ns
+==============================  ==================  =====================
+Global placement                574                 -1.093 / -595.8
+Placement with repair           419                 0.000 / 0
+Scan                            210                 n/a
+Tree                            519                 -0.128 / -0.502
+==============================  ==================  =====================
+
+The tree stage's rounds converged in one, hold stood at +0.050 ns, the
+area at 2,435,450 um2 (49.6% of the core), and ``make clock-slew`` passed
+with 98.3 ps as the worst clock pin at the typical corner. The worst path
+left is a MAC lane's product into the lane tree's sum (-0.128 ns).
