@@ -139,3 +139,35 @@ The tree stage's rounds converged in one, hold stood at +0.050 ns, the
 area at 2,435,450 um2 (49.6% of the core), and ``make clock-slew`` passed
 with 98.3 ps as the worst clock pin at the typical corner. The worst path
 left is a MAC lane's product into the lane tree's sum (-0.128 ns).
+
+The global route of the fourth try had no overflow, with 18.51% of the
+resources used (6.68 m of wire for run ``mac-sum-base``'s tree database
+at the earlier reserves):
+
+.. code-block:: text
+
+   Metal2          498374        179003           35.92%             0 /  0 /  0
+   Metal3         1133293        377460           33.31%             0 /  0 /  0
+   Metal4          922402         87465            9.48%             0 /  0 /  0
+   Metal5         1266675         63355            5.00%             0 /  0 /  0
+   Total          3820744        707283           18.51%             0 /  0 /  0
+
+On the global route's parasitics 2,701 endpoints missed setup before its
+repair (436 buffers, 621 cells resized), and -0.889 ns, TNS -357.0 ns,
+hold +0.028 ns and 2,452,088 um2 (49.9%) after it, against -0.737 ns and
+-92.38 ns for run ``mac-sum-base`` at the same point. Detailed routing
+began about 20 minutes after the tree stage ended, and it had not finished
+when this record was written, so no routed, extracted or signed-off figure
+exists for this run.
+
+Open after this run
+-------------------
+
+- Routing and the whole sign-off of the fourth try.
+- The global route's setup is worse than the MAC change's (TNS -357.0
+  against -92.38 ns). Its worst paths have not been read.
+- The routed ECO stage is not in the chain (run record "Routed ECO stage
+  on the MAC-sum layout").
+- ``views/base`` holds the views of run ``mac-sum-base``, on the earlier
+  outline, so the sign-off's ``rebuilt`` check fails on any layout of the
+  present outline until ``make update-views`` is run on it.

@@ -27,4 +27,7 @@ mac-sum-base                routed        -0.590   -12.39      +0.004    0      
 clock-slew-base             tree          -0.083   -0.247      +0.050    n/a       n/a    2,466,347
 eco-base                    routed ECO    -0.209   -2.876      +0.053    0         0      2,488,056
 shrink-eco                  tree          -0.108   -2.756      +0.051    n/a       n/a    2,454,051
+edge-base, first try        global route  n/a      n/a         n/a       4,405     n/a    2,452,583
+edge-base, third try        tree          -3.545   -158.7      -0.018    n/a       n/a    2,454,330
+edge-base, fourth try       global route  -0.889   -357.0      +0.028    0         n/a    2,452,088
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -58,7 +58,11 @@ buffers", run `edge-base`).
   channel, where the SRAMs' one-pin ties had been moved across the macros.
   With the ties placed at the pins, the tree stage did not converge
   (-3.545 ns, four clock pins at 239 ps at the typical corner), because
-  the channel bands were full. FOURTH_TRY
+  the channel bands were full. With a band of four rows (commit 89106ed)
+  the tree stage ended at -0.128 ns, hold +0.050 ns and 98.3 ps at the
+  worst clock pin, and the global route had no overflow (-0.889 ns and
+  TNS -357.0 ns on its parasitics after repair). That layout has no
+  detailed route or sign-off yet.
 - The routed ECO stage (`make eco`) took the MAC change's layout from
   -0.590 to -0.209 ns, but left 23 SRAM input pins over their slew limit,
   where there had been 2, because the nets it changed were sized without
