@@ -151,7 +151,8 @@ make test
 ```
 
 On a clean clone of commit e170582 with an empty home folder, `.ci/run`
-passed and `make test` took 1,300 s on eight threads. A whole `make
+passed and `make test` took 1,300 s on eight threads, and on one of commit
+f46439a 1,430 s, beside a routing run on eight more. A whole `make
 signoff` of the present flow has not yet run to its end. Its stages took
 about 10 minutes for global placement, 7 for placement, 3 for scan and 13
 to 21 for the tree in run `edge-base`; routing took 7,416 s and the
