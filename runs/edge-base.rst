@@ -156,14 +156,17 @@ On the global route's parasitics 2,701 endpoints missed setup before its
 repair (436 buffers, 621 cells resized), and -0.889 ns, TNS -357.0 ns,
 hold +0.028 ns and 2,452,088 um2 (49.9%) after it, against -0.737 ns and
 -92.38 ns for run ``mac-sum-base`` at the same point. Detailed routing
-began about 20 minutes after the tree stage ended, and it had not finished
-when this record was written, so no routed, extracted or signed-off figure
-exists for this run.
+began about 20 minutes after the tree stage ended. Its first iterations
+left 29,860, 11,116 and 10,185 violations, in 14, 12 and 12 minutes on
+eight threads (30,755 and 10,581 for run ``mac-sum-base``), and it was
+stopped in its fourth iteration, 65 minutes in, to end the session. No
+routed, extracted or signed-off figure exists for this run.
 
 Open after this run
 -------------------
 
-- Routing and the whole sign-off of the fourth try.
+- Routing and the whole sign-off of the fourth try, from its tree
+  database (``make signoff`` redoes nothing before the routing stage).
 - The global route's setup is worse than the MAC change's (TNS -357.0
   against -92.38 ns). Its worst paths have not been read.
 - The routed ECO stage is not in the chain (run record "Routed ECO stage
