@@ -57,7 +57,8 @@ buffers", run `edge-base`).
   first global route overflowed by 4,405 around the east forward-metric
   channel, where the SRAMs' one-pin ties had been moved across the macros.
   With the ties placed at the pins, the tree stage did not converge
-  (-3.545 ns, four clock pins at 239 ps at the typical corner), because
+  (-3.545 ns, four clock pins over 150 ps at the typical corner, worst
+  239 ps), because
   the channel bands were full. With a band of four rows (commit 89106ed)
   the tree stage ended at -0.128 ns, hold +0.050 ns and 98.3 ps at the
   worst clock pin, and the global route had no overflow (-0.889 ns and
