@@ -196,13 +196,35 @@ proc pockets::crossing {kind} {
   return $found
 }
 
+# A buffer of the cell at the mouth point, on the net, that drives the loads
+# on a net of its own, which it returns. Names already in the database, from
+# an earlier stage, are passed over.
+proc pockets::mouth_buffer {cell net prefix mouth loads} {
+  variable serial
+  set block [ord::get_db_block]
+  set name "${prefix}_[incr serial]"
+  while {[$block findInst $name] ne "NULL"} {
+    set name "${prefix}_[incr serial]"
+  }
+  set buffer [odb::dbInst_create $block $cell $name]
+  $buffer setLocation {*}$mouth
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  return $branch
+}
+
 # Every crossing net of the kind gets a buffer of the master at the mouth of
 # each pocket with loads that its driver is not in, except in pockets taller
 # than tallest (database units) when that is given. Returns the count.
 proc pockets::split {kind master {tallest 0}} {
   variable pockets
-  variable serial
-  set block  [ord::get_db_block]
   set cell   [[ord::get_db] findMaster $master]
   set mouths {}
   foreach pocket $pockets {
@@ -216,27 +238,13 @@ proc pockets::split {kind master {tallest 0}} {
     # its own mouth. Without it, the wire and the repair buffers on it ran
     # straight across the column, and every repair made new crossing nets.
     if {$driver ne "" && $kind eq "signal"} {
-      set name "pocket_${driver}_exit_[incr serial]"
-      while {[$block findInst $name] ne "NULL"} {
-        set name "pocket_${driver}_exit_[incr serial]"
-      }
-      set buffer [odb::dbInst_create $block $cell $name]
-      lassign [dict get $mouths $driver] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set outside [odb::dbNet_create $block ${name}_net]
-      $outside setSigType [$net getSigType]
+      set outside {}
       dict for {pocket moved} $loads {
         if {$pocket ne $driver} {
-          foreach load $moved {
-            $load disconnect
-            $load connect $outside
-          }
+          lappend outside {*}$moved
         }
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $outside
-      set net $outside
+      set net [mouth_buffer $cell $net pocket_${driver}_exit [dict get $mouths $driver] $outside]
       incr count
     }
 
@@ -250,23 +258,7 @@ proc pockets::split {kind master {tallest 0}} {
           continue
         }
       }
-      set moved [dict get $loads $pocket]
-      set name "pocket_${pocket}_[incr serial]"
-      while {[$block findInst $name] ne "NULL"} {
-        set name "pocket_${pocket}_[incr serial]"
-      }
-      set buffer [odb::dbInst_create $block $cell $name]
-      lassign [dict get $mouths $pocket] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block ${name}_net]
-      $branch setSigType [$net getSigType]
-      foreach load $moved {
-        $load disconnect
-        $load connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch
+      mouth_buffer $cell $net pocket_$pocket [dict get $mouths $pocket] [dict get $loads $pocket]
       incr count
     }
   }
