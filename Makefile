@@ -73,8 +73,8 @@ gplace_INPUT    = $(BUILD)/grid.odb flow/sram_edge.tcl
 place_INPUT     = $(BUILD)/gplace.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
-route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/extract.tcl
-eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/extract.tcl
+route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
+eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
 fill_INPUT      = $(BUILD)/route.odb
 
 # ----------------------------------------------------------------- shrink --

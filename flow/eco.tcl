@@ -8,28 +8,10 @@ open_stage $::env(STAGE_DIR)/route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/pockets.tcl
+source $::env(FLOW_DIR)/routed.tcl
 pockets::setup
 
 # ------------------------------------------------------------- procedures --
-# The layout is extracted with the kit's rules in a process of its own,
-# because extraction rewrites the database's wires. The capacitance is
-# scaled by 1.12 at the slow corner and 0.88 at the fast one, as in the
-# parasitics that the sign-off command writes.
-proc read_extracted {odb name} {
-  set spef $::env(STAGE_DIR)/$name.spef
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
-    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/logs/extract_$name.log 2>@1
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(STAGE_DIR)/${name}_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF$" $scaled} count] || $count != 1} {
-      utl::error FLW 94 "$scaled: capacitance unit not scaled"
-    }
-    read_spef -corner $corner $scaled
-  }
-}
-
 proc summary {file} {
   utl::teeFileBegin $::env(STAGE_DIR)/reports/$file
   report_design_area
@@ -45,35 +27,7 @@ proc summary {file} {
   utl::teeFileEnd
 }
 
-proc route_violations {report} {
-  set violations 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set violations [regexp -all {violation type:} [read $stream]]
-    close $stream
-  }
-  return $violations
-}
-
-proc antenna_nets {report} {
-  utl::teeStringBegin
-  check_antennas -report_file $::env(STAGE_DIR)/reports/$report
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $log -> nets]} {
-    utl::error FLW 90 "check_antennas printed no count"
-  }
-  return $nets
-}
-
-# Location and master of every instance, and the pins of every net
-proc instance_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
+# The pins of every net
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -91,12 +45,7 @@ read_extracted $::env(STAGE_DIR)/route.odb eco_before
 summary eco_before.txt
 
 # --------------------------------------------------------------- routing --
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.00
+set_routing_reserves
 
 # ---------------------------------------------------------------- repair --
 # Every net keeps its extracted parasitics, and the nets that the repair
@@ -173,17 +122,9 @@ detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_ite
 set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
 
 # --------------------------------------------------------------- antennas --
-set antennas [antenna_nets antennas_eco.txt]
-set round 0
-while {$antennas > 0 && $round < 3} {
-  incr round
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  check_placement -verbose
-  detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
-  set antennas [antenna_nets antennas_eco_$round.txt]
-}
-utl::info FLW 101 "$antennas nets over the antenna ratio after $round rounds of repair"
+# The layout routed without overflow, so every round runs.
+set overflow 0
+repair_wire_antennas eco
 if {$violations} {
   utl::warn FLW 102 "routing left $violations violations, see reports/eco_drc.rpt"
 }

@@ -15,6 +15,7 @@ check_placement -verbose
 # No net may join two pockets of the SRAM columns, because no route crosses
 # a column north to south.
 source $::env(FLOW_DIR)/pockets.tcl
+source $::env(FLOW_DIR)/routed.tcl
 pockets::setup
 foreach kind {signal clock} {
   set crossing [pockets::crossing $kind]
@@ -26,22 +27,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ---------------------------------------------------------- global route --
-# Signals stay on Metal2 to Metal5. The reserve is high on Metal2, so that
-# pin access stays routable, and low on Metal4 and Metal5, which cross the
-# SRAMs. A channel carries the signals of its two SRAMs out of its open end
-# on Metal3 and Metal5 alone, up to 270 of them on 400 tracks. At reserves
-# of 0.35 and 0.15 the mouths filled and 185 nets overflowed across the
-# macros, and at 0.2 and 0.05 still 102, so both reserves are small.
-# Reserves of 0.65 on Metal2 and 0.15 on Metal4, meant to shorten detailed
-# routing, routed the tree database of run mac-sum-base without overflow,
-# but that of run edge-base overflowed by 4,405 around the east column's
-# forward-metric channel (run record "SRAM pin cells and exit buffers").
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.00
+set_routing_reserves
 
 # The congestion is judged here, and detailed routing starts only when no
 # edge overflows. The congestion report shows where.
@@ -147,27 +133,7 @@ if {$violations} {
 
 check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_detailed.txt
 
-# ------------------------------------------------------------- extraction --
-# The routed layout is extracted with the kit's rules in a process of its
-# own. One extraction serves both corners, with the capacitance scaled by
-# 1.12 at the slow corner and 0.88 at the fast one, as in the parasitics
-# that the sign-off command writes. Read so, the routed layout of commit
-# bb3fa6e gave exactly the sign-off's setup WNS (-1.084 ns) and TNS.
-proc read_extracted {odb name} {
-  set spef $::env(STAGE_DIR)/$name.spef
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
-    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/logs/extract_$name.log 2>@1
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(STAGE_DIR)/${name}_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF$" $scaled} count] || $count != 1} {
-      utl::error FLW 94 "$scaled: capacitance unit not scaled"
-    }
-    read_spef -corner $corner $scaled
-  }
-}
-
+# ---------------------------------------------------------------- reports --
 proc summary {file} {
   utl::teeFileBegin $::env(STAGE_DIR)/reports/$file
   report_design_area
@@ -179,107 +145,10 @@ proc summary {file} {
   utl::teeFileEnd
 }
 
-proc instance_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
-proc antenna_nets {report} {
-  utl::teeStringBegin
-  check_antennas -report_file $::env(STAGE_DIR)/reports/$report
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $log -> nets]} {
-    utl::error FLW 90 "check_antennas printed no count"
-  }
-  return $nets
-}
-
-proc route_violations {report} {
-  set violations 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set violations [regexp -all {violation type:} [read $stream]]
-    close $stream
-  }
-  return $violations
-}
-
-# Antennas on the detailed wires, each round of repair followed by an
-# incremental route. The repair on the global route's guides left 138 nets
-# over the ratio on the detailed wires of commit bb3fa6e.
-proc repair_wire_antennas {name} {
-  upvar overflow overflow violations violations
-  set antennas [antenna_nets antennas_$name.txt]
-  set round 0
-  while {$antennas > 0 && $round < 3 && $overflow == 0} {
-    incr round
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    check_placement -verbose
-    detailed_route -output_drc $::env(STAGE_DIR)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [route_violations $::env(STAGE_DIR)/reports/${name}_drc.rpt]
-    set antennas [antenna_nets antennas_${name}_$round.txt]
-  }
-  utl::info FLW 92 "$name: $antennas nets over the antenna ratio after $round rounds of repair on the wires"
-}
-
 repair_wire_antennas detailed
 write_db $::env(STAGE_DIR)/route_detailed.odb
 
-# ------------------------------------------------------------ routed ECO --
-# The last repair on the extracted layout. The router stays loaded and
-# routes only what the repair changed. Only new and resized cells move in
-# legalization, and the rest stay locked. Sizing goes first, so that few
-# paths are left for buffering; rebuffer chains are not removed here,
-# because removing buffers inside an incremental global route stopped it
-# with GRT-0228 (an edge usage of 65535) at commit 3d41da0.
-#
-# The ECO is switched off: in the routing session, repair_design stopped
-# with EST-0104 (inconsistent parasitics state) once the extracted
-# parasitics had been read (commit 4861d36). A repair in a fresh session
-# ran, but a detailed route there routes every net again over the old
-# wires (run record "Sample buffer read path and the ECO stage").
-set routed_eco 0
-if {$routed_eco && $overflow == 0 && $violations == 0} {
-  read_extracted $::env(STAGE_DIR)/route_detailed.odb route_detailed
-  summary eco_before.txt
-
-  set before [instance_state]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffering
-  repair_timing -setup -repair_tns 100 -max_passes 20
-  repair_timing -hold -hold_margin 0.1
-
-  set block [ord::get_db_block]
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  pockets::keep signal sg13g2_buf_4
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_eco.rpt
-
-  file delete -force $::env(STAGE_DIR)/reports/eco_drc.rpt
-  detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
-} else {
-  utl::warn FLW 95 "no routed ECO"
-}
-
+# A second round of antenna repair on the wires, with reports named eco.
 repair_wire_antennas eco
 if {$violations} {
   utl::warn FLW 93 "routing left $violations violations, see the reports"
