@@ -165,8 +165,10 @@ routed, extracted or signed-off figure exists for this run.
 Open after this run
 -------------------
 
-- Routing and the whole sign-off of the fourth try, from its tree
-  database (``make signoff`` redoes nothing before the routing stage).
+- Routing and the whole sign-off of the fourth try. Commit 1fc0678 later
+  rewrote the pocket split as one procedure and gave the same placement
+  (identical DEF), but its new content makes ``make`` redo the stages from
+  placement on.
 - The global route's setup is worse than the MAC change's (TNS -357.0
   against -92.38 ns). Its worst paths have not been read.
 - The routed ECO stage is not in the chain (run record "Routed ECO stage
