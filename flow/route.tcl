@@ -45,6 +45,12 @@ set stream [open $::env(STAGE_DIR)/reports/global_route.txt w]
 puts $stream [lindex $table 0]
 close $stream
 
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end \
+  > $::env(STAGE_DIR)/reports/global_route_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout input_pin} -digits 3 \
+  > $::env(STAGE_DIR)/reports/global_route_paths.txt
+
 # ----------------------------------------------------------------- repair --
 # Setup reads about 0.8 ns worse on the global route's parasitics than on
 # the placement's estimate, and the first routed sign-off missed hold at

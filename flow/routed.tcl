@@ -2,22 +2,21 @@
 # routed.tcl : routing reserves, extraction and antenna rounds
 # ============================================================================
 
-# Signals stay on Metal2 to Metal5. The reserve is high on Metal2, so that
-# pin access stays routable, and low on Metal4 and Metal5, which cross the
-# SRAMs. A channel carries the signals of its two SRAMs out of its open end
-# on Metal3 and Metal5 alone, up to 270 of them on 400 tracks. At reserves
-# of 0.35 and 0.15 the mouths filled and 185 nets overflowed across the
-# macros, and at 0.2 and 0.05 still 102, so both reserves are small.
-# Reserves of 0.65 on Metal2 and 0.15 on Metal4, meant to shorten detailed
-# routing, routed the tree database of run mac-sum-base without overflow,
-# but that of run edge-base overflowed by 4,405 around the east column's
-# forward-metric channel (run record "SRAM pin cells and exit buffers").
+# Signals stay on Metal2 to Metal5. The reserve is high on Metal2, where
+# crowding slows detailed routing, and low on Metal3 and Metal5, which carry
+# a channel's signals out of its open end across the SRAMs, up to 270 of
+# them on 400 tracks. At Metal3 and Metal5 reserves of 0.35 and 0.15 the
+# mouths filled and 185 nets overflowed across the macros, and at 0.2 and
+# 0.05 still 102. With the SRAM pin cells in their bands, the tree database
+# of run edge-base routed globally without overflow at 0.65 on Metal2 and
+# 0.15 on Metal4 (Metal2 demand 144,821 against 179,003 at 0.5), so those
+# are the reserves.
 proc set_routing_reserves {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.10
-  set_global_routing_layer_adjustment Metal4 0.10
+  set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.00
 }
 
