@@ -1479,8 +1479,10 @@ part and the 14-bit upper part for either carry. Written as additions,
 these came out of synthesis as ripple chains, and the upper sum was about
 2.8 ns of the routed solver paths from the half products into the
 multiplier's own operands, which missed setup by up to 0.695 ns on about
-720 endpoints. Both widths in use, 14 and 32 bits, are proven equal to the
-addition with its carry by a SAT proof among the unit tests.
+720 endpoints. The MAC array uses it for two more sums, each lane's 26-bit
+residual r - (sum >>> 7) and the 40-bit accumulator sum. Every width in use
+(14, 26, 32 and 40 bits) is proven equal to the addition with its carry by
+a SAT proof among the unit tests.
 The multiplier alone, synthesized and timed at the slow corner without
 wires, gives the figures below.
 
@@ -1495,6 +1497,21 @@ Multiplier cell area, um2            35,383      36,038
 The delays are taken with the synthesis buffers removed, as for the lane.
 Both paths then drive the result's carry select at a fanout near 30
 without buffers, which is about 1.5 ns of either figure.
+
+In the global route of commit f89af3c the residual and accumulator sums,
+written as additions, were carry chains. The accumulator path ran 39 gates
+from ``tree_sum[1]`` to bit 38 of an entry and missed setup by 1.122 ns,
+and the error registers of the lanes missed by up to 1.10 ns. Both are carry
+trees now. The whole block synthesized with the flow's settings and timed at
+the slow corner with ideal clocks and without wire, its synthesis buffers
+kept, gives the worst paths below. Gates are counted without buffers.
+
+===================================  ==============  ==============
+Worst path into                      Addition        Carry tree
+===================================  ==============  ==============
+Accumulator entry, ns / gates        9.51 / 43       3.53 / 16
+Lane error register, ns / gates      9.57 / 41       5.25 / 23
+===================================  ==============  ==============
 
 13.7  Clock-pin slew
 --------------------
@@ -1527,6 +1544,63 @@ commit fa19f17 read 266 ps at the typical corner on placement parasitics and
 148 ps once routed. ``make clock-slew`` reads every register and SRAM clock
 pin of the tree at the typical corner alone and fails on a pin over 150 ps,
 and routing waits on it.
+
+13.8  MAC issue control
+-----------------------
+
+The array issues a product in a cycle only when its operands are in the
+windows. The first product of a group in phases 1 and 2 waits until both
+windows hold the group's last equation, and in phase 3 the first product of
+each step of four waits for the step's last sample word. In the global route
+of commit f89af3c this test set the worst setup path of the block, -1.327 ns
+from ``count`` into ``group_k``. It added ``group_k``, ``count`` and L - 1,
+held the sum to the job's last equation or word, compared it with the
+incremented fill count of a window and then drove ``group_k``, ``issuing``
+and ``count``, 28 gates and three buffers in all.
+
+The test now compares registers only. Its bounds are loaded from the values
+that ``group_k`` and ``count`` take next, and each window's fill is taken one
+stage ahead, from its fetch pipeline. The registers are listed below, with L
+the lane count.
+
+==================  ===========================================  ==========================================
+Register            Value                                        Loaded
+==================  ===========================================  ==========================================
+``group_need``      min(group_k + L - 1, last equation)          At start and at the group's last product
+``step_need``       min(group_k + count/4 + L - 1, last word)    As ``group_need``, and at every fourth
+                                                                 product, one higher up to the last word
+``symbol_present``  One past the last symbol in the window       Every cycle, from the fetch stage before
+                                                                 the window's write
+``word_present``    One past the last sample word in the window  As ``symbol_present``
+``word_lead``       Window slot of the arriving word before the  Every cycle, from the fetch stage and the
+                    window's shift                               next window base
+==================  ===========================================  ==========================================
+
+Another group follows while ``group_need`` is below the last equation. A
+sample slot loads when ``word_lead`` equals its index plus the cycle's shift
+in phase 3 (0, 1 or L - 4), which is a comparison with constants, so the
+slots' clock gates no longer wait on a subtraction. The release of the
+window in phases 1 and 2 needs no term, because no word arrives in its
+cycle. A group's last word arrives before the group's first product issues,
+and the next group's words are fetched only after the release. The cycle
+counts of section 6.1 are unchanged. Timed as the sums of section 13.6, the
+paths of commit f89af3c and of the registered test compare as below.
+
+==============================================  ==============  ==============
+Worst path, ns / gates                          f89af3c         Registered
+==============================================  ==============  ==============
+``count`` through the ready test                6.56 / 32       3.70 / 15
+Into ``group_k``                                6.55 / 30       4.17 / 25
+Into ``issuing``                                6.57 / 32       4.15 / 21
+Into the issue clock gate                       5.43 / 26       2.95 / 18
+Into a sample slot's clock gate                 6.28 / 26       3.18 / 11
+Into ``group_need`` or ``step_need``            (none)          4.54 / 23
+Into ``word_lead``                              (none)          5.07 / 26
+Into ``coefficient``                            5.77 / 24       6.07 / 27
+==============================================  ==============  ==============
+
+The worst path from ``count`` is now the issue stage's coefficient select.
+Its logic is unchanged, and its two figures differ by the mapping alone.
 
 14  Mutant proofs
 =================
@@ -1569,19 +1643,19 @@ two to a clock cycle.
 ====================  ============  ==========  ====================  ================
 Proof                 Depth, steps  Time, s     Registers held equal  Result
 ====================  ============  ==========  ====================  ================
-``soft_out``          20            17.8        29 of 29              PASS
-``chol_solver``       8             346.1       252 of 259            PASS
+``soft_out``          20            13.7        29 of 29              PASS
+``chol_solver``       8             332.2       252 of 259            PASS
 ``pass_seq``          8             2.6         48 of 49              PASS
-``mac_array``         8             296.1       197 of 197            PASS
-``trellis``           2             169.0       121 of 121            PASS
-Packer fault          20            16.4        29 of 29              FAIL, step 19
+``mac_array``         8             284.4       200 of 200            PASS
+``trellis``           2             207.6       121 of 121            PASS
+Packer fault          20            18.2        29 of 29              FAIL, step 19
 ====================  ============  ==========  ====================  ================
 
 The registers that a proof lets differ are stream A's flag, its operand
 addresses and address step, the two issue address registers and the tap
 register in the solver, and ``proc_tsc`` in the sequencer. Register arrays
 count one register per word. All proofs
-together take 832 s on two threads. The packer fault fails in the base case
+together take 843 s on two threads. The packer fault fails in the base case
 at step 19, where the copies' LLR SRAM 1 enables differ.
 
 14.2  Stand-ins and environment

@@ -170,10 +170,26 @@ module mac_array #(
   logic [1:0] phase_now;
   logic       first_pass;
   logic [2:0] tsc_now;
+  logic       start_accept;
   logic [7:0] first_k;
   logic [7:0] last_k;
   logic [7:0] last_word;
   logic [5:0] last_product;
+
+  // Last equation and last sample word of a job
+  function automatic logic [7:0] job_last_k(input logic [1:0] job_phase, input logic job_first);
+    return (job_phase != 2'd3 && job_first) ? 8'd86 : 8'd147;
+  endfunction
+
+  function automatic logic [7:0] job_last_word(input logic [1:0] job_phase, input logic job_first);
+    return (job_phase == 2'd3) ? 8'd151 : job_last_k(job_phase, job_first);
+  endfunction
+
+  function automatic logic [7:0] clamp(input logic [7:0] value, input logic [7:0] limit);
+    return (value > limit) ? limit : value;
+  endfunction
+
+  assign start_accept = start && !running;
 
   always_comb begin
     if (phase == 2'd3) begin
@@ -183,8 +199,8 @@ module mac_array #(
     end
   end
 
-  assign last_k       = (phase_now != 2'd3 && first_pass) ? 8'd86 : 8'd147;
-  assign last_word    = (phase_now == 2'd3) ? 8'd151 : last_k;
+  assign last_k       = job_last_k(phase_now, first_pass);
+  assign last_word    = job_last_word(phase_now, first_pass);
   assign last_product = (phase_now == 2'd1) ? 6'd34 : ((phase_now == 2'd2) ? 6'd29 : 6'd19);
 
   // --------------------------------------------------------------- issue --
@@ -196,20 +212,18 @@ module mac_array #(
   logic [7:0] group_k;
   logic       group_first;
   logic [5:0] count;
+  logic       count_last;
   logic       issue_ready;
   logic       fire;
-  logic [7:0] symbol_arrived;
-  logic [7:0] word_arrived;
-  logic [7:0] group_need;
-  logic [7:0] step_need;
-
-  assign group_need = (group_k + 8'(LANES - 1) > last_k) ? last_k : group_k + 8'(LANES - 1);
-  assign step_need  = (group_k + 8'(count[4:2]) + 8'(LANES - 1) > last_word) ?
-                      last_word : group_k + 8'(count[4:2]) + 8'(LANES - 1);
-
-  // Data written in this cycle is in the windows when the product issues
   logic [7:0] symbol_present;
   logic [7:0] word_present;
+
+  // The last symbol and word that the group needs, and in phase 3 the last
+  // word of the product's step (group_k + count / 4 + LANES - 1), both held
+  // to the job's range. They are registered from the values that group_k
+  // and count take next, so that the ready test compares flops.
+  logic [7:0] group_need;
+  logic [7:0] step_need;
 
   always_comb begin
     if (phase_now == 2'd3) begin
@@ -219,7 +233,8 @@ module mac_array #(
     end
   end
 
-  assign fire = issuing && issue_ready;
+  assign count_last = count == last_product;
+  assign fire       = issuing && issue_ready;
 
   // Issue stage: the product that the lanes select operands for this cycle
   logic       issue_valid;
@@ -241,20 +256,27 @@ module mac_array #(
       group_k     <= 8'd0;
       group_first <= 1'b0;
       count       <= 6'd0;
+      group_need  <= 8'd0;
+      step_need   <= 8'd0;
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= fire;
       if (fire) begin
-        if (count == last_product) begin
+        if (count_last) begin
           count       <= 6'd0;
           group_k     <= group_k + 8'(LANES);
           group_first <= 1'b0;
-          issuing     <= group_k + 8'(LANES) <= last_k;
+          issuing     <= group_need != last_k;
+          group_need  <= clamp(group_k + 8'(2 * LANES - 1), last_k);
+          step_need   <= clamp(group_k + 8'(2 * LANES - 1), last_word);
         end else begin
           count <= count + 6'd1;
+          if (count[1:0] == 2'd3) begin
+            step_need <= step_need + 8'(step_need != last_word);
+          end
         end
       end
-      if (start && !running) begin
+      if (start_accept) begin
         running     <= 1'b1;
         phase_now   <= phase;
         first_pass  <= pass_first;
@@ -263,6 +285,8 @@ module mac_array #(
         group_k     <= first_k;
         group_first <= 1'b1;
         count       <= 6'd0;
+        group_need  <= clamp(first_k + 8'(LANES - 1), job_last_k(phase, pass_first));
+        step_need   <= clamp(first_k + 8'(LANES - 1), job_last_word(phase, pass_first));
       end else if (done) begin
         running <= 1'b0;
       end
@@ -364,7 +388,7 @@ module mac_array #(
       fetch_valid <= {fetch_valid[1:0], symbol_issue};
       soft_rd_en  <= symbol_issue && !symbol_known && !first_pass;
       soft_rd_k   <= symbol_fetch;
-      if (start && !running) begin
+      if (start_accept) begin
         symbol_base  <= first_k - 8'd4;
         symbol_fetch <= first_k - 8'd4;
       end else begin
@@ -419,15 +443,16 @@ module mac_array #(
     assign symbol_window[slot] = stored;
   end
 
-  assign symbol_present = fetch_valid[2] ? fetch_k[2] + 8'd1 : symbol_arrived;
-
+  // One past the last symbol in the window once this cycle's write is done.
+  // It is taken a stage early, from the fetch before the write, so that the
+  // product that issues in the write's cycle sees the symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_arrived <= 8'd0;
-    end else if (start && !running) begin
-      symbol_arrived <= first_k - 8'd4;
-    end else if (fetch_valid[2]) begin
-      symbol_arrived <= fetch_k[2] + 8'd1;
+      symbol_present <= 8'd0;
+    end else if (fetch_valid[1]) begin
+      symbol_present <= fetch_k[1] + 8'd1;
+    end else if (start_accept) begin
+      symbol_present <= first_k - 8'd4;
     end
   end
 
@@ -442,23 +467,24 @@ module mac_array #(
   logic [3:0]  word_valid;
   logic [7:0]  word_n [4];
   logic        word_issue;
-  logic [7:0]  word_slot;
+  logic [7:0]  word_shift;
+  logic [7:0]  word_lead;
   logic [51:0] arriving_word;
 
   always_comb begin
-    word_base_next = word_base;
+    word_shift = 8'd0;
     if (word_release) begin
-      word_base_next = word_base + 8'(LANES);
+      word_shift = 8'(LANES);
     end else if (word_step) begin
-      word_base_next = word_base + 8'd1;
+      word_shift = 8'd1;
     end else if (word_jump) begin
-      word_base_next = word_base + 8'(LANES - 4);
+      word_shift = 8'(LANES - 4);
     end
   end
 
-  assign word_room  = (phase_now == 2'd3) ? 8'(WINDOW) : 8'(LANES);
-  assign word_issue = running && word_fetch <= last_word && 8'(word_fetch - word_base) < word_room;
-  assign word_slot  = word_n[3] - word_base_next;
+  assign word_base_next = word_base + word_shift;
+  assign word_room      = (phase_now == 2'd3) ? 8'(WINDOW) : 8'(LANES);
+  assign word_issue     = running && word_fetch <= last_word && 8'(word_fetch - word_base) < word_room;
 
   // Derotated branches lie in [-2048, 2048] and keep 13 bits
   for (genvar branch = 0; branch < 4; branch++) begin : g_branch
@@ -476,7 +502,7 @@ module mac_array #(
       word_valid <= {word_valid[2:0], word_issue};
       smp_rd_en  <= word_issue;
       smp_rd_n   <= word_fetch;
-      if (start && !running) begin
+      if (start_accept) begin
         word_base  <= first_k;
         word_fetch <= first_k;
       end else begin
@@ -495,12 +521,33 @@ module mac_array #(
     word_n[3] <= word_n[2];
   end
 
+  // Slot of the arriving word before this cycle's shift, word_n[3] - word_base.
+  // It is registered so that each slot's load compares a flop with constants
+  // instead of subtracting the shifted base ahead of its clock gate. Only the
+  // phase 3 shifts enter the compare. No word arrives in a release cycle,
+  // because a group's last word arrives before its first product issues and
+  // the next group's words are fetched only after the release.
+  always_ff @(posedge clk) begin
+    word_lead <= word_n[2] - (start_accept ? first_k : word_base_next);
+  end
+
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_word
     logic load;
+    logic lead_match;
     logic move;
     logic slot_clk;
 
-    assign load = word_valid[3] && word_slot == 8'(slot);
+    always_comb begin
+      if (word_step) begin
+        lead_match = word_lead == 8'(slot + 1);
+      end else if (word_jump) begin
+        lead_match = word_lead == 8'(slot + LANES - 4);
+      end else begin
+        lead_match = word_lead == 8'(slot);
+      end
+    end
+
+    assign load = word_valid[3] && lead_match;
     assign move = (word_step && slot + 1 < WINDOW) || (word_jump && slot + LANES - 4 < WINDOW);
 
     clock_gate u_gate (
@@ -525,15 +572,15 @@ module mac_array #(
     assign word_window[slot] = stored;
   end
 
-  assign word_present = word_valid[3] ? word_n[3] + 8'd1 : word_arrived;
-
+  // One past the last word in the window once this cycle's write is done,
+  // taken a stage early as for the symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_arrived <= 8'd0;
-    end else if (start && !running) begin
-      word_arrived <= first_k;
-    end else if (word_valid[3]) begin
-      word_arrived <= word_n[3] + 8'd1;
+      word_present <= 8'd0;
+    end else if (word_valid[2]) begin
+      word_present <= word_n[2] + 8'd1;
+    end else if (start_accept) begin
+      word_present <= first_k;
     end
   end
 
@@ -714,7 +761,17 @@ module mac_array #(
   end
 
   assign acc_rd_data = bank_read;
-  assign bank_sum    = bank_read + 40'(tree_sum);
+
+  // A kept carry tree, because a plain 40-bit addition here comes out of
+  // synthesis as a carry chain
+  prefix_adder #(
+    .WIDTH (40)
+  ) u_bank_adder (
+    .a        (bank_read),
+    .b        (40'(tree_sum)),
+    .carry_in (1'b0),
+    .sum      (bank_sum)
+  );
 
   for (genvar entry = 0; entry < 35; entry++) begin : g_bank
     logic entry_clk;

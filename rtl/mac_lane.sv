@@ -145,7 +145,15 @@ module mac_lane (
     error_pick <= error_value[error_branch];
   end
 
-  assign difference = 26'(error_pick) - 26'(lane_sum >>> 7);
+  // The subtraction is a kept carry tree, as for the lane sum
+  prefix_adder #(
+    .WIDTH (26)
+  ) u_error_adder (
+    .a        (26'(error_pick)),
+    .b        (~26'(lane_sum >>> 7)),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
 
   always_comb begin
     if (difference > 26'sd32767) begin

@@ -118,7 +118,8 @@ PROOFS = {
     "mac_array": {
         "top": "mac_array",
         "parameters": "-G LANES=7",
-        "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/mac_array.sv"],
+        "rtl": ["rtl/waialeale_pkg.sv", "rtl/clock_gate.sv", "rtl/prefix_adder.sv",
+                "rtl/mac_array.sv"],
         "models": [CLOCK_GATE, UNIT_MODELS[2]],
         "depth": 8,
         "mutant": {"rtl/mac_array.sv": [("module mac_array", "module mac_array_copy")]},
