@@ -39,27 +39,52 @@ proc net_pins {} {
   return $pins
 }
 
+# Drivers without parasitics, from report_parasitic_annotation
+proc unannotated_drivers {} {
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $log -> count]} {
+    utl::error FLW 104 "report_parasitic_annotation printed no count"
+  }
+  return $count
+}
+
 # -------------------------------------------------------- timing before --
+# The incremental global route starts from the routing stage's guides and
+# the timer reads its estimate first and the extraction over it. Every net
+# then keeps its extracted parasitics, and a net that the repair changes is
+# estimated again from its own incremental global route. Without the
+# estimate the changed nets were timed without wire (EST-0027), and their
+# drivers were sized for a load that the routed wire far exceeded.
 set start [clock seconds]
+set_routing_reserves
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_extracted $::env(STAGE_DIR)/route.odb eco_before
 summary eco_before.txt
-
-# --------------------------------------------------------------- routing --
-set_routing_reserves
+set unannotated [unannotated_drivers]
 
 # ---------------------------------------------------------------- repair --
-# Every net keeps its extracted parasitics, and the nets that the repair
-# changes are timed without wire until they are routed (EST-0027), so
-# slew and capacitance keep a fifth of each limit in reserve. No buffer is
-# removed, because a removal inside the incremental global route corrupts
-# its edge usage (GRT-0228, usage 65535).
+# Slew and capacitance keep a fifth of each limit in reserve for the gap
+# between the global route and the detailed wires. No buffer is removed,
+# because a removal inside the incremental global route corrupts its edge
+# usage (GRT-0228, usage 65535).
 set before [instance_state]
 set pins_before [net_pins]
 
-global_route -start_incremental
+utl::teeStringBegin
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+set log [utl::teeStringEnd]
+if {[regexp {EST-0027} $log]} {
+  utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
+}
+summary eco_repaired.txt
+if {[unannotated_drivers] > $unannotated} {
+  utl::error FLW 106 "the repair left drivers without parasitics"
+}
 
 # --------------------------------------------------------- legalization --
 # Only new and resized cells move. The rest are locked for the legalizer
@@ -84,7 +109,9 @@ check_placement -verbose
 
 # ------------------------------------------------------ changed wiring --
 # The wires of every net whose pins changed or moved are removed, so that
-# the detailed router lays them again and keeps every other net.
+# the detailed router lays them again and keeps every other net. The
+# incremental global route has already removed those of the nets that it
+# routed again, so this count is mostly zero.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,6 +142,39 @@ utl::info FLW 100 "[dict size $changed] nets changed, $destroyed routed ones unr
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(STAGE_DIR)/reports/congestion_eco.rpt
+
+# --------------------------------------------------- antennas on guides --
+# The changed nets are repaired on their global routes, so that most
+# diodes are routed by the first detailed route rather than by a round of
+# their own, each of which repeats the router's pin access. Because every
+# other net is routed, repair_antennas judges by wires: it lays the changed
+# nets' guides as wires and keeps them. Those wires, and those of every net
+# that gained a diode, are removed again before the detailed route. The
+# guides are a coarse picture of the wires, so the margin is 30%.
+set unrouted [lmap net [$block getNets] {
+  expr {[$net getWire] eq "NULL" && ![$net isSpecial] ? $net : [continue]}
+}]
+set pins_guided [net_pins]
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+check_placement -verbose
+set guided {}
+foreach net $unrouted {
+  dict set guided [$net getName] $net
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_guided $name] || [dict get $pins_guided $name] ne $pins} {
+    dict set guided $name [$block findNet $name]
+  }
+}
+set removed 0
+dict for {name net} $guided {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::info FLW 107 "$removed wires laid from guides removed"
 
 # -------------------------------------------------------- detailed route --
 file delete -force $::env(STAGE_DIR)/reports/eco_drc.rpt
