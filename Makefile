@@ -140,10 +140,9 @@ floorplan: $(BUILD)/grid.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 
-# The routed ECO on the extracted layout. Its first try mended setup but
-# sized the changed nets without wire (EST-0027) and left more SRAM input
-# pins over their slew limit, so fill still reads the routing stage's
-# database.
+# The routed ECO on the extracted layout. It still leaves setup, SRAM
+# input slew and SRAM output capacitance misses, so fill still reads the
+# routing stage's database.
 eco: $(BUILD)/eco.odb
 
 # ------------------------------------------------------------------- GDS --

@@ -30,4 +30,5 @@ shrink-eco                  tree          -0.108   -2.756      +0.051    n/a    
 edge-base, first try        global route  n/a      n/a         n/a       4,405     n/a    2,452,583
 edge-base, third try        tree          -3.545   -158.7      -0.018    n/a       n/a    2,454,330
 edge-base, fourth try       global route  -0.889   -357.0      +0.028    0         n/a    2,452,088
+eco-second                  routed ECO    -0.230   -1.835      +0.047    0         0      2,488,162
 ==========================  ============  =======  ==========  ========  ========  =====  ============

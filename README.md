@@ -64,10 +64,12 @@ buffers", run `edge-base`).
   worst clock pin, and the global route had no overflow (-0.889 ns and
   TNS -357.0 ns on its parasitics after repair). That layout has no
   detailed route or sign-off yet.
-- The routed ECO stage (`make eco`) took the MAC change's layout from
-  -0.590 to -0.209 ns, but left 23 SRAM input pins over their slew limit,
-  where there had been 2, because the nets it changed were sized without
-  wire. It is not yet part of `make signoff`.
+- The routed ECO stage (`make eco`) times the nets that it changes on
+  their incremental global routes and every other net on its extraction.
+  On the MAC change's layout it gave -0.230 ns (TNS -1.835 ns, 21
+  endpoints), 3 SRAM input pins over their slew limit and 15 SRAM outputs
+  over their capacitance limit, with one detailed route in 2,321 s (run
+  `eco-second`). It is not yet part of `make signoff`.
 
 The shrink revision is an ECO on the base's scan database (section 11.6 of
 the specification). Built so from the first try of run `edge-base`, it was
