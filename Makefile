@@ -75,7 +75,7 @@ scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
 eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
-fill_INPUT      = $(BUILD)/route.odb
+fill_INPUT      = $(BUILD)/eco.odb
 
 # ----------------------------------------------------------------- shrink --
 # The shrink is an ECO on the base's scan database. Its floorplan stage cuts
@@ -127,7 +127,7 @@ $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
 $(BUILD)/eco.stamp: | $(BUILD)/route.odb
-$(BUILD)/fill.stamp: | $(BUILD)/route.odb
+$(BUILD)/fill.stamp: | $(BUILD)/eco.odb
 
 
 # The fill stage writes the final database and its DEF.
@@ -140,9 +140,7 @@ floorplan: $(BUILD)/grid.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 
-# The routed ECO on the extracted layout. It still leaves setup, SRAM
-# input slew and SRAM output capacitance misses, so fill still reads the
-# routing stage's database.
+# The routed ECO repairs the extracted layout, and fill reads its database.
 eco: $(BUILD)/eco.odb
 
 # ------------------------------------------------------------------- GDS --
