@@ -1582,7 +1582,8 @@ in phase 3 (0, 1 or L - 4), which is a comparison with constants, so the
 slots' clock gates no longer wait on a subtraction. The release of the
 window in phases 1 and 2 needs no term, because no word arrives in its
 cycle. A group's last word arrives before the group's first product issues,
-and the next group's words are fetched only after the release. The cycle
+and the next group's words are fetched only after the release. An
+assertion in ``mac_array`` checks this in every bench run. The cycle
 counts of section 6.1 are unchanged. Timed as the sums of section 13.6, the
 paths of commit f89af3c and of the registered test compare as below.
 

@@ -531,6 +531,13 @@ module mac_array #(
     word_lead <= word_n[2] - (start_accept ? first_k : word_base_next);
   end
 
+  // No word arrives in a release cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(word_valid[3] && word_release));
+    end
+  end
+
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_word
     logic load;
     logic lead_match;
