@@ -1479,10 +1479,10 @@ part and the 14-bit upper part for either carry. Written as additions,
 these came out of synthesis as ripple chains, and the upper sum was about
 2.8 ns of the routed solver paths from the half products into the
 multiplier's own operands, which missed setup by up to 0.695 ns on about
-720 endpoints. The MAC array uses it for two more sums, each lane's 26-bit
-residual r - (sum >>> 7) and the 40-bit accumulator sum. Every width in use
-(14, 26, 32 and 40 bits) is proven equal to the addition with its carry by
-a SAT proof among the unit tests.
+720 endpoints. The MAC array uses it for three more sums: each lane's 26-bit
+residual r - (sum >>> 7), the 36-bit sum across the lanes and the 40-bit
+accumulator sum. Every width in use (14, 26, 32, 36 and 40 bits) is proven
+equal to the addition with its carry by a SAT proof among the unit tests.
 The multiplier alone, synthesized and timed at the slow corner without
 wires, gives the figures below.
 
@@ -1512,6 +1512,28 @@ Worst path into                      Addition        Carry tree
 Accumulator entry, ns / gates        9.51 / 43       3.53 / 16
 Lane error register, ns / gates      9.57 / 41       5.25 / 23
 ===================================  ==============  ==============
+
+The sum across the lanes (``tree_sum``) added the L products in turn, and
+synthesis made a ripple chain of it, the worst path of the array. The
+routed ECO of run edge-base left ``u_mac.tree_sum[30]`` as its worst
+endpoint. Rows of 3:2 carry-save adders now take the products down to two
+terms, which the 36-bit carry tree adds in the same cycle. Each row turns
+every three terms into a sum word and a carry word and passes the others
+on, so seven lanes take four rows (7, 5, 4, 3 and then 2 terms) and ten
+lanes take five. The rows' outputs are kept through synthesis as the
+carry tree's nodes are. The result is the same in every bit, because both
+forms are exact modulo 2^36 and the sum of the products fits in 36 bits.
+Timed as above, the worst path into ``tree_sum`` compares as below.
+
+===================================  ==============  ==============
+Worst path into                      Addition        Carry save
+===================================  ==============  ==============
+``tree_sum``, ns / gates             10.68 / 46      8.49 / 34
+===================================  ==============  ==============
+
+Synthesis buffers, most of them on kept words, are 33 of the 67 cells on
+the new path and about 4.7 ns of its delay. The floorplan stage removes
+them with the others.
 
 13.7  Clock-pin slew
 --------------------
@@ -1574,6 +1596,8 @@ Register            Value                                        Loaded
 ``word_present``    One past the last sample word in the window  As ``symbol_present``
 ``word_lead``       Window slot of the arriving word before the  Every cycle, from the fetch stage and the
                     window's shift                               next window base
+``coeff_index``     Coefficient index of the product at          As ``count``, from the decode of the value
+                    ``count``                                    that ``count`` takes next
 ==================  ===========================================  ==========================================
 
 Another group follows while ``group_need`` is below the last equation. A
@@ -1600,8 +1624,23 @@ Into ``word_lead``                              (none)          5.07 / 26
 Into ``coefficient``                            5.77 / 24       6.07 / 27
 ==============================================  ==============  ==============
 
-The worst path from ``count`` is now the issue stage's coefficient select.
-Its logic is unchanged, and its two figures differ by the mapping alone.
+The worst path from ``count`` was then the issue stage's coefficient
+select, which decoded ``count`` and picked one of 20 coefficients of 16 bits
+in the same cycle. The global route of commit f89af3c read it at
+-0.89 ns. The select now starts from ``coeff_index``, and the decode ends at
+that register. An assertion in ``mac_array`` checks in every bench run that
+``coeff_index`` equals the decode of ``count`` whenever a product issues.
+Timed in the same way, the paths compare as below.
+
+==============================================  ==============  ==============
+Worst path, ns / gates                          Decoded         Registered
+==============================================  ==============  ==============
+Into ``coefficient``                            6.07 / 27       3.35 / 9
+``count`` into ``coeff_index``                  (none)          4.79 / 26
+==============================================  ==============  ==============
+
+The new path into ``coefficient`` starts at ``phase_now``, which chooses
+between the channel and the filter coefficients.
 
 14  Mutant proofs
 =================
@@ -1644,19 +1683,19 @@ two to a clock cycle.
 ====================  ============  ==========  ====================  ================
 Proof                 Depth, steps  Time, s     Registers held equal  Result
 ====================  ============  ==========  ====================  ================
-``soft_out``          20            13.7        29 of 29              PASS
-``chol_solver``       8             332.2       252 of 259            PASS
-``pass_seq``          8             2.6         48 of 49              PASS
-``mac_array``         8             284.4       200 of 200            PASS
-``trellis``           2             207.6       121 of 121            PASS
-Packer fault          20            18.2        29 of 29              FAIL, step 19
+``soft_out``          20            17.3        29 of 29              PASS
+``chol_solver``       8             399.0       252 of 259            PASS
+``pass_seq``          8             2.4         48 of 49              PASS
+``mac_array``         8             320.1       201 of 201            PASS
+``trellis``           2             220.9       121 of 121            PASS
+Packer fault          20            19.9        29 of 29              FAIL, step 19
 ====================  ============  ==========  ====================  ================
 
 The registers that a proof lets differ are stream A's flag, its operand
 addresses and address step, the two issue address registers and the tap
 register in the solver, and ``proc_tsc`` in the sequencer. Register arrays
 count one register per word. All proofs
-together take 843 s on two threads. The packer fault fails in the base case
+together take 960 s on two threads. The packer fault fails in the base case
 at step 19, where the copies' LLR SRAM 1 enables differ.
 
 14.2  Stand-ins and environment
@@ -1704,6 +1743,10 @@ is made of three. The sequencer's proof asserts every output equal except
 never started in a job, and it assumes that the trellis raises done only in
 a job. The MAC array's proof gives the copies codes that are equal in every
 cycle of ``start`` and free in any other, and asserts every output equal.
+The array's own assertions, on the word window and on ``coeff_index``, are
+left out of the proof and are checked by the testbench. The word window's
+assertion is not inductive at the proof's depth, so with it the induction
+step fails while the base case passes.
 The trellis's proof gives them codes that are equal from ``start`` until
 ``done``, assumes no start in a job, and asserts every output equal and done
 only in a job. The symbol pipeline's states make it inductive: nothing is

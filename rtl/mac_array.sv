@@ -165,6 +165,12 @@ module mac_array #(
     return p;
   endfunction
 
+  function automatic logic [4:0] coeff_index_of(input logic [1:0] phase_now, input logic [5:0] q);
+    product_t p;
+    p = decode(phase_now, q);
+    return p.coeff_index;
+  endfunction
+
   // ---------------------------------------------------------------- job --
   logic       running;
   logic [1:0] phase_now;
@@ -212,6 +218,7 @@ module mac_array #(
   logic [7:0] group_k;
   logic       group_first;
   logic [5:0] count;
+  logic [4:0] coeff_index;
   logic       count_last;
   logic       issue_ready;
   logic       fire;
@@ -259,6 +266,7 @@ module mac_array #(
       group_need  <= 8'd0;
       step_need   <= 8'd0;
       issue_valid <= 1'b0;
+      coeff_index <= 5'd0;
     end else begin
       issue_valid <= fire;
       if (fire) begin
@@ -269,8 +277,10 @@ module mac_array #(
           issuing     <= group_need != last_k;
           group_need  <= clamp(group_k + 8'(2 * LANES - 1), last_k);
           step_need   <= clamp(group_k + 8'(2 * LANES - 1), last_word);
+          coeff_index <= coeff_index_of(phase_now, 6'd0);
         end else begin
-          count <= count + 6'd1;
+          count       <= count + 6'd1;
+          coeff_index <= coeff_index_of(phase_now, count + 6'd1);
           if (count[1:0] == 2'd3) begin
             step_need <= step_need + 8'(step_need != last_word);
           end
@@ -287,6 +297,7 @@ module mac_array #(
         count       <= 6'd0;
         group_need  <= clamp(first_k + 8'(LANES - 1), job_last_k(phase, pass_first));
         step_need   <= clamp(first_k + 8'(LANES - 1), job_last_word(phase, pass_first));
+        coeff_index <= coeff_index_of(phase, 6'd0);
       end else if (done) begin
         running <= 1'b0;
       end
@@ -316,7 +327,9 @@ module mac_array #(
 
   // The product is decoded, its coefficient selected and the lanes' equation
   // range checked as the product enters the issue stage, so that the lanes'
-  // operand multiplexers start from flops
+  // operand multiplexers start from flops. The coefficient's index is
+  // registered with count, from the value that count takes next, so that
+  // the select starts from flops as well.
   logic signed [15:0] coefficient;
   logic [319:0]       coefficients;
   logic [LANES-1:0]   lane_active;
@@ -325,9 +338,16 @@ module mac_array #(
 
   always_ff @(posedge issue_clk) begin
     issue       <= fire_product;
-    coefficient <= coefficients[16*fire_product.coeff_index +: 16];
+    coefficient <= coefficients[16*coeff_index +: 16];
     for (int lane = 0; lane < LANES; lane++) begin
       lane_active[lane] <= group_k + 8'(lane) <= last_k;
+    end
+  end
+
+  // The coefficient index follows count
+  always_ff @(posedge clk) begin
+    if (rst_n && fire) begin
+      assert (coeff_index == fire_product.coeff_index);
     end
   end
 
@@ -716,16 +736,78 @@ module mac_array #(
   end
 
   // ------------------------------------------------------- branches-lane sum --
-  // At most LANES x 2^30, so 36 bits hold the sum
+  // At most LANES x 2^30, so 36 bits hold the sum. Rows of 3:2 carry-save
+  // adders bring the products down to two terms for one kept carry tree,
+  // because a chain of additions comes out of synthesis as a ripple.
+  function automatic int row_terms(input int row);
+    int terms;
+    terms = LANES;
+    for (int step = 0; step < row; step++) begin
+      terms = terms - terms / 3;
+    end
+    return terms;
+  endfunction
+
+  function automatic int carry_save_rows();
+    int rows;
+    rows = 0;
+    while (row_terms(rows) > 2) begin
+      rows++;
+    end
+    return rows;
+  endfunction
+
+  localparam int ROWS = carry_save_rows();
+
   logic signed [35:0] lane_total;
   logic signed [35:0] tree_sum;
 
-  always_comb begin
-    lane_total = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_total = lane_total + 36'(lane_product[lane]);
+  for (genvar row = 0; row <= ROWS; row++) begin : g_row
+    localparam int Terms = row_terms(row);
+
+    logic [35:0] term [Terms];
+
+    if (row == 0) begin : g_products
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign term[lane] = 36'(lane_product[lane]);
+      end
+    end else begin : g_reduce
+      localparam int Above  = row_terms(row - 1);
+      localparam int Groups = Above / 3;
+
+      for (genvar group = 0; group < Groups; group++) begin : g_group
+        logic [35:0] a;
+        logic [35:0] b;
+        logic [35:0] c;
+        logic [35:0] majority;
+        (* keep *) logic [35:0] sum;
+        (* keep *) logic [35:0] carry;
+
+        assign a        = g_row[row-1].term[3*group];
+        assign b        = g_row[row-1].term[3*group+1];
+        assign c        = g_row[row-1].term[3*group+2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign sum      = a ^ b ^ c;
+        assign carry    = {majority[34:0], 1'b0};
+
+        assign term[2*group]   = sum;
+        assign term[2*group+1] = carry;
+      end
+
+      for (genvar index = 3 * Groups; index < Above; index++) begin : g_pass
+        assign term[index-Groups] = g_row[row-1].term[index];
+      end
     end
   end
+
+  prefix_adder #(
+    .WIDTH (36)
+  ) u_tree_adder (
+    .a        (g_row[ROWS].term[0]),
+    .b        (g_row[ROWS].term[1]),
+    .carry_in (1'b0),
+    .sum      (lane_total)
+  );
 
   always_ff @(posedge clk) begin
     tree_sum <= lane_total;

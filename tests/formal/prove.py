@@ -115,6 +115,8 @@ PROOFS = {
         "free": ["proc_tsc"],
     },
 
+    # The array's own assertions on the word window and the coefficient
+    # index are left to simulation.
     "mac_array": {
         "top": "mac_array",
         "parameters": "-G LANES=7",
@@ -122,6 +124,7 @@ PROOFS = {
                 "rtl/mac_array.sv"],
         "models": [CLOCK_GATE, UNIT_MODELS[2]],
         "depth": 8,
+        "unchecked": ["mac_array"],
         "mutant": {"rtl/mac_array.sv": [("module mac_array", "module mac_array_copy")]},
         "free": [],
     },

@@ -6,13 +6,14 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
 OUT=build/unit/adder
-WIDTHS=${WIDTHS:-"14 26 32 40"}
+WIDTHS=${WIDTHS:-"14 26 32 36 40"}
 REFERENCE=${REFERENCE:-tests/unit/adder/reference_adder.sv}
 mkdir -p $OUT
 
 # The widths in use: the solver multiplier's 14-bit sums, the MAC lane's
-# 26-bit residual and 32-bit sum, and the 40-bit accumulator sum. A width
-# passes only when the SAT solver proves the miter.
+# 26-bit residual and 32-bit sum, the 36-bit sum across the lanes and the
+# 40-bit accumulator sum. A width passes only when the SAT solver proves the
+# miter.
 failed=0
 for width in $WIDTHS; do
   yosys -q -l $OUT/prove$width.log -p "
