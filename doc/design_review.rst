@@ -401,8 +401,8 @@ showed the faults of the plan below.
        from placement to routing (15.1% of the scan netlist's logic), and
        the routed utilization is held to within one point of the target
        (Specification, section 13.1).
-     - routed floorplan check; run ``edge-base`` has not yet reached a
-       routed layout
+     - routed floorplan check, 50.0% of the core (run ``edge-base``,
+       fifth try)
    * - The rule that each A_DOUT bus goes straight into a flop at the
        macro's pin edge was left to the global placer, which put the sample
        buffer's capture flops outside their channel. The routed A_DOUT wire
@@ -412,16 +412,17 @@ showed the faults of the plan below.
      - The capture flops, and a buffer at each SRAM input pin that logic
        drives, are placed along the pin edge before global placement
        (Specification, section 11.2).
-     - sign-off ``electrical`` and ``slack``; not yet run on a layout
-       with the fix (run ``edge-base`` stopped before routing)
+     - sign-off ``electrical`` and ``slack``, no SRAM pin over its limit
+       at any corner and no read-select path among the misses (run
+       ``edge-base``, fifth try)
    * - SRAM data inputs were driven straight from registers that also fed
        other SRAMs, across pockets, and A_DIN slew at the typical corner was
        0.559 ns against the pin's 0.476 ns.
      - moderate
      - Each such input pin has its own buffer beside it (same fix as the
        row above).
-     - sign-off ``electrical`` at the typical corner; not yet run on a
-       layout with the fix
+     - sign-off ``electrical`` at the typical corner, no miss (run
+       ``edge-base``, fifth try)
    * - A net driven from inside one pocket to loads in another was buffered
        only at the loads' mouth, so its wire, and every repair buffer on it,
        ran straight across the SRAM column. Each repair then made new
@@ -453,6 +454,16 @@ showed the faults of the plan below.
      - Tied SRAM pins share tie cells, eight pins a cell, placed with the
        other pin cells (Specification, section 11.2).
      - global route overflow; run ``edge-base``, fourth try
+   * - The trellis LLR path's register stage (``alpha_held``) was meant to
+       give the wire from the east column's forward-metric registers its
+       own cycle, but the placer put the held registers in the column's
+       lowest pocket beside the metrics. The 3.0 ns of wire and buffers
+       from that pocket to the LLR pair maximum stayed in one cycle, the
+       worst routed path (-0.527 ns).
+     - moderate
+     - Open. The held registers must sit at the pocket's mouth or beside
+       the LLR logic, so that the register stage splits the wire.
+     - sign-off ``slack`` (run ``edge-base``, fifth try); not yet fixed
 
 7  Faults found by the shrink's trial runs
 ==========================================

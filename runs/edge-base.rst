@@ -162,17 +162,108 @@ eight threads (30,755 and 10,581 for run ``mac-sum-base``), and it was
 stopped in its fourth iteration, 65 minutes in, to end the session. No
 routed, extracted or signed-off figure exists for this run.
 
+Fifth try
+---------
+
+The fifth try reused the fourth's global placement and built the rest
+again with the flow of commit f89af3c, whose routing reserves are 0.65 on
+Metal2, 0.10 on Metal3, 0.15 on Metal4 and none on Metal5. A global route
+of the fourth try's tree database at those reserves, run beside it, had no
+overflow and moved a fifth of the Metal2 demand to Metal4 (144,821 against
+179,003), so they were taken for the routing stage. The routed ECO and
+the fill then ran with commit ccaeb0a, in which fill reads the ECO's
+database. The placement and the tree came out as in the fourth try.
+
+==============================  ==================  =====================
+Stage                           Time, s             WNS / TNS ns
+==============================  ==================  =====================
+Placement with repair           421                 0.000 / 0
+Scan                            168                 n/a
+Tree                            522                 -0.128 / -0.502
+Routing                         6,775               -0.584 / -18.03
+Routed ECO                      2,666               -0.527 / -7.849
+==============================  ==================  =====================
+
+The routing stage's figures are on the flow's extraction of its own
+layout, and the ECO's are on the extraction of the ECO's layout. Before
+its repair, the global route read -1.327 ns and TNS -1,182 ns on 2,720
+endpoints, with ``u_mac.count`` through the MAC array's issue control into
+``u_mac.group_k`` worst (8.9 ns of logic in 29 cells). After the repair it
+read -0.849 ns and TNS -346.8 ns, hold +0.016 ns. The first detailed route
+took 39 minutes on eight threads and converged in eight iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26010.
+   [INFO DRT-0199]   Number of violations = 6839.
+   [INFO DRT-0199]   Number of violations = 5983.
+   [INFO DRT-0199]   Number of violations = 108.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+In the fourth try at reserves of 0.5 and 0.1 the first three iterations
+alone took 38 minutes and left 10,185 violations. The two antenna rounds
+on the wires then each repeated pin access and a detailed route, and with
+the extraction they took about 45 minutes of the stage's 6,775 s.
+
+The routed ECO (second try of the stage, run record "Routed ECO with the
+changed nets on their global routes") inserted 22 buffers for slew,
+capacitance and fanout, 14 for setup, resized 28 cells and ended its
+repair at an estimated -0.267 ns. Routed and extracted, the layout read
+-0.527 ns on 32 endpoints. The worst path runs from
+``u_trellis.alpha_held[125]`` in the east column's lowest pocket through
+two buffers that the stage's pocket rule inserted after the repair
+(``pocket_east0_exit_5``, ``pocket_east2_8``), which the repair never
+sized or timed, and two ``sg13g2_buf_2`` placement buffers in the third
+pocket driving 226 and 207 fF, into the LLR pair maximum
+(``u_trellis.u_llr.pair_max``). Wire and buffers take 3.0 ns of it.
+
+Sign-off without DRC
+--------------------
+
+The sign-off command ran on the filled layout with every check but DRC
+(``--only`` without ``drc``, four jobs), because DRC takes about 100
+minutes and the rest did not pass. The project's own checks ran ahead of
+it as ``make signoff`` runs them: the floorplan check (routed
+utilization 50.0%, die 2,820.00 x 1,769.04 um), the scan shift of all
+eight chains and its fault test, the four-state reset simulation and its
+fault test. The hand-off views were rebuilt by ``make update-views`` and
+the ``rebuilt`` check passed on them.
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+Setup, func, slow_1p08V_125C        -0.527 ns, 32 of 19,812 endpoints, TNS -7.849 ns
+Setup, shift, slow_1p08V_125C       +0.550 ns
+Hold, all corners                   +0.013 ns (fast_1p32V_m40C)
+Slew, slow_1p08V_125C               2 pins, worst 2.516 ns against 2.507
+Capacitance, slow_1p08V_125C        1 pin, 315.9 fF against 300
+SRAM pins, typ and fast corners     no miss
+Clock-pin slew, typ_1p20V_25C       no miss (``clocks`` asks to remove its pending row)
+LVS, equivalence, gate simulation   pass
+Routing, antennas, grid            pass
+Power, IR drop                      39.5 mW, 0.13% (1.55 mV) on VSS
+Bench, coverage, mutants            pass, 28 of 30 mutants caught
+DRC                                 not run
+==================================  ==========================================
+
+The command's verdict, in 39 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL waialeale-base (not signed off): 25 passed; failed: clocks;
+   open: slack, electrical; not applicable: lock, frozen, levels, faults;
+   not run: drc, record
+
+``clocks`` failed only on its pending row, which no longer matched a miss,
+and the row was removed. ``lock`` was not applicable because the run's
+working copy lay outside the checkout that holds the locked limits.
+
 Open after this run
 -------------------
 
-- Routing and the whole sign-off of the fourth try. Commit 1fc0678 later
-  rewrote the pocket split as one procedure and gave the same placement
-  (identical DEF), but its new content makes ``make`` redo the stages from
-  placement on.
-- The global route's setup is worse than the MAC change's (TNS -357.0
-  against -92.38 ns). Its worst paths have not been read.
-- The routed ECO stage is not in the chain (run record "Routed ECO stage
-  on the MAC-sum layout").
-- ``views/base`` holds the views of run ``mac-sum-base``, on the earlier
-  outline, so the sign-off's ``rebuilt`` check fails on any layout of the
-  present outline until ``make update-views`` is run on it.
+- The LLR pair maximum's wire from the east pockets (above), and the ECO's
+  pocket buffers, which are inserted after its repair and never sized.
+- DRC of this layout did not run in the session.

@@ -13,7 +13,8 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 ![Routed base revision](runs/base_route.png)
 
 The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `sram-lead-base` at commit 5508d65.
+Metal5, SRAMs in light green), from run `edge-base` (fifth try) with the
+flow of commit ccaeb0a.
 
 ## Status
 
@@ -22,54 +23,49 @@ testbench, coverage, mutants and their proofs, and the flow through global
 placement run in CI, and `make signoff` builds both revisions' routed
 layouts and judges them.
 
-The latest whole sign-off ran on the routed layout of the solver's tap
-register, built by `make signoff` from a clean build folder with the flow of
-commit 5508d65 (run record "SRAM lead at placement and the tap register's
-routed sign-off"). DRC, LVS, antennas, equivalence, gate simulation, power
-(39.1 mW), IR drop (0.11%), the goals and the project's own routed checks
-passed there, and hold was met at every corner. Setup missed by 0.695 ns on
-1,004 endpoints, one trellis clock pin had 167.5 ps of slew at the typical
-corner against 150, and 12 slew and 12 capacitance misses remained, with
-SRAM data pins over their limits. `signoff/pending` lists every open miss
-with its figure and run. The MAC change's routed timing (run `mac-sum-base`,
-095750f) read -0.590 ns on 70 endpoints.
+The latest sign-off ran on the routed, ECO-repaired and filled layout of
+run `edge-base` (fifth try, RTL of commit 2027f0b, flow of commit ccaeb0a,
+run record "SRAM pin cells and exit buffers"). The command ran every check
+but DRC, which did not run in that session. The project's own routed
+checks passed (floorplan check with 50.0% routed utilization, scan shift
+of all eight chains, four-state reset simulation, and the clock report
+after the tree). LVS,
+equivalence, gate simulation, antennas, routing, grid, power, the bench,
+coverage and the rebuilt views passed, and hold was met at every corner
+(+0.013 ns). Against run `sram-lead-base`:
 
-Since then the RTL and the flow have changed toward closure, and no routed
-layout of the result exists yet (run record "SRAM pin cells and exit
-buffers", run `edge-base`).
+- Setup missed by 0.527 ns on 32 endpoints (TNS -7.849 ns), where it had
+  missed by 0.695 ns on 1,004. The worst path runs from the trellis's held
+  forward metrics in the east column's lowest pocket to the LLR pair
+  maximum, through two buffers that the routed ECO's pocket rule inserted
+  after its repair and never sized.
+- No SRAM pin misses its limit at any corner, since the capture flops and
+  input buffers are placed at the pin edge. Two pins are over the slew
+  limit by 9 ps and one output over capacitance by 16 fF.
+- Every clock pin is under 150 ps at the typical corner on the routed
+  layout, as the command's clock check found (98.3 ps worst after the
+  tree in the project's clock report).
+- The die is 2,820.00 x 1,769.04 um (4.989 mm2, goal at most 5.1 mm2) at
+  50.0% routed utilization.
+- Detailed routing converged in eight iterations in 39 minutes, at global
+  route reserves of 0.65 on Metal2 and 0.15 on Metal4 (commit f89af3c);
+  the routing stage took 6,775 s and the routed ECO 2,666 s on eight
+  threads.
 
-- RTL. The solver multiplier's 14-bit sums use the kept carry-tree adder of
-  the MAC lanes (proven equal to addition), and the trellis LLR path has a
-  register after the forward metrics at no cycle cost. The bench stays
-  bit-exact (burst 10,382 cycles, least deadline slack 175), coverage
-  passes, and 28 of 30 mutants and 20 of 20 control mutants are caught
-  (commit 2027f0b).
-- Flow. Each SRAM capture flop, a buffer at each logic-driven SRAM input
-  and shared ties for the SRAMs' tied pins are placed along the pin edge
-  before global placement. Ties are shared, eight pins a cell (9,950 tie
-  cells down to about 2,500). A net driven inside a pocket of the SRAM
-  columns leaves through an exit buffer at its own mouth. Long clock leaves
-  are split, and the project's clock report fails on a clock pin over
-  150 ps at the typical corner before routing. The core is resized from
-  the measured growth to 2,800.80 x 1,753.92 um (die 4.989 mm2, goal at
-  most 5.1 mm2).
-- Run `edge-base`. Placement met timing (+0.004 ns, then 0.000 ns). The
-  first global route overflowed by 4,405 around the east forward-metric
-  channel, where the SRAMs' one-pin ties had been moved across the macros.
-  With the ties placed at the pins, the tree stage did not converge
-  (-3.545 ns, four clock pins over 150 ps at the typical corner, worst
-  239 ps), because
-  the channel bands were full. With a band of four rows (commit 89106ed)
-  the tree stage ended at -0.128 ns, hold +0.050 ns and 98.3 ps at the
-  worst clock pin, and the global route had no overflow (-0.889 ns and
-  TNS -357.0 ns on its parasitics after repair). That layout has no
-  detailed route or sign-off yet.
-- The routed ECO stage (`make eco`) times the nets that it changes on
-  their incremental global routes and every other net on its extraction.
-  On the MAC change's layout it gave -0.230 ns (TNS -1.835 ns, 21
-  endpoints), 3 SRAM input pins over their slew limit and 15 SRAM outputs
-  over their capacitance limit, with one detailed route in 2,321 s (run
-  `eco-second`). It is not yet part of `make signoff`.
+`signoff/pending` lists every open miss with its figure and run.
+
+Since that run the MAC array's issue control compares registers, and its
+accumulator and residual sums use the kept carry-tree adder, at no cycle
+cost (commit 223efd2). On the global route this took the worst slack
+before repair from -1.327 to -1.148 ns and the failing endpoints from
+2,720 to 1,780, and after repair from -0.849 to -0.650 ns (run
+`mac-issue-base`, stopped in detailed routing). After that run, the sum
+across the lanes became carry-save rows into one kept adder and the
+coefficient select starts from a registered index (commit 1de52b0, 10.68
+to 8.49 ns and 6.07 to 3.35 ns in synthesis without wire). The bench stays
+bit-exact at 10,382 cycles, 28 of 30 and 20 of 20 mutants are caught, and
+all five mutant proofs pass on commit 1de52b0. No layout of commit 1de52b0
+exists.
 
 The shrink revision is an ECO on the base's scan database (section 11.6 of
 the specification). Built so from the first try of run `edge-base`, it was
@@ -102,20 +98,20 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.695 ns, TNS -206.3 ns, 1,004 endpoints | `sram-lead-base`, 5508d65 |
-| Same, MAC change | 8.333 ns, WNS >= 0 | routed WNS -0.590 ns, TNS -12.39 ns, 70 endpoints (timing checks only) | `mac-sum-base`, 095750f |
-| Hold, all corners | >= 0 | routed +0.010 ns, met at every corner | `sram-lead-base`, 5508d65 |
-| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (SRAM lead modelled, eight threads) | `edge-base` fourth try, 89106ed |
-| Clock-pin slew, typical corner | <= 150 ps | routed 167.5 ps; 100.5 ps after the tree of the new flow (placement parasitics, not routed) | `sram-lead-base`, 5508d65; `edge-base` first try, e170582 |
-| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.60 ns from `ring_in_valid`, the least among the ring port paths | `sram-lead-base`, 5508d65 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.527 ns, TNS -7.849 ns, 32 of 19,812 endpoints | `edge-base` fifth try, ccaeb0a |
+| Same, MAC issue control | 8.333 ns, WNS >= 0 | -0.650 ns, TNS -113.2 ns on the global route after repair, not routed | `mac-issue-base`, 223efd2 |
+| Hold, all corners | >= 0 | routed +0.013 ns (fast_1p32V_m40C), met at every corner | `edge-base` fifth try, ccaeb0a |
+| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (eight threads) | `edge-base` fifth try, ccaeb0a; `mac-issue-base`, 223efd2 |
+| Clock-pin slew, typical corner | <= 150 ps | routed, no pin over 150 ps (sign-off clock check); 98.3 ps worst after the tree | `edge-base` fifth try, ccaeb0a |
+| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.39 ns from `ring_in_valid`, the least among the ring port paths | `edge-base` fifth try, ccaeb0a |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 2027f0b |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 2027f0b |
-| Utilization, base | 50% routed, within one point | 51.9% routed on the earlier core (4.815 mm2); 49.9% after the tree on the present core (4.912 mm2), not routed | `sram-lead-base`, 5508d65; `edge-base` first try, e170582 |
-| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um), not routed | `edge-base`, 89106ed |
+| Utilization, base | 50% routed, within one point | 50.0% routed | `edge-base` fifth try, ccaeb0a |
+| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um), routed | `edge-base` fifth try, ccaeb0a |
 | Utilization, shrink | 56% routed | 55.9% after the tree, not routed | `shrink-eco`, ce4eff6 base |
-| Static IR drop | <= 3% per rail | 0.11% (1.29 mV) on the worse rail at 39.1 mW | `sram-lead-base`, 5508d65 |
+| Static IR drop | <= 3% per rail | 0.13% (1.55 mV) on the worse rail (VSS) at 39.5 mW | `edge-base` fifth try, ccaeb0a |
 | Cells | about 33,000 (estimate) | 76,943 in the scan netlist | `edge-base`, 2027f0b RTL |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `signoff run`, 2027f0b |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `signoff run`, 2027f0b and 1de52b0 |
 
 ## Layout of the repository
 
@@ -156,11 +152,13 @@ make test
 On a clean clone of commit e170582 with an empty home folder, `.ci/run`
 passed and `make test` took 1,300 s on eight threads, and on one of commit
 f46439a 1,430 s, beside a routing run on eight more. A whole `make
-signoff` of the present flow has not yet run to its end. Its stages took
-about 10 minutes for global placement, 7 for placement, 3 for scan and 13
-to 21 for the tree in run `edge-base`; routing took 7,416 s and the
-sign-off command about 100 minutes, most of it DRC, in run
-`sram-lead-base`, so a clean run of the base alone takes about five hours.
+signoff` of the present flow has not yet run to its end. In run
+`edge-base` (fifth try, eight threads) synthesis took 4 minutes, global
+placement 10, placement 7, scan 3, the tree 9, routing 113 (6,775 s) and
+the routed ECO 44 (2,666 s). The sign-off command without DRC took 39
+minutes on four jobs, and DRC alone took about 100 minutes in run
+`sram-lead-base`, so a clean run of the base alone takes about five and a
+half hours, and of both revisions about eleven.
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision, which starts from the base's scan database), and
@@ -171,8 +169,8 @@ minutes on two threads and stay outside `make test` for that reason.
 `make prove-mutants-fault` runs the packer's proof on a mutation that is not
 equivalent, which must end in a counterexample.
 
-`make signoff` builds the routed and filled GDS of the base revision from a
-clean checkout and judges it, and then does the same for the shrink
+`make signoff` builds the routed, ECO-repaired and filled GDS of the base
+revision from a clean checkout and judges it, and then does the same for the shrink
 revision, an ECO on the base's scan database (section 11.6 of the
 specification). For each it runs the floorplan check on the routed layout
 (utilization, macros, halos, pin sides, none in the shrink strip, routing
