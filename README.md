@@ -149,9 +149,9 @@ four-state reset simulation of the synthesized netlist with its fault case:
 make test
 ```
 
-On a clean clone of commit e170582 with an empty home folder, `.ci/run`
-passed and `make test` took 1,300 s on eight threads, and on one of commit
-f46439a 1,430 s, beside a routing run on eight more. A whole `make
+On a clean clone of commit dd19e53 with an empty home folder, `.ci/run`
+passed and `make test` took 1,244 s on eight threads, beside a sign-off
+DRC run on four more. A whole `make
 signoff` of the present flow has not yet run to its end. In run
 `edge-base` (fifth try, eight threads) synthesis took 4 minutes, global
 placement 10, placement 7, scan 3, the tree 9, routing 113 (6,775 s) and
