@@ -33,4 +33,5 @@ edge-base, fourth try       global route  -0.889   -357.0      +0.028    0      
 eco-second                  routed ECO    -0.230   -1.835      +0.047    0         0      2,488,162
 edge-base, fifth try        sign-off      -0.527   -7.849      +0.013    0         0      2,454,617
 mac-issue-base              global route  -0.650   -113.2      +0.003    0         n/a    2,432,656
+eco-pocket                  routed ECO    n/a      n/a         n/a       n/a       n/a    n/a
 ==========================  ============  =======  ==========  ========  ========  =====  ============

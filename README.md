@@ -52,7 +52,11 @@ coverage and the rebuilt views passed, and hold was met at every corner
   the routing stage took 6,775 s and the routed ECO 2,666 s on eight
   threads.
 
-`signoff/pending` lists every open miss with its figure and run.
+A further try of the routed ECO, which repairs the nets of the pocket
+buffers that it inserts after its repair, stopped in legalization because
+the second repair resized locked cells (run record "Routed ECO with the
+pocket buffers repaired"). `signoff/pending` lists every open miss with
+its figure and run.
 
 Since that run the MAC array's issue control compares registers, and its
 accumulator and residual sums use the kept carry-tree adder, at no cycle
