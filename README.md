@@ -26,7 +26,7 @@ layouts and judges them.
 The latest sign-off ran on the routed, ECO-repaired and filled layout of
 run `edge-base` (fifth try, RTL of commit 2027f0b, flow of commit ccaeb0a,
 run record "SRAM pin cells and exit buffers"). The command ran every check
-but DRC, which did not run in that session. The project's own routed
+but DRC, whose run did not finish in that session. The project's own routed
 checks passed (floorplan check with 50.0% routed utilization, scan shift
 of all eight chains, four-state reset simulation, and the clock report
 after the tree). LVS,
