@@ -101,7 +101,16 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-pockets::keep signal sg13g2_buf_4
+
+# The pocket rule's buffers come after the repair, and their nets are
+# repaired in turn, as in the routing stage.
+set added [pockets::keep signal sg13g2_buf_4]
+if {$added ne "" && $added > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  detailed_placement
+  pockets::keep signal sg13g2_buf_4
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
