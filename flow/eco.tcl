@@ -105,14 +105,25 @@ detailed_placement
 # The pocket rule's buffers come after the repair, and their nets are
 # repaired in turn, as in the routing stage.
 set added [pockets::keep signal sg13g2_buf_4]
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
 if {$added ne "" && $added > 0} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  set unchanged [lmap inst $unchanged {
+    set name [$inst getName]
+    if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    set inst
+  }]
   detailed_placement
   pockets::keep signal sg13g2_buf_4
-}
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
