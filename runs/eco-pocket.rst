@@ -5,6 +5,7 @@ This run (``eco-pocket``) tried the routed ECO stage on the routing
 stage's database of run ``edge-base`` (fifth try), outside make on eight
 threads, with one change to ``flow/eco.tcl`` of commit 5acfae5. It
 stopped in legalization, and no figure of a repaired layout came out of it.
+A corrected version was then run up to legalization.
 
 Cause
 -----
@@ -52,8 +53,32 @@ legalizer, and it resized some of them in place (``place36014`` from
 move. The second repair must run after the cells are placed again, and
 lock only the cells that are still unchanged.
 
+Corrected try
+-------------
+
+Commit 2a8795a places the unchanged cells again before the second repair
+and locks, for the second legalization, only the cells that are still
+unchanged. Run on the same database up to the legalization check (a copy
+of the stage cut after ``check_placement``, eight threads), it legalized
+without a fault, and the repair's own estimate (extracted parasitics for
+unchanged nets, incremental global routes for changed ones) read as
+below.
+
+==================================  ==================  ==================
+Estimate after the repair           Stage of ccaeb0a    Commit 2a8795a
+==================================  ==================  ==================
+Setup WNS, ns                       -0.267              -0.356
+Failing endpoints                   2                   1
+Pocket buffers timed and sized      no                  yes
+Routed and extracted WNS, ns        -0.527              not routed
+==================================  ==================  ==================
+
+The estimate of commit 2a8795a is the lower one because it includes the
+pocket buffers, which the earlier estimate left out. Its worst endpoint is
+``u_mac.tree_sum[30]``.
+
 Open
 ----
 
-The stage in the chain (commit ccaeb0a) still inserts the pocket buffers
-after its repair without sizing them. The corrected third try has not run.
+The corrected stage, now in the chain, has not been routed or extracted,
+so its effect on the routed slack is unmeasured.

@@ -265,8 +265,8 @@ Open after this run
 -------------------
 
 - The LLR pair maximum's wire from the east pockets (above), and the ECO's
-  pocket buffers, which are inserted after its repair and never sized. A
-  try that repairs them stopped in legalization (run record "Routed ECO
-  with the pocket buffers repaired").
+  pocket buffers, which are inserted after its repair and never sized.
+  Commit 2a8795a repairs them, judged so far only at the repair's
+  estimate (run record "Routed ECO with the pocket buffers repaired").
 - The command's DRC of this layout was started after the other checks and
   did not finish in the session, so no DRC figure exists for it.

@@ -52,10 +52,12 @@ coverage and the rebuilt views passed, and hold was met at every corner
   the routing stage took 6,775 s and the routed ECO 2,666 s on eight
   threads.
 
-A further try of the routed ECO, which repairs the nets of the pocket
-buffers that it inserts after its repair, stopped in legalization because
-the second repair resized locked cells (run record "Routed ECO with the
-pocket buffers repaired"). `signoff/pending` lists every open miss with
+The routed ECO now repairs the nets of the pocket buffers that it inserts
+after its repair (commit 2a8795a). Its first version stopped in
+legalization because the second repair resized locked cells, and the
+corrected one has been run only up to legalization, where its estimate read
+-0.356 ns on one endpoint (run record "Routed ECO with the pocket buffers
+repaired"). `signoff/pending` lists every open miss with
 its figure and run.
 
 Since that run the MAC array's issue control compares registers, and its
