@@ -89,41 +89,38 @@ if {[unannotated_drivers] > $unannotated} {
 # --------------------------------------------------------- legalization --
 # Only new and resized cells move. The rest are locked for the legalizer
 # and placed again after it.
-set block [ord::get_db_block]
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
+proc lock_unchanged {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[instance_unchanged $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc place_again {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
   }
 }
+
+set block [ord::get_db_block]
+set unchanged [lock_unchanged $before]
 detailed_placement
 
 # The pocket rule's buffers come after the repair, and their nets are
 # repaired in turn, as in the routing stage.
 set added [pockets::keep signal sg13g2_buf_4]
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-if {$added ne "" && $added > 0} {
+place_again $unchanged
+if {$added > 0} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-  set unchanged [lmap inst $unchanged {
-    set name [$inst getName]
-    if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    set inst
-  }]
+  set unchanged [lock_unchanged $before]
   detailed_placement
   pockets::keep signal sg13g2_buf_4
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
+  place_again $unchanged
 }
 check_placement -verbose
 
@@ -134,9 +131,7 @@ check_placement -verbose
 # routed again, so this count is mostly zero.
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![instance_unchanged $before $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -282,4 +282,5 @@ proc pockets::keep {kind master} {
   if {[llength $left]} {
     utl::error FLW 72 "[llength $left] $kind nets still join two pockets, the first [[lindex $left 0] getName]"
   }
+  return $inserted
 }

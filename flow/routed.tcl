@@ -41,12 +41,21 @@ proc read_extracted {odb name} {
   }
 }
 
+proc instance_place {inst} {
+  return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set state [$inst getName] [instance_place $inst]
   }
   return $state
+}
+
+proc instance_unchanged {state inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $state $name] && [dict get $state $name] eq [instance_place $inst]}]
 }
 
 proc antenna_nets {report} {
