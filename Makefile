@@ -36,7 +36,7 @@ STAMP = python3 scripts/stamp.py
 .PHONY: all synth floorplan gplace place eco route views update-views signoff signoff-base signoff-shrink signoff-variant \
         ci-flow check-floorplan check-floorplan-fault check-base-pins-fault check-shrink-strip-fault \
         prove-adder prove-adder-fault prove-mutants prove-mutants-fault clock-slew clock-slew-fault check-scan size \
-        picture early test test-function clean FORCE
+        picture early test test-function test-flow test-sims clean FORCE
 all: place
 
 # -------------------------------------------------------------- synthesis --
@@ -364,7 +364,7 @@ ci-flow: gplace check-floorplan check-floorplan-fault
 # the placed database.
 test-function: prove-adder prove-adder-fault
 	python3 model/selftest.py
-	signoff run signoff/waialeale.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/waialeale.toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The carry-tree adder against plain addition, and the same proof against
 # an addition that drops the carry, which must fail
@@ -374,7 +374,20 @@ prove-adder:
 prove-adder-fault:
 	! REFERENCE=tests/unit/adder/faulty_adder.sv WIDTHS=14 tests/unit/adder/prove.sh
 
-test: test-function ci-flow early reset-sim reset-sim-fault
+# The function checks, the flow with its early sign-off, and the reset
+# simulations share no files but the netlist, so the three run side by side:
+# six jobs of the function checks beside the flow's eight threads and one
+# simulator. Each target's output is printed whole when it ends.
+FUNCTION_JOBS ?= $(NUM_CORES)
+
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target FUNCTION_JOBS=6 test-function test-flow test-sims
+
+test-flow: ci-flow
+	$(MAKE) --no-print-directory early
+
+test-sims: | $(SYNTH_RESULTS)/1_synth.odb
+	$(MAKE) --no-print-directory reset-sim reset-sim-fault
 
 # ----------------------------------------------------------------- proofs --
 # Each mutant that survives the bench is proven equal to the original RTL at
