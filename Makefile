@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan gplace place eco route views update-views signoff signoff-base signoff-shrink signoff-variant \
+.PHONY: all synth floorplan gplace place eco route views update-views integration-figures signoff signoff-base signoff-shrink signoff-variant \
         ci-flow check-floorplan check-floorplan-fault check-base-pins-fault check-shrink-strip-fault \
         prove-adder prove-adder-fault prove-mutants prove-mutants-fault clock-slew clock-slew-fault check-scan size \
         picture early test test-function test-flow test-sims clean FORCE
@@ -257,6 +257,16 @@ views: $(VIEW_FILES)
 update-views: views
 	@mkdir -p $(VIEW_KEPT)
 	cp $(addprefix $(VIEWS)/,$(KEPT_FILES)) $(VIEW_KEPT)/
+
+# The figures that the integration notes quote, printed as reStructuredText
+# from a routed revision's views, clock reports and chains, and from its
+# sign-off output where that folder exists. It builds nothing, and it fails
+# on a missing file or a line that does not parse.
+FIGURES_SIGNOFF ?= $(wildcard build/signoff/$(VARIANT))
+
+integration-figures:
+	@python3 scripts/integration_figures.py $(BUILD) --design $(DESIGN_NAME) \
+	  $(if $(FIGURES_SIGNOFF),--signoff $(FIGURES_SIGNOFF))
 
 # ----------------------------------------------------------------- signoff --
 # The whole sign-off of both revisions, each routed block with the project's

@@ -193,3 +193,8 @@ its fault case run with the base.
 SDC and pin table), and `make update-views` copies the LEF, the Liberty
 files and the pin table into `views/`, where the sign-off command holds
 them equal to the built ones.
+
+`make integration-figures` prints the figures that the integration notes
+quote, as reStructuredText, from a routed revision's views, clock reports
+and scan chains, and from its sign-off output where that exists. It builds
+nothing and fails on any file or line that it cannot read.
