@@ -17,9 +17,14 @@ The base revision serves the first stepping of the EDGE equalizer. The
 shrink revision serves the second stepping, whose longer feedback filter
 takes a full-width strip from the block's north edge (section 11).
 
-Measured figures carry the run that gave them. No run has signed off yet,
-so every measured figure below comes from a layout that is not signed off,
-and the views will be rebuilt from the run that signs off.
+The measured figures below come from run ``edge-base`` (fifth try, RTL of
+commit 2027f0b, flow of commit ccaeb0a), whose routed layout the committed
+base views were built from. That run is not signed off. Its sign-off ran
+without DRC and failed, and the figures will change when the views are
+rebuilt from the run that signs off. ``make integration-figures`` prints
+them from a revision's build folder and sign-off output. The shrink
+revision has no routed layout yet, so none of its figures has been
+measured.
 
 2  Ports and budgets
 ====================
@@ -80,45 +85,44 @@ buses in increasing bit order from south to north and from west to east.
 The pin table of each revision gives the centre of every signal pin
 (``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
 um, from the die's south-west corner). The rows below summarize the base
-table of run ``mac-sum-base``. West pins have their centre at x = 0.50 um,
-east pins at x = 2,794.06 um and south pins at y = 0.50 um.
+table of run ``edge-base`` (fifth try). West pins have their centre at
+x = 0.50 um, east pins at x = 2,819.50 um and south pins at y = 0.50 um.
 
-=====================  =====  =======  ====  ===========  ==========================
-Ports                  Side   Layer    Pins  Pitch (um)   Centres (um)
-=====================  =====  =======  ====  ===========  ==========================
-``smp_data[47:0]``     west   Metal3   48    4.2          y = 37.80 to 235.20
-``smp_carrier[2:0]``   west   Metal3   3     4.2          y = 239.40 to 247.80
-``smp_start``          west   Metal3   1                  y = 252.00
-``smp_valid``          west   Metal3   1                  y = 256.20
-``smp_ready``          west   Metal3   1                  y = 260.40
-``scan_in[7:0]``       south  Metal2   8     4.8          x = 1,300.80 to 1,334.40
-``scan_en``            south  Metal2   1                  x = 1,339.20
-``test_mode``          south  Metal2   1                  x = 1,344.00
-``rst_n``              south  Metal2   1                  x = 1,348.80
-``clk``                south  Metal2   1                  x = 1,353.60
-``ts_strobe``          south  Metal2   1                  x = 1,358.40
-``ring_clk``           south  Metal2   1                  x = 1,363.20
-``ring_rst_n``         south  Metal2   1                  x = 1,368.00
-``ring_in_valid``      south  Metal2   1                  x = 1,372.80
-``ring_in[7:0]``       south  Metal2   8     4.8          x = 1,377.60 to 1,411.20
-``ring_out_valid``     south  Metal2   1                  x = 1,416.00
-``ring_out[7:0]``      south  Metal2   8     4.8          x = 1,420.80 to 1,454.40
-``scan_out[7:0]``      south  Metal2   8     4.8          x = 1,459.20 to 1,492.80
-``llr_data[31:0]``     east   Metal3   32    4.2          y = 71.40 to 201.60
-``llr_carrier[2:0]``   east   Metal3   3     4.2          y = 205.80 to 214.20
-``llr_last``           east   Metal3   1                  y = 218.40
-``llr_valid``          east   Metal3   1                  y = 222.60
-``llr_ready``          east   Metal3   1                  y = 226.80
-=====================  =====  =======  ====  ===========  ==========================
+====================  =====  ======  ====  ==========  ========================
+Ports                 Side   Layer   Pins  Pitch (um)  Centres (um)
+====================  =====  ======  ====  ==========  ========================
+``smp_data[47:0]``    west   Metal3  48    4.2         y = 37.80 to 235.20
+``smp_carrier[2:0]``  west   Metal3  3     4.2         y = 239.40 to 247.80
+``smp_start``         west   Metal3  1                 y = 252.00
+``smp_valid``         west   Metal3  1                 y = 256.20
+``smp_ready``         west   Metal3  1                 y = 260.40
+``scan_in[7:0]``      south  Metal2  8     4.8         x = 1,315.20 to 1,348.80
+``scan_en``           south  Metal2  1                 x = 1,353.60
+``test_mode``         south  Metal2  1                 x = 1,358.40
+``rst_n``             south  Metal2  1                 x = 1,363.20
+``clk``               south  Metal2  1                 x = 1,368.00
+``ts_strobe``         south  Metal2  1                 x = 1,372.80
+``ring_clk``          south  Metal2  1                 x = 1,377.60
+``ring_rst_n``        south  Metal2  1                 x = 1,382.40
+``ring_in_valid``     south  Metal2  1                 x = 1,387.20
+``ring_in[7:0]``      south  Metal2  8     4.8         x = 1,392.00 to 1,425.60
+``ring_out_valid``    south  Metal2  1                 x = 1,430.40
+``ring_out[7:0]``     south  Metal2  8     4.8         x = 1,435.20 to 1,468.80
+``scan_out[7:0]``     south  Metal2  8     4.8         x = 1,473.60 to 1,507.20
+``llr_data[31:0]``    east   Metal3  32    4.2         y = 71.40 to 201.60
+``llr_carrier[2:0]``  east   Metal3  3     4.2         y = 205.80 to 214.20
+``llr_last``          east   Metal3  1                 y = 218.40
+``llr_valid``         east   Metal3  1                 y = 222.60
+``llr_ready``         east   Metal3  1                 y = 226.80
+====================  =====  ======  ====  ==========  ========================
 
 The west and east rows are centred on the middle of the south band and the
 south row on the middle of the die, so the y coordinates depend only on the
 core origin and the south band, and the x coordinates of the south and east
-pins follow the die width. Run ``mac-sum-base`` has the earlier outline,
-2,794.56 um wide. The present outline (section 11) is 2,820.00 um wide, so
-the south and east pins of the rebuilt views will stand at other x
-coordinates. The highest pin lies at y = 260.40 um
-in both revisions, far below the shrink's strip.
+pins follow the die width (2,820.00 um, section 11). The highest pin lies at
+y = 260.40 um, far below the shrink's strip. The shrink keeps these pins
+unchanged, but it has no routed layout yet and therefore no pin table of its
+own.
 
 4  Clocks
 =========
@@ -126,38 +130,39 @@ in both revisions, far below the shrink's strip.
 ``clk`` runs at 120 MHz (8.333 ns) and ``ring_clk`` at 25 MHz (40 ns), and
 the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
 lead straight into the block's trees, with no buffer at the pin, and the
-chip's clock driver sees the input capacitance below (run
-``mac-sum-base``, from the timing models).
+chip's clock driver sees the input capacitance below (run ``edge-base``,
+fifth try, from the timing models). The shrink revision has no routed
+layout yet, so neither its capacitance nor its insertion delay exists.
 
 ==============  ========  ========  ========
 Pin             slow      typ       fast
 ==============  ========  ========  ========
-``clk``         207.4 fF  193.7 fF  180.6 fF
-``ring_clk``    107.3 fF  101.4 fF  96.0 fF
+``clk``         213.5 fF  199.2 fF  185.4 fF
+``ring_clk``    149.3 fF  139.0 fF  129.1 fF
 ==============  ========  ========  ========
 
 The insertion delay from each clock pin, measured on the routed layout of
-run ``mac-sum-base``, is listed below. Each figure is the rising-edge
-arrival in ns, midway between the early and the late path, with the
-extracted wires of section 9. The port registers are the registers that
+run ``edge-base`` (fifth try), is listed below. Each figure is the
+rising-edge arrival in ns, midway between the early and the late path, with
+the extracted wires of section 9. The port registers are the registers that
 the stream, strobe, ring and scan ports reach, or are reached from.
 
-================  ============  =====  ======================  ======================  ======================
-Sinks             Clock         Pins   slow (min/mean/max)     typ (min/mean/max)      fast (min/mean/max)
-================  ============  =====  ======================  ======================  ======================
-All registers     ``clk``       9,280  2.663 / 2.945 / 3.142   1.730 / 1.898 / 2.014   1.202 / 1.319 / 1.395
-Port registers    ``clk``       69     2.840 / 2.890 / 3.039   1.831 / 1.870 / 1.963   1.274 / 1.309 / 1.382
-SRAM clock pins   ``clk``       10     0.832 / 0.887 / 0.957   0.561 / 0.599 / 0.649   0.400 / 0.426 / 0.465
-All registers     ``ring_clk``  67     0.600 / 0.658 / 0.708   0.386 / 0.432 / 0.465   0.270 / 0.304 / 0.323
-Port registers    ``ring_clk``  41     0.600 / 0.647 / 0.703   0.386 / 0.425 / 0.461   0.270 / 0.300 / 0.319
-================  ============  =====  ======================  ======================  ======================
+===============  ============  =====  =====================  =====================  =====================
+Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
+===============  ============  =====  =====================  =====================  =====================
+All registers    ``clk``       9,473  2.420 / 2.895 / 3.861  1.573 / 1.865 / 2.447  1.096 / 1.293 / 1.634
+Port registers   ``clk``       69     2.661 / 2.725 / 3.066  1.733 / 1.769 / 1.968  1.214 / 1.240 / 1.362
+SRAM clock pins  ``clk``       10     0.886 / 0.939 / 0.997  0.592 / 0.631 / 0.677  0.424 / 0.452 / 0.491
+All registers    ``ring_clk``  67     0.685 / 0.709 / 0.756  0.446 / 0.465 / 0.493  0.315 / 0.327 / 0.339
+Port registers   ``ring_clk``  41     0.685 / 0.708 / 0.756  0.446 / 0.463 / 0.493  0.315 / 0.326 / 0.339
+===============  ============  =====  =====================  =====================  =====================
 
 The SRAM clock pins have a branch of their own and are clocked ahead of the
-registers, by 2.058 ns at the slow corner, 1.300 ns at the typical and
-0.893 ns at the fast corner, against the registers' mean. Their read
+registers, by 1.956 ns at the slow corner, 1.234 ns at the typical and
+0.840 ns at the fast corner, against the registers' mean. Their read
 paths end inside the block, so the lead does not reach the ports. The port
 budgets are referred to the mean arrival over all the block's registers
-(2.945 ns at the slow corner). The chip must clock the registers that face
+(2.895 ns at the slow corner). The chip must clock the registers that face
 the block's ports to that arrival, or count the difference in its own
 timing.
 
@@ -215,13 +220,15 @@ registers are given in the Waialeale-IRC Interface, sections 5 and 6.
 The block is full scan with eight chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and shift on ``clk``,
 and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
-chains of run ``mac-sum-base`` are listed below. The order of each chain is
-that of the delivered netlist, and the scan stage writes it out.
+chains of run ``edge-base`` (fifth try) are listed below. The order of
+each chain is that of the delivered netlist, and the scan stage writes it
+out. The shrink shares the base's scan-inserted netlist and keeps its
+chains.
 
 =========  ============  =====================
 Chains     Clock         Flops in each chain
 =========  ============  =====================
-0 to 6     ``clk``       1,325 or 1,326
+0 to 6     ``clk``       1,353 or 1,354
 7          ``ring_clk``  67
 =========  ============  =====================
 
@@ -232,7 +239,7 @@ A test runs as follows:
    resets follow the reset pins.
 2. Set ``scan_en`` to 1, which opens every clock gate, and run both clocks
    at 25 MHz.
-3. Shift for the length of the longest chain (1,326 cycles, 53.04 us).
+3. Shift for the length of the longest chain (1,354 cycles, 54.16 us).
 4. Set ``scan_en`` to 0 for the capture cycles, then shift the response out
    while the next pattern shifts in.
 5. Return ``scan_en`` and ``test_mode`` to 0 and apply the power-up reset of
@@ -248,22 +255,24 @@ no constraint mode of its own. Its paths are the functional ones, timed at
 The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
 2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
 apart, and the straps run over the whole core height. The base LEF of run
-``mac-sum-base`` carries 38 VDD and 38 VSS straps and one short VDD strap
-piece. The block uses no TopMetal2, which is left entirely to the chip.
+``edge-base`` (fifth try) carries 37 VDD and 37 VSS straps and one short VSS
+strap piece. The block uses no TopMetal2, which is left entirely to the
+chip.
 
 The chip's TopMetal2 straps must cross the block with both nets at a pitch
 of 302.4 um or less. The block's static drop is analysed with each net fed
 only where its straps cross horizontal TopMetal2 straps at that pitch, the
 first 151.2 um above the south core edge, which gives 222 feed points a net
-in the base and 185 in the shrink. The drop measured in run
-``sram-lead-base``, at the typical corner with the power of the sustained
-workload (39.13 mW in all), is listed below.
+in the base and 185 in the shrink. The drop that the sign-off of run
+``edge-base`` (fifth try) measured, at the typical corner with the power of
+the sustained workload (39.51 mW in all), is listed below. The shrink has no
+routed layout yet, so its drop has not been analysed.
 
 ======  =========  ========  ======
 Net     Drop (mV)  Drop      Limit
 ======  =========  ========  ======
-VDD     1.29       0.108%    3%
-VSS     0.956      0.080%    3%
+VDD     1.16       0.097%    3%
+VSS     1.54       0.129%    3%
 ======  =========  ========  ======
 
 The chip's drop down to the block's pins adds to the block's own drop, and
@@ -304,34 +313,35 @@ a setup arc and no hold arc, because the block's constraints do not time the
 hold side of their paths. Shift mode has no model, and the chip times it from the
 netlist, the SPEF and the shift constraints.
 
-The arcs of the base models of run ``mac-sum-base`` are summarized below,
-in ns against the rising edge at the clock pin. Each figure is the worst
-over the group, setup and hold as the largest constraint and
-clock-to-output at a load of 20 fF.
+The arcs of the base models of run ``edge-base`` (fifth try) are
+summarized below, in ns against the rising edge at the clock pin. Each
+figure is the worst over the group, setup and hold as the largest
+constraint and clock-to-output at a load of 20 fF. The shrink revision has
+no routed layout yet and therefore no timing models.
 
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.998 / 1.972   -0.715 / 1.304   -0.557 / 0.925
-``llr_ready``, setup / hold         0.086 / 1.345    -0.019 / 0.898   -0.107 / 0.661
-``ts_strobe``, setup / hold         -1.740 / 1.849   -1.150 / 1.215   -0.840 / 0.877
-Ring inputs, setup / hold           3.102 / 0.132    1.825 / 0.119    1.103 / 0.104
-``scan_in[6:0]``, setup / hold      -1.336 / 2.320   -0.880 / 1.517   -0.649 / 1.078
-``scan_in[7]``, setup / hold        -0.178 / 0.289   -0.121 / 0.186   -0.098 / 0.142
-``rst_n``, setup                    -2.649           -1.704           -1.192
-``ring_rst_n``, setup               -0.264           -0.183           -0.137
-``smp_ready``, clock to output      3.880 to 3.928   2.466 to 2.500   1.704 to 1.721
-East outputs, clock to output       3.318 to 3.962   2.139 to 2.522   1.475 to 1.714
-Ring outputs, clock to output       1.378 to 1.667   0.852 to 1.027   0.569 to 0.672
-``scan_out[6:0]``, clock to output  3.570 to 4.328   2.283 to 2.733   1.571 to 1.836
-``scan_out[7]``, clock to output    1.471 to 1.571   0.911 to 0.978   0.612 to 0.650
+West inputs, setup / hold           -0.867 / 1.778   -0.635 / 1.182   -0.503 / 0.839
+``llr_ready``, setup / hold         -0.412 / 1.766   -0.325 / 1.156   -0.309 / 0.836
+``ts_strobe``, setup / hold         -1.634 / 1.743   -1.095 / 1.159   -0.812 / 0.850
+Ring inputs, setup / hold           3.338 / 0.225    2.000 / 0.169    1.222 / 0.146
+``scan_in[6:0]``, setup / hold      -1.661 / 2.126   -1.095 / 1.405   -0.783 / 1.005
+``scan_in[7]``, setup / hold        0.329 / -0.218   0.190 / -0.124   0.105 / -0.062
+``rst_n``, setup                    -2.522           -1.631           -1.152
+``ring_rst_n``, setup               -0.384           -0.260           -0.192
+``smp_ready``, clock to output      3.692 to 3.737   2.343 to 2.372   1.620 to 1.634
+East outputs, clock to output       3.365 to 4.013   2.180 to 2.542   1.509 to 1.719
+Ring outputs, clock to output       1.468 to 1.788   0.917 to 1.104   0.621 to 0.728
+``scan_out[6:0]``, clock to output  3.408 to 4.272   2.173 to 2.683   1.489 to 1.802
+``scan_out[7]``, clock to output    1.569 to 1.673   0.974 to 1.044   0.658 to 0.697
 ==================================  ===============  ===============  ===============
 
 The large hold and negative setup figures of the ``clk`` inputs come from
 the clock's insertion delay, which the arcs include. They are met when the
 chip's registers are clocked to the block's port registers as in section 4.
 The models give the insertion delay on the clock pins as clock tree paths
-(``clk`` 0.832 to 3.211 ns at the slow corner).
+(``clk`` 0.885 to 3.861 ns at the slow corner).
 
 10  Views
 =========
@@ -348,7 +358,8 @@ View           File                           Content
 =============  =============================  ==================================================
 GDS            ``waialeale.gds``              Full layout, the flow's own stream
 LEF            ``waialeale.lef``              Outline, signal and supply pins, every layer up
-                                              to TopMetal1 blocked over the block
+                                              to TopMetal1 blocked from the south edge to
+                                              the top of the supply straps
 Liberty        ``waialeale_CORNER.lib``       Timing model at the slow, typ and fast corners
 Netlist        ``waialeale.v``                Final Verilog netlist with scan, without fill
 SPEF           ``waialeale_CORNER.spef``      Extracted parasitics of each corner
@@ -360,9 +371,10 @@ The SDC files refer their port budgets to the registers' mean clock
 arrival through the sign-off command's ``at_mean_arrival`` procedure, which
 they source from its installation.
 
-The committed base views come from run ``mac-sum-base``, which is not
-signed off and has the earlier outline (section 3). Building them took
-5 min 49 s on two threads. The shrink revision has no views yet.
+The committed base views come from run ``edge-base`` (fifth try), which is
+not signed off. Their LEF blocks every layer up to y = 1,762.11 um, the top
+of the supply straps, and leaves the 6.93 um below the north die edge open.
+The shrink revision has no routed layout yet and therefore no views.
 
 11  Revisions
 =============
@@ -389,5 +401,7 @@ edges in both revisions.
 
 For the chip, the shrink differs from the base only in its height, its
 north edge, the number of supply feed points (185 a net instead of 222) and
-its own insertion delay, timing models and SPEF, which come from its own
-clock tree and routing. The pin table is the same in both revisions.
+its own insertion delay, timing models and SPEF, which will come from its
+own clock tree and routing. None of these has been measured, because the
+shrink has no routed layout yet. Its signal pins are the base's, which its
+outline script and its sign-off's floorplan check hold it to.
