@@ -155,9 +155,11 @@ four-state reset simulation of the synthesized netlist with its fault case:
 make test
 ```
 
-On a clean clone of commit dd19e53 with an empty home folder, `.ci/run`
-passed and `make test` took 1,244 s on eight threads, beside a sign-off
-DRC run on four more. A whole `make
+`make test` runs its three parts side by side: the function checks on six
+jobs, the flow on eight threads and the reset simulations after synthesis.
+On a clean clone of commit 4b78571 with an empty home folder, `.ci/run`
+passed and `make test` took 518 s, beside a flow run on eight more threads
+(synthesis 142 s, global placement 279 s, mutants 249 s). A whole `make
 signoff` of the present flow has not yet run to its end. In run
 `edge-base` (fifth try, eight threads) synthesis took 4 minutes, global
 placement 10, placement 7, scan 3, the tree 9, routing 113 (6,775 s) and
