@@ -9,18 +9,24 @@ import sys
 from pathlib import Path
 
 
+# Paths are hashed relative to the checkout, so that a stage done in one
+# checkout stands in another of the same content.
+def local(text):
+    return text.replace(str(Path.cwd()) + "/", "")
+
+
 def digest(files, settings):
     total = hashlib.sha256()
     for name in files:
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stamp: input {name} is missing")
-        total.update(name.encode() + b"\0")
+        total.update(local(name).encode() + b"\0")
         with path.open("rb") as stream:
             for block in iter(lambda: stream.read(1 << 20), b""):
                 total.update(block)
     for line in settings:
-        total.update(line.encode() + b"\0")
+        total.update(local(line).encode() + b"\0")
     return total.hexdigest()
 
 
