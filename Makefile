@@ -75,7 +75,12 @@ scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
 eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
-fill_INPUT      = $(BUILD)/eco.odb
+eco2_INPUT      = $(BUILD)/eco.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
+fill_INPUT      = $(BUILD)/eco2.odb
+
+# The second ECO round runs the first's script on its result.
+eco2_SCRIPT = flow/eco.tcl
+eco2_ENV    = ECO_SOURCE=eco ECO_NAME=eco2
 
 # ----------------------------------------------------------------- shrink --
 # The shrink is an ECO on the base's scan database. Its floorplan stage cuts
@@ -106,12 +111,12 @@ $(BUILD)/pins.odb: $(BUILD)/macros.odb
 endif
 
 $(BUILD)/%.stamp: FORCE
-	@$(STAMP) $@ $(or $($*_SCRIPT),flow/$*.tcl) $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)"
+	@$(STAMP) $@ $(or $($*_SCRIPT),flow/$*.tcl) $(STAGE_COMMON) $($*_INPUT) --setting "$(STAGE_SETTINGS)$(if $($*_ENV), $($*_ENV))"
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $*"; start=$$(date +%s); \
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(or $($*_SCRIPT),flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 \
+	env $($*_ENV) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(or $($*_SCRIPT),flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$*.time
 
@@ -127,7 +132,8 @@ $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
 $(BUILD)/eco.stamp: | $(BUILD)/route.odb
-$(BUILD)/fill.stamp: | $(BUILD)/eco.odb
+$(BUILD)/eco2.stamp: | $(BUILD)/eco.odb
+$(BUILD)/fill.stamp: | $(BUILD)/eco2.odb
 
 
 # The fill stage writes the final database and its DEF.
@@ -140,8 +146,9 @@ floorplan: $(BUILD)/grid.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 
-# The routed ECO repairs the extracted layout, and fill reads its database.
-eco: $(BUILD)/eco.odb
+# The routed ECO repairs the extracted layout in two rounds, and fill reads
+# the second's database.
+eco: $(BUILD)/eco2.odb
 
 # ------------------------------------------------------------------- GDS --
 # KLayout streams the final DEF with the kit's cells and SRAMs, as ORFS

@@ -3,8 +3,14 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
+
+# The first round repairs the routed database and the second repairs the
+# first's result on its own extraction.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+
 set ::clock_tree_built 1
-open_stage $::env(STAGE_DIR)/route.odb
+open_stage $::env(STAGE_DIR)/$source.odb
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/pockets.tcl
@@ -50,6 +56,50 @@ proc unannotated_drivers {} {
   return $count
 }
 
+# A weak gate deep in a pocket drives the long wire to its mouth buffer,
+# and repair_design, which judges the wire by its own estimate, leaves it.
+# On the routed wire four nand4_1 cells in the west column's third pocket
+# reached 3.2 ns against the 2.51 ns limit in run closure-base. Each driver
+# still over the limit on the extracted wire gets a buffer beside it, which
+# then drives the whole net. Returns the count.
+proc buffer_slow_drivers {master} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -no_line_splits
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set pins {}
+  foreach line [split $log \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 108 "[llength $pins] slew violators read from the report, [sta::max_slew_violation_count] counted"
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set serial 0
+  set count 0
+  foreach pin $pins {
+    if {![llength [get_pins -quiet $pin]]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer "slew_[incr serial]"
+    while {[$block findInst $buffer] ne "NULL"} {
+      set buffer "slew_[incr serial]"
+    }
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $pin]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name $buffer
+    utl::info FLW 109 "$pin: $buffer drives its net"
+    incr count
+  }
+  return $count
+}
+
 # -------------------------------------------------------- timing before --
 # The incremental global route starts from the routing stage's guides and
 # the timer reads its estimate first and the extraction over it. Every net
@@ -61,8 +111,8 @@ set start [clock seconds]
 set_routing_reserves
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_extracted $::env(STAGE_DIR)/route.odb eco_before
-summary eco_before.txt
+read_extracted $::env(STAGE_DIR)/$source.odb ${name}_before
+summary ${name}_before.txt
 set unannotated [unannotated_drivers]
 
 # ---------------------------------------------------------------- repair --
@@ -75,13 +125,16 @@ set pins_before [net_pins]
 
 utl::teeStringBegin
 repair_design -slew_margin 20 -cap_margin 20
+set log [utl::teeStringEnd]
+buffer_slow_drivers sg13g2_buf_4
+utl::teeStringBegin
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
-set log [utl::teeStringEnd]
+append log [utl::teeStringEnd]
 if {[regexp {EST-0027} $log]} {
   utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
 }
-summary eco_repaired.txt
+summary ${name}_repaired.txt
 if {[unannotated_drivers] > $unannotated} {
   utl::error FLW 106 "the repair left drivers without parasitics"
 }
@@ -156,7 +209,7 @@ dict for {name net} $changed {
 utl::info FLW 100 "[dict size $changed] nets changed, $destroyed routed ones unrouted"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_eco.rpt
+  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_$name.rpt
 
 # --------------------------------------------------- antennas on guides --
 # The changed nets are repaired on their global routes, so that most
@@ -192,16 +245,16 @@ dict for {name net} $guided {
 utl::info FLW 107 "$removed wires laid from guides removed"
 
 # -------------------------------------------------------- detailed route --
-file delete -force $::env(STAGE_DIR)/reports/eco_drc.rpt
-detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [route_violations $::env(STAGE_DIR)/reports/eco_drc.rpt]
+file delete -force $::env(STAGE_DIR)/reports/${name}_drc.rpt
+detailed_route -output_drc $::env(STAGE_DIR)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [route_violations $::env(STAGE_DIR)/reports/${name}_drc.rpt]
 
 # --------------------------------------------------------------- antennas --
 # The layout routed without overflow, so every round runs.
 set overflow 0
-repair_wire_antennas eco
+repair_wire_antennas $name
 if {$violations} {
-  utl::warn FLW 102 "routing left $violations violations, see reports/eco_drc.rpt"
+  utl::warn FLW 102 "routing left $violations violations, see reports/${name}_drc.rpt"
 }
 
 global_connect
@@ -209,10 +262,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Written before any extraction, which would drop the router's patches
-write_db  $::env(STAGE_DIR)/eco.odb
-write_def $::env(STAGE_DIR)/eco.def
+write_db  $::env(STAGE_DIR)/$name.odb
+write_def $::env(STAGE_DIR)/$name.def
 utl::info FLW 103 "repair and routing took [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------- timing after --
-read_extracted $::env(STAGE_DIR)/eco.odb eco
-summary eco_after.txt
+read_extracted $::env(STAGE_DIR)/$name.odb $name
+summary ${name}_after.txt
