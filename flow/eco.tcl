@@ -100,6 +100,63 @@ proc buffer_slow_drivers {master} {
   return $count
 }
 
+# A register whose setup the repair could not meet gets its clock later by
+# delay cells on its clock pin, where its own paths leave room: the MAC
+# lanes' product registers missed by 0.17 ns in run closure-base behind a
+# gated operand clock that arrives 0.47 ns after theirs, with over 4 ns of
+# slack on the paths that they start and 0.22 ns of hold. Each cell delays
+# about 0.23 ns at the slow corner and 0.11 ns at the fast one, and the
+# hold repair that follows, with its 0.05 ns margin, mends up to 0.15 ns
+# of hold that the delay costs.
+# Returns the count of cells.
+proc skew_late_endpoints {master} {
+  set block [ord::get_db_block]
+  set count 0
+  # The paths go stale once the timer runs again, so their ends are read
+  # first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst  [get_cells -of_objects $pin]
+    set clock [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock]} {
+      continue
+    }
+    set hold 1e9
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_full_name $input] eq [get_full_name $clock]} {
+        continue
+      }
+      set value [get_property $input slack_min]
+      if {$value ne "INF" && $value < $hold} {
+        set hold $value
+      }
+    }
+    set launched [get_property [get_pins [get_full_name $inst]/Q] slack_max]
+    set stages [expr {int(ceil((0.05 - $slack) / 0.2))}]
+    if {$hold < 0.12 * $stages - 0.1 || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
+      utl::info FLW 111 "[get_full_name $pin]: no clock delay, hold slack $hold ns, launched slack $launched ns"
+      continue
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name "skew_[incr count]"
+      while {[$block findInst $name] ne "NULL"} {
+        set name "skew_[incr count]"
+      }
+      set cell [insert_buffer -buffer_cell $master -load_pins [list $clock] -buffer_name $name -net_name ${name}_net]
+      [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+    }
+    utl::info FLW 110 "[get_full_name $pin]: slack $slack ns, clock delayed by $stages cells"
+  }
+  return $count
+}
+
 # -------------------------------------------------------- timing before --
 # The incremental global route starts from the routing stage's guides and
 # the timer reads its estimate first and the extraction over it. Every net
@@ -129,6 +186,9 @@ set log [utl::teeStringEnd]
 buffer_slow_drivers sg13g2_buf_4
 utl::teeStringBegin
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+append log [utl::teeStringEnd]
+skew_late_endpoints sg13g2_dlygate4sd1_1
+utl::teeStringBegin
 repair_timing -hold -hold_margin 0.05
 append log [utl::teeStringEnd]
 if {[regexp {EST-0027} $log]} {
