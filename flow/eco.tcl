@@ -6,11 +6,11 @@ source $::env(FLOW_DIR)/open.tcl
 
 # The first round repairs the routed database and the second repairs the
 # first's result on its own extraction.
-set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
-set name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
 set ::clock_tree_built 1
-open_stage $::env(STAGE_DIR)/$source.odb
+open_stage $::env(STAGE_DIR)/$eco_source.odb
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/pockets.tcl
@@ -168,8 +168,8 @@ set start [clock seconds]
 set_routing_reserves
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_extracted $::env(STAGE_DIR)/$source.odb ${name}_before
-summary ${name}_before.txt
+read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
+summary ${eco_name}_before.txt
 set unannotated [unannotated_drivers]
 
 # ---------------------------------------------------------------- repair --
@@ -194,7 +194,7 @@ append log [utl::teeStringEnd]
 if {[regexp {EST-0027} $log]} {
   utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
 }
-summary ${name}_repaired.txt
+summary ${eco_name}_repaired.txt
 if {[unannotated_drivers] > $unannotated} {
   utl::error FLW 106 "the repair left drivers without parasitics"
 }
@@ -269,7 +269,7 @@ dict for {name net} $changed {
 utl::info FLW 100 "[dict size $changed] nets changed, $destroyed routed ones unrouted"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_$name.rpt
+  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_$eco_name.rpt
 
 # --------------------------------------------------- antennas on guides --
 # The changed nets are repaired on their global routes, so that most
@@ -305,16 +305,16 @@ dict for {name net} $guided {
 utl::info FLW 107 "$removed wires laid from guides removed"
 
 # -------------------------------------------------------- detailed route --
-file delete -force $::env(STAGE_DIR)/reports/${name}_drc.rpt
-detailed_route -output_drc $::env(STAGE_DIR)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [route_violations $::env(STAGE_DIR)/reports/${name}_drc.rpt]
+file delete -force $::env(STAGE_DIR)/reports/${eco_name}_drc.rpt
+detailed_route -output_drc $::env(STAGE_DIR)/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [route_violations $::env(STAGE_DIR)/reports/${eco_name}_drc.rpt]
 
 # --------------------------------------------------------------- antennas --
 # The layout routed without overflow, so every round runs.
 set overflow 0
-repair_wire_antennas $name
+repair_wire_antennas $eco_name
 if {$violations} {
-  utl::warn FLW 102 "routing left $violations violations, see reports/${name}_drc.rpt"
+  utl::warn FLW 102 "routing left $violations violations, see reports/${eco_name}_drc.rpt"
 }
 
 global_connect
@@ -322,10 +322,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Written before any extraction, which would drop the router's patches
-write_db  $::env(STAGE_DIR)/$name.odb
-write_def $::env(STAGE_DIR)/$name.def
+write_db  $::env(STAGE_DIR)/$eco_name.odb
+write_def $::env(STAGE_DIR)/$eco_name.def
 utl::info FLW 103 "repair and routing took [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------- timing after --
-read_extracted $::env(STAGE_DIR)/$name.odb $name
-summary ${name}_after.txt
+read_extracted $::env(STAGE_DIR)/$eco_name.odb $eco_name
+summary ${eco_name}_after.txt
