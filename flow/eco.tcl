@@ -157,6 +157,148 @@ proc skew_late_endpoints {master} {
   return $count
 }
 
+# The registers on port paths are held near their clock's mean arrival,
+# since the port budgets count from it. In run closure-base the routed tree
+# clocked the 52 sample input registers, all behind one clock gate, 0.14 ns
+# ahead of the mean of the clk port registers by this measure (late arrival
+# at the slow corner); the sign-off, with its derates and its own set of
+# registers, read u_smp.in_data[18] 0.514 ns ahead against 0.5. Where every
+# register behind a clock gate is more than 0.1 ns ahead, delay cells on
+# the gate's clock pin bring them 0.1 ns past the mean, if the paths that
+# they start have room; the hold repair that follows mends the input
+# paths. A leaf net with a weak delay cell would break the clock slew
+# limit, so early registers elsewhere are only reported. Returns the count
+# of cells.
+proc balance_port_clocks {master ports} {
+  # Clock pins of the registers that the ports reach or are reached from,
+  # clock gates aside
+  set found {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay max -group_path_count 2000 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count 2000 -endpoint_path_count 200 \
+                  -unique_paths_to_endpoint]
+    }
+    foreach end $ends {
+      foreach pin [list [$end pin] [lindex [[$end path] pins] end]] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [$pin instance]
+        if {[llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
+          continue
+        }
+        foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock==1"] {
+          dict set found [get_full_name $clock_pin] 1
+        }
+      }
+    }
+  }
+
+  set arrivals {}
+  foreach name [dict keys $found] {
+    set pin [get_pins $name]
+    set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+    dict set arrivals $clock $name [get_property $pin arrival_max_rise]
+  }
+
+  # Early registers, with the delay cells that each needs
+  set early {}
+  dict for {clock pins} $arrivals {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    utl::info FLW 112 "$clock: [llength $times] port registers, mean clock arrival [format %.3f $mean] ns"
+    dict for {name arrival} $pins {
+      set ahead [expr {$mean - $arrival}]
+      if {$ahead > 0.1} {
+        dict set early [get_full_name [get_cells -of_objects [get_pins $name]]] \
+          [expr {int(ceil(($ahead + 0.1) / 0.2))}]
+      }
+    }
+  }
+
+  # The clock gate of each early register, through the tree's buffers
+  set gates {}
+  dict for {name stages} $early {
+    set gate [clock_gate_of [get_cells $name]]
+    if {$gate eq ""} {
+      utl::warn FLW 113 "$name: ahead of the mean and behind no clock gate, not delayed"
+      continue
+    }
+    dict lappend gates [get_full_name $gate] $name
+  }
+
+  set count 0
+  dict for {gate names} $gates {
+    set below [registers_below $gate]
+    set late [lmap name $below {expr {[dict exists $early $name] ? [continue] : $name}}]
+    if {[llength $late]} {
+      utl::warn FLW 113 "$gate: [llength $late] of its [llength $below] registers not ahead, the first [lindex $late 0]; not delayed"
+      continue
+    }
+    set stages [tcl::mathfunc::min {*}[lmap name $below {dict get $early $name}]]
+    set launched "INF"
+    foreach name $below {
+      foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $output slack_max]
+        if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
+          set launched $value
+        }
+      }
+    }
+    if {$launched ne "INF" && $launched < 0.1 + 0.25 * $stages} {
+      utl::warn FLW 113 "$gate: launched slack $launched ns, not delayed"
+      continue
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $gate/CLK] -buffer_name port_skew -net_name port_skew_net]
+      [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+      incr count
+    }
+    utl::info FLW 114 "$gate: its [llength $below] port registers clocked $stages cells later"
+  }
+  return $count
+}
+
+# The clock gate (a cell with GCLK) that drives a register through the
+# tree's buffers and inverters, or ""
+proc clock_gate_of {inst} {
+  set pin [get_pins -of_objects $inst -filter "is_register_clock==1"]
+  while {[llength $pin] == 1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $driver lib_pin_name] eq "GCLK"} {
+      return $cell
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+# The names of the cells that a clock gate's output reaches through
+# buffers and inverters
+proc registers_below {gate} {
+  set nets [list [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set lib  [get_lib_cells -of_objects $cell]
+      if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend found [get_full_name $cell]
+      }
+    }
+  }
+  return $found
+}
+
 # -------------------------------------------------------- timing before --
 # The incremental global route starts from the routing stage's guides and
 # the timer reads its estimate first and the extraction over it. Every net
@@ -188,6 +330,7 @@ utl::teeStringBegin
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 append log [utl::teeStringEnd]
 skew_late_endpoints sg13g2_dlygate4sd1_1
+balance_port_clocks sg13g2_dlygate4sd1_1 {smp_* llr_* ts_strobe ring_in* ring_out* scan_in* scan_out*}
 utl::teeStringBegin
 repair_timing -hold -hold_margin 0.05
 append log [utl::teeStringEnd]
