@@ -308,6 +308,14 @@ proc registers_below {gate} {
 # drivers were sized for a load that the routed wire far exceeded.
 set start [clock seconds]
 set_routing_reserves
+
+# The first round's antenna repair gave nets diodes after their global
+# route, and the timer cannot estimate a net whose route misses a pin
+# (RSZ-0074 on a net with four pins and a route to three), so a later
+# round routes every net globally again before it starts.
+if {$eco_source ne "route"} {
+  global_route -allow_congestion
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
