@@ -309,15 +309,17 @@ proc registers_below {gate} {
 set start [clock seconds]
 set_routing_reserves
 
-# The first round's antenna repair gave nets diodes after their global
-# route, and the timer cannot estimate a net whose route misses a pin
-# (RSZ-0074 on a net with four pins and a route to three), so a later
-# round routes every net globally again before it starts.
-if {$eco_source ne "route"} {
-  global_route -allow_congestion
-}
+# A later round reads the global routes from the first round's wires, and
+# some of them miss a pin that the round moved or gave a diode (EST-0026),
+# on which the timer stopped once the repair changed the net (RSZ-0074, a
+# route to three of four pins). There the changed nets are estimated from
+# their placement.
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$eco_source eq "route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
 summary ${eco_name}_before.txt
 set unannotated [unannotated_drivers]
