@@ -109,13 +109,13 @@ proc buffer_slow_drivers {master} {
 # hold repair that follows, with its 0.05 ns margin, mends up to 0.15 ns
 # of hold that the delay costs.
 # Returns the count of cells.
-proc skew_late_endpoints {master} {
+proc skew_late_endpoints {master {margin 0}} {
   set block [ord::get_db_block]
   set count 0
   # The paths go stale once the timer runs again, so their ends are read
   # first.
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [list [get_property $path endpoint] [get_property $path slack]]
   }
   foreach end $ends {
@@ -336,6 +336,15 @@ utl::teeStringBegin
 repair_design -slew_margin 20 -cap_margin 20
 set log [utl::teeStringEnd]
 buffer_slow_drivers sg13g2_buf_4
+
+# A later round's repair, on the placement's estimate of the nets that it
+# changes, read every endpoint met, and the routed wires then left the LLR
+# pair maximum 0.06 ns short (second round of run closure-base). There the
+# registers within 0.03 ns of a miss on the extraction get their clock
+# delayed first, which the wires do not undo.
+if {$eco_source ne "route"} {
+  skew_late_endpoints sg13g2_dlygate4sd1_1 0.03
+}
 utl::teeStringBegin
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 append log [utl::teeStringEnd]
