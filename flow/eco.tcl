@@ -109,7 +109,7 @@ proc buffer_slow_drivers {master} {
 # hold repair that follows, with its 0.05 ns margin, mends up to 0.15 ns
 # of hold that the delay costs.
 # Returns the count of cells.
-proc skew_late_endpoints {master {margin 0}} {
+proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1}} {
   set block [ord::get_db_block]
   set count 0
   # The paths go stale once the timer runs again, so their ends are read
@@ -140,7 +140,7 @@ proc skew_late_endpoints {master {margin 0}} {
     }
     set launched [get_property [get_pins [get_full_name $inst]/Q] slack_max]
     set stages [expr {int(ceil((0.05 - $slack) / 0.2))}]
-    if {$hold < 0.12 * $stages - 0.1 || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
+    if {$hold < 0.12 * $stages + $hold_reserve || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
       utl::info FLW 111 "[get_full_name $pin]: no clock delay, hold slack $hold ns, launched slack $launched ns"
       continue
     }
@@ -309,16 +309,9 @@ proc registers_below {gate} {
 set start [clock seconds]
 set_routing_reserves
 
-# A later round reads the global routes from the first round's wires, and
-# some of them miss a pin that the round moved or gave a diode (EST-0026),
-# on which the timer stopped once the repair changed the net (RSZ-0074, a
-# route to three of four pins). There the changed nets are estimated from
-# their placement.
 global_route -start_incremental
 if {$eco_source eq "route"} {
   estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
 read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
 summary ${eco_name}_before.txt
@@ -332,32 +325,37 @@ set unannotated [unannotated_drivers]
 set before [instance_state]
 set pins_before [net_pins]
 
-utl::teeStringBegin
-repair_design -slew_margin 20 -cap_margin 20
-set log [utl::teeStringEnd]
-buffer_slow_drivers sg13g2_buf_4
-
-# A later round's repair, on the placement's estimate of the nets that it
-# changes, read every endpoint met, and the routed wires then left the LLR
-# pair maximum 0.06 ns short (second round of run closure-base). There the
-# registers within 0.03 ns of a miss on the extraction get their clock
-# delayed first, which the wires do not undo.
-if {$eco_source ne "route"} {
-  skew_late_endpoints sg13g2_dlygate4sd1_1 0.03
-}
-utl::teeStringBegin
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-append log [utl::teeStringEnd]
-skew_late_endpoints sg13g2_dlygate4sd1_1
-balance_port_clocks sg13g2_dlygate4sd1_1 {smp_* llr_* ts_strobe ring_in* ring_out* scan_in* scan_out*}
-utl::teeStringBegin
-repair_timing -hold -hold_margin 0.05
-append log [utl::teeStringEnd]
-if {[regexp {EST-0027} $log]} {
-  utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
+if {$eco_source eq "route"} {
+  utl::teeStringBegin
+  repair_design -slew_margin 20 -cap_margin 20
+  set log [utl::teeStringEnd]
+  buffer_slow_drivers sg13g2_buf_4
+  utl::teeStringBegin
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  append log [utl::teeStringEnd]
+  skew_late_endpoints sg13g2_dlygate4sd1_1
+  balance_port_clocks sg13g2_dlygate4sd1_1 {smp_* llr_* ts_strobe ring_in* ring_out* scan_in* scan_out*}
+  utl::teeStringBegin
+  repair_timing -hold -hold_margin 0.05
+  append log [utl::teeStringEnd]
+  if {[regexp {EST-0027} $log]} {
+    utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
+  }
+} else {
+  # A later round only delays clocks, judged on the extraction alone. The
+  # global routes read from the first round's wires miss pins that it moved
+  # or gave diodes (EST-0026), and estimating from them stopped the timer
+  # (RSZ-0074). Estimating from the placement instead re-estimated every
+  # net, so that the repair read every endpoint met and the routed wires
+  # left the LLR pair maximum at -0.063 ns, and the next try read 90
+  # registers as missing by up to 0.62 ns. Registers within 0.03 ns of a
+  # miss get their clock delayed where their hold keeps 0.05 ns without a
+  # hold repair. The port registers were balanced by the first round.
+  buffer_slow_drivers sg13g2_buf_4
+  skew_late_endpoints sg13g2_dlygate4sd1_1 0.03 0.05
 }
 summary ${eco_name}_repaired.txt
-if {[unannotated_drivers] > $unannotated} {
+if {$eco_source eq "route" && [unannotated_drivers] > $unannotated} {
   utl::error FLW 106 "the repair left drivers without parasitics"
 }
 
