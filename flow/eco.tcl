@@ -138,7 +138,16 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1}} {
         set hold $value
       }
     }
-    set launched [get_property [get_pins [get_full_name $inst]/Q] slack_max]
+    if {[llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
+      continue
+    }
+    set launched "INF"
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      set value [get_property $output slack_max]
+      if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
+        set launched $value
+      }
+    }
     set stages [expr {int(ceil((0.05 - $slack) / 0.2))}]
     if {$hold < 0.12 * $stages + $hold_reserve || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
       utl::info FLW 111 "[get_full_name $pin]: no clock delay, hold slack $hold ns, launched slack $launched ns"
