@@ -127,3 +127,16 @@ scheme = "qualified"
 from   = ["u_seq.ack_rdata"]
 to     = ["u_ring.read_data"]
 reason = "register read data, held from before the acknowledge toggle until the next request, and captured in the ring domain on the synchronized toggle"
+
+# --------------------------------------------------------------- hand-off --
+[[rebuilt]]
+committed = "views/shrink/waialeale.lef"
+built     = "build/shrink/views/waialeale.lef"
+
+[[rebuilt]]
+committed = "views/shrink/waialeale_*.lib"
+built     = "build/shrink/views/waialeale_*.lib"
+
+[[rebuilt]]
+committed = "views/shrink/waialeale_pins.csv"
+built     = "build/shrink/views/waialeale_pins.csv"
