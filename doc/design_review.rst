@@ -461,9 +461,13 @@ showed the faults of the plan below.
        from that pocket to the LLR pair maximum stayed in one cycle, the
        worst routed path (-0.527 ns).
      - moderate
-     - Open. The held registers must sit at the pocket's mouth or beside
-       the LLR logic, so that the register stage splits the wire.
-     - sign-off ``slack`` (run ``edge-base``, fifth try); not yet fixed
+     - Open in the placement: the held registers must sit at the pocket's
+       mouth or beside the LLR logic, so that the register stage splits
+       the wire. In run ``closure-base`` the routed ECO's second round
+       delays the clock of the three pair-maximum registers still short
+       (bits 76 and 77 of pair 1, bit 51 of pair 0) by one cell each.
+     - sign-off ``slack`` (run ``edge-base``, fifth try); sign-off
+       ``slack`` passed in run ``closure-base`` by the clock delay
 
 7  Faults found by the shrink's trial runs
 ==========================================
@@ -495,4 +499,50 @@ The shrink's first builds as an ECO showed the faults below.
      - None: the netlist is frozen, so the chains cannot be stitched again.
        The shrink's routing must carry the extra wire, and its hold repair
        covers the links.
-     - run ``shrink-eco`` (tree stage); the shrink's route is not run yet
+     - run ``shrink-eco`` (tree stage); in run ``closure-shrink`` the
+       routed layout read hold at -0.211 ns before the ECO and +0.027 ns
+       after it
+
+8  Faults found by the closure run
+==================================
+
+The first sign-off of run ``closure-base`` (run record "Routed ECO in two
+rounds, with clock delay for the last misses") showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan's clock tree balances all registers together, and the port
+       budgets count from the mean arrival of the registers on port paths.
+       The 52 sample input registers, all behind one clock gate on the west
+       edge, came out early, and ``u_smp.in_data[18]`` was 0.514 ns ahead
+       of the port registers' mean against the 0.5 ns that the sign-off
+       allows with macros.
+     - moderate
+     - The routed ECO delays a clock gate's clock pin when every register
+       behind it is more than 0.1 ns ahead of its clock's port-register
+       mean (two cells for the sample input gate).
+     - sign-off ``clocks`` (run ``closure-base``)
+   * - The pocket rule buffers a signal that leaves a pocket at the
+       pocket's mouth, but leaves the wire from the driver to the mouth to
+       repair_design, which judges it by its own estimate. Four nand4_1
+       gates in the west column's third pocket, 560 to 670 um of wire from
+       their exit buffers, drove them at up to 3.22 ns against the 2.51 ns
+       slew limit.
+     - moderate
+     - The routed ECO puts a buffer beside each driver still over the slew
+       limit on the extraction, which then drives the whole net.
+     - sign-off ``electrical`` (run ``closure-base``)
+   * - The MAC operand registers are clocked through the operand gate,
+       0.47 ns after the ungated product registers that they feed, and
+       the product's 7 ns of logic missed by 0.175 ns routed.
+     - moderate
+     - The routed ECO delays the capture register's clock (two cells)
+       where the paths that it starts have over 4 ns to spare. Balancing
+       the gated branch in the tree stage would remove the cause.
+     - sign-off ``slack`` (run ``closure-base``)

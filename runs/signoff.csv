@@ -1,0 +1,16 @@
+name,figure,value
+waialeale-base,bench_burst_cycles,10382
+waialeale-base,bench_deadline_slack_cycles,318
+waialeale-base,cell_area_um2,1.40544e+06
+waialeale-base,core_area_um2,4.91238e+06
+waialeale-base,die_area_um2,4.98869e+06
+waialeale-base,excepted_endpoints,3222
+waialeale-base,exceptions,16
+waialeale-base,hold_slack_ns,0.019106
+waialeale-base,max_delays_ns,8.333
+waialeale-base,period_ns,8.333
+waialeale-base,power_mw,39.6083
+waialeale-base,setup_slack_ns,0.022665
+waialeale-base,synth_cells,140881
+waialeale-base,timed_endpoints,42809
+waialeale-base,wire_length_um,5.30868e+06
