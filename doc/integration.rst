@@ -12,19 +12,22 @@ equalizer, with its samples entering from the channel filters on the west
 edge and its LLRs leaving toward the channel decoder on the east edge. Each
 instance takes its own position on the register ring.
 
-The block comes in two revisions with the same netlist and the same pins.
-The base revision serves the first stepping of the EDGE equalizer. The
-shrink revision serves the second stepping, whose longer feedback filter
-takes a full-width strip from the block's north edge (section 11).
+The block comes in two revisions with the same scan-inserted netlist and
+the same pins. The base revision serves the first stepping of the EDGE
+equalizer. The shrink revision serves the second stepping, whose longer
+feedback filter takes a full-width strip from the block's north edge
+(section 11).
 
-The measured figures below come from run ``edge-base`` (fifth try, RTL of
-commit 2027f0b, flow of commit ccaeb0a), whose routed layout the committed
-base views were built from. That run is not signed off. Its sign-off ran
-without DRC and failed, and the figures will change when the views are
-rebuilt from the run that signs off. ``make integration-figures`` prints
-them from a revision's build folder and sign-off output. The shrink
-revision has no routed layout yet, so none of its figures has been
-measured.
+The base figures below come from run ``closure-base`` (RTL of commit
+1de52b0, flow of commit 37677f0), which is signed off and whose routed
+layout the committed base views (commit 49599c1) were built from. The
+shrink figures come from run ``closure-shrink``, which built the shrink
+beside run ``closure-base`` as an ECO on its scan database, and the
+committed shrink views were built from its routed layout. The shrink is not
+signed off. It misses setup by 0.039 ns on 13 endpoints at the slow corner,
+so its views and the shrink figures below may still change.
+``make integration-figures`` prints the figures from a revision's build
+folder and sign-off output.
 
 2  Ports and budgets
 ====================
@@ -85,7 +88,8 @@ buses in increasing bit order from south to north and from west to east.
 The pin table of each revision gives the centre of every signal pin
 (``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
 um, from the die's south-west corner). The rows below summarize the base
-table of run ``edge-base`` (fifth try). West pins have their centre at
+table of run ``closure-base``, and the shrink table of run
+``closure-shrink`` gives the same rows. West pins have their centre at
 x = 0.50 um, east pins at x = 2,819.50 um and south pins at y = 0.50 um.
 
 ====================  =====  ======  ====  ==========  ========================
@@ -120,9 +124,10 @@ The west and east rows are centred on the middle of the south band and the
 south row on the middle of the die, so the y coordinates depend only on the
 core origin and the south band, and the x coordinates of the south and east
 pins follow the die width (2,820.00 um, section 11). The highest pin lies at
-y = 260.40 um, far below the shrink's strip. The shrink keeps these pins
-unchanged, but it has no routed layout yet and therefore no pin table of its
-own.
+y = 260.40 um, far below the shrink's strip. The committed pin tables of
+the two revisions were compared line by line and are identical (133 signal
+pins, with the same layer, side and centre for each), so the shrink keeps
+every pin of the base.
 
 4  Clocks
 =========
@@ -130,41 +135,58 @@ own.
 ``clk`` runs at 120 MHz (8.333 ns) and ``ring_clk`` at 25 MHz (40 ns), and
 the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
 lead straight into the block's trees, with no buffer at the pin, and the
-chip's clock driver sees the input capacitance below (run ``edge-base``,
-fifth try, from the timing models). The shrink revision has no routed
-layout yet, so neither its capacitance nor its insertion delay exists.
+chip's clock driver sees the input capacitance below (runs
+``closure-base`` and ``closure-shrink``, from the timing models).
 
-==============  ========  ========  ========
-Pin             slow      typ       fast
-==============  ========  ========  ========
-``clk``         213.5 fF  199.2 fF  185.4 fF
-``ring_clk``    149.3 fF  139.0 fF  129.1 fF
-==============  ========  ========  ========
+==============  ========  ========  ========  ========
+Pin             Revision  slow      typ       fast
+==============  ========  ========  ========  ========
+``clk``         base      209.3 fF  195.4 fF  182.1 fF
+``clk``         shrink    219.4 fF  204.4 fF  190.0 fF
+``ring_clk``    base      108.9 fF  102.9 fF  97.3 fF
+``ring_clk``    shrink    116.6 fF  109.8 fF  103.4 fF
+==============  ========  ========  ========  ========
 
 The insertion delay from each clock pin, measured on the routed layout of
-run ``edge-base`` (fifth try), is listed below. Each figure is the
-rising-edge arrival in ns, midway between the early and the late path, with
-the extracted wires of section 9. The port registers are the registers that
+run ``closure-base``, is listed below. Each figure is the rising-edge
+arrival in ns, midway between the early and the late path, with the
+extracted wires of section 9. The port registers are the registers that
 the stream, strobe, ring and scan ports reach, or are reached from.
 
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,473  2.420 / 2.895 / 3.861  1.573 / 1.865 / 2.447  1.096 / 1.293 / 1.634
-Port registers   ``clk``       69     2.661 / 2.725 / 3.066  1.733 / 1.769 / 1.968  1.214 / 1.240 / 1.362
-SRAM clock pins  ``clk``       10     0.886 / 0.939 / 0.997  0.592 / 0.631 / 0.677  0.424 / 0.452 / 0.491
-All registers    ``ring_clk``  67     0.685 / 0.709 / 0.756  0.446 / 0.465 / 0.493  0.315 / 0.327 / 0.339
-Port registers   ``ring_clk``  41     0.685 / 0.708 / 0.756  0.446 / 0.463 / 0.493  0.315 / 0.326 / 0.339
+All registers    ``clk``       9,494  2.310 / 2.765 / 3.226  1.502 / 1.780 / 2.059  1.047 / 1.233 / 1.392
+Port registers   ``clk``       69     2.671 / 2.703 / 2.817  1.747 / 1.761 / 1.823  1.220 / 1.232 / 1.288
+SRAM clock pins  ``clk``       10     0.861 / 0.894 / 0.946  0.576 / 0.599 / 0.638  0.410 / 0.426 / 0.460
+All registers    ``ring_clk``  67     0.667 / 0.694 / 0.721  0.437 / 0.453 / 0.475  0.303 / 0.317 / 0.341
+Port registers   ``ring_clk``  41     0.667 / 0.689 / 0.720  0.437 / 0.448 / 0.474  0.303 / 0.313 / 0.340
+===============  ============  =====  =====================  =====================  =====================
+
+The shrink has its own clock tree, and its insertion delay, measured in the
+same way on the routed layout of run ``closure-shrink``, is listed below.
+
+===============  ============  =====  =====================  =====================  =====================
+Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
+===============  ============  =====  =====================  =====================  =====================
+All registers    ``clk``       9,494  2.177 / 2.560 / 3.674  1.416 / 1.652 / 2.308  0.986 / 1.144 / 1.527
+Port registers   ``clk``       69     2.378 / 2.434 / 2.658  1.543 / 1.578 / 1.710  1.073 / 1.100 / 1.204
+SRAM clock pins  ``clk``       10     0.877 / 0.921 / 0.974  0.593 / 0.623 / 0.661  0.422 / 0.444 / 0.474
+All registers    ``ring_clk``  67     0.648 / 0.679 / 0.718  0.415 / 0.440 / 0.469  0.291 / 0.306 / 0.323
+Port registers   ``ring_clk``  41     0.648 / 0.670 / 0.694  0.415 / 0.434 / 0.453  0.291 / 0.302 / 0.312
 ===============  ============  =====  =====================  =====================  =====================
 
 The SRAM clock pins have a branch of their own and are clocked ahead of the
-registers, by 1.956 ns at the slow corner, 1.234 ns at the typical and
-0.840 ns at the fast corner, against the registers' mean. Their read
-paths end inside the block, so the lead does not reach the ports. The port
-budgets are referred to the mean arrival over all the block's registers
-(2.895 ns at the slow corner). The chip must clock the registers that face
-the block's ports to that arrival, or count the difference in its own
-timing.
+registers' mean. The lead is 1.871 ns at the slow corner, 1.181 ns at the
+typical and 0.806 ns at the fast corner in the base, and 1.639 ns,
+1.030 ns and 0.700 ns in the shrink. Their read paths end inside the block,
+so the lead does not reach the ports. The port budgets are referred to the
+mean arrival over all the block's registers, which at the slow corner is
+2.765 ns in the base and 2.560 ns in the shrink. The chip must clock the
+registers that face the block's ports to that arrival, or count the
+difference in its own timing. Note that the two revisions differ here by
+0.205 ns, so the chip's clock balance for the block must be set for the
+revision that it carries.
 
 5  Resets
 =========
@@ -220,15 +242,15 @@ registers are given in the Waialeale-IRC Interface, sections 5 and 6.
 The block is full scan with eight chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and shift on ``clk``,
 and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
-chains of run ``edge-base`` (fifth try) are listed below. The order of
-each chain is that of the delivered netlist, and the scan stage writes it
-out. The shrink shares the base's scan-inserted netlist and keeps its
-chains.
+chains of run ``closure-base`` are listed below. The order of each chain
+is that of the delivered netlist, and the scan stage writes it out. The
+shrink shares the base's scan-inserted netlist, and the chain file of run
+``closure-shrink`` is identical to that of run ``closure-base``.
 
 =========  ============  =====================
 Chains     Clock         Flops in each chain
 =========  ============  =====================
-0 to 6     ``clk``       1,353 or 1,354
+0 to 6     ``clk``       1,356 or 1,357
 7          ``ring_clk``  67
 =========  ============  =====================
 
@@ -239,7 +261,7 @@ A test runs as follows:
    resets follow the reset pins.
 2. Set ``scan_en`` to 1, which opens every clock gate, and run both clocks
    at 25 MHz.
-3. Shift for the length of the longest chain (1,354 cycles, 54.16 us).
+3. Shift for the length of the longest chain (1,357 cycles, 54.28 us).
 4. Set ``scan_en`` to 0 for the capture cycles, then shift the response out
    while the next pattern shifts in.
 5. Return ``scan_en`` and ``test_mode`` to 0 and apply the power-up reset of
@@ -255,25 +277,29 @@ no constraint mode of its own. Its paths are the functional ones, timed at
 The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
 2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
 apart, and the straps run over the whole core height. The base LEF of run
-``edge-base`` (fifth try) carries 37 VDD and 37 VSS straps and one short VSS
-strap piece. The block uses no TopMetal2, which is left entirely to the
-chip.
+``closure-base`` carries 37 VDD and 37 VSS straps and one short VSS strap
+piece. The shrink LEF of run ``closure-shrink`` carries the same straps and
+piece at the same x positions, with the top of the straps at
+y = 1,576.89 um instead of 1,762.11 um. The block uses no TopMetal2, which
+is left entirely to the chip.
 
 The chip's TopMetal2 straps must cross the block with both nets at a pitch
 of 302.4 um or less. The block's static drop is analysed with each net fed
 only where its straps cross horizontal TopMetal2 straps at that pitch, the
 first 151.2 um above the south core edge, which gives 222 feed points a net
-in the base and 185 in the shrink. The drop that the sign-off of run
-``edge-base`` (fifth try) measured, at the typical corner with the power of
-the sustained workload (39.51 mW in all), is listed below. The shrink has no
-routed layout yet, so its drop has not been analysed.
+in the base and 185 in the shrink. The drop that the sign-offs of runs
+``closure-base`` and ``closure-shrink`` measured at the typical corner,
+with the power of the sustained workload (39.61 mW in all in the base and
+39.88 mW in the shrink), is listed below.
 
-======  =========  ========  ======
-Net     Drop (mV)  Drop      Limit
-======  =========  ========  ======
-VDD     1.16       0.097%    3%
-VSS     1.54       0.129%    3%
-======  =========  ========  ======
+========  ======  =========  ========  ======
+Revision  Net     Drop (mV)  Drop      Limit
+========  ======  =========  ========  ======
+base      VDD     1.47       0.123%    3%
+base      VSS     1.61       0.134%    3%
+shrink    VDD     1.54       0.129%    3%
+shrink    VSS     1.76       0.146%    3%
+========  ======  =========  ========  ======
 
 The chip's drop down to the block's pins adds to the block's own drop, and
 the two together must stay within the specification's limit of 3% per rail.
@@ -313,35 +339,56 @@ a setup arc and no hold arc, because the block's constraints do not time the
 hold side of their paths. Shift mode has no model, and the chip times it from the
 netlist, the SPEF and the shift constraints.
 
-The arcs of the base models of run ``edge-base`` (fifth try) are
-summarized below, in ns against the rising edge at the clock pin. Each
-figure is the worst over the group, setup and hold as the largest
-constraint and clock-to-output at a load of 20 fF. The shrink revision has
-no routed layout yet and therefore no timing models.
+The arcs of the base models of run ``closure-base`` are summarized below,
+in ns against the rising edge at the clock pin. Each figure is the worst
+over the group, setup and hold as the largest constraint and
+clock-to-output at a load of 20 fF.
 
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.867 / 1.778   -0.635 / 1.182   -0.503 / 0.839
-``llr_ready``, setup / hold         -0.412 / 1.766   -0.325 / 1.156   -0.309 / 0.836
-``ts_strobe``, setup / hold         -1.634 / 1.743   -1.095 / 1.159   -0.812 / 0.850
-Ring inputs, setup / hold           3.338 / 0.225    2.000 / 0.169    1.222 / 0.146
-``scan_in[6:0]``, setup / hold      -1.661 / 2.126   -1.095 / 1.405   -0.783 / 1.005
-``scan_in[7]``, setup / hold        0.329 / -0.218   0.190 / -0.124   0.105 / -0.062
-``rst_n``, setup                    -2.522           -1.631           -1.152
-``ring_rst_n``, setup               -0.384           -0.260           -0.192
-``smp_ready``, clock to output      3.692 to 3.737   2.343 to 2.372   1.620 to 1.634
-East outputs, clock to output       3.365 to 4.013   2.180 to 2.542   1.509 to 1.719
-Ring outputs, clock to output       1.468 to 1.788   0.917 to 1.104   0.621 to 0.728
-``scan_out[6:0]``, clock to output  3.408 to 4.272   2.173 to 2.683   1.489 to 1.802
-``scan_out[7]``, clock to output    1.569 to 1.673   0.974 to 1.044   0.658 to 0.697
+West inputs, setup / hold           -0.765 / 1.783   -0.591 / 1.192   -0.476 / 0.841
+``llr_ready``, setup / hold         0.034 / 1.579    -0.071 / 1.056   -0.125 / 0.782
+``ts_strobe``, setup / hold         -1.566 / 1.676   -1.044 / 1.111   -0.770 / 0.807
+Ring inputs, setup / hold           2.945 / 0.165    1.729 / 0.135    1.038 / 0.112
+``scan_in[6:0]``, setup / hold      -1.418 / 1.893   -0.980 / 1.231   -0.710 / 0.868
+``scan_in[7]``, setup / hold        0.349 / -0.238   0.209 / -0.143   0.122 / -0.080
+``rst_n``, setup                    -2.463           -1.595           -1.124
+``ring_rst_n``, setup               -0.372           -0.246           -0.177
+``smp_ready``, clock to output      3.697 to 3.756   2.342 to 2.385   1.613 to 1.634
+East outputs, clock to output       3.013 to 3.914   1.931 to 2.484   1.323 to 1.700
+Ring outputs, clock to output       1.221 to 1.731   0.772 to 1.077   0.525 to 0.715
+``scan_out[6:0]``, clock to output  3.356 to 4.122   2.151 to 2.584   1.478 to 1.726
+``scan_out[7]``, clock to output    1.544 to 1.637   0.962 to 1.025   0.650 to 0.686
 ==================================  ===============  ===============  ===============
 
-The large hold and negative setup figures of the ``clk`` inputs come from
-the clock's insertion delay, which the arcs include. They are met when the
-chip's registers are clocked to the block's port registers as in section 4.
-The models give the insertion delay on the clock pins as clock tree paths
-(``clk`` 0.885 to 3.861 ns at the slow corner).
+The arcs of the shrink models of run ``closure-shrink`` are summarized in
+the same way below.
+
+==================================  ===============  ===============  ===============
+Group and arc                       slow             typ              fast
+==================================  ===============  ===============  ===============
+West inputs, setup / hold           -0.499 / 1.492   -0.401 / 0.990   -0.336 / 0.694
+``llr_ready``, setup / hold         0.085 / 1.460    -0.052 / 0.968   -0.118 / 0.710
+``ts_strobe``, setup / hold         -1.215 / 1.323   -0.827 / 0.890   -0.620 / 0.660
+Ring inputs, setup / hold           2.998 / 0.184    1.756 / 0.144    1.051 / 0.118
+``scan_in[6:0]``, setup / hold      -0.992 / 2.158   -0.712 / 1.396   -0.539 / 0.979
+``scan_in[7]``, setup / hold        0.385 / -0.274   0.230 / -0.163   0.135 / -0.093
+``rst_n``, setup                    -1.987           -1.316           -0.953
+``ring_rst_n``, setup               -0.304           -0.208           -0.154
+``smp_ready``, clock to output      3.448 to 3.493   2.183 to 2.212   1.500 to 1.514
+East outputs, clock to output       2.851 to 3.563   1.851 to 2.257   1.284 to 1.543
+Ring outputs, clock to output       1.166 to 1.488   0.739 to 0.922   0.506 to 0.612
+``scan_out[6:0]``, clock to output  3.336 to 3.547   2.134 to 2.259   1.461 to 1.547
+``scan_out[7]``, clock to output    1.414 to 1.466   0.891 to 0.923   0.602 to 0.623
+==================================  ===============  ===============  ===============
+
+The large hold figures of the ``clk`` inputs, and their setup figures near
+or below zero, come from the clock's insertion delay, which the arcs
+include. They are met when the chip's registers are clocked to the block's
+port registers as in section 4. The models give the insertion delay on the
+clock pins as clock tree paths (``clk`` 0.861 to 3.320 ns in the base and
+0.876 to 3.674 ns in the shrink, at the slow corner).
 
 10  Views
 =========
@@ -371,10 +418,12 @@ The SDC files refer their port budgets to the registers' mean clock
 arrival through the sign-off command's ``at_mean_arrival`` procedure, which
 they source from its installation.
 
-The committed base views come from run ``edge-base`` (fifth try), which is
-not signed off. Their LEF blocks every layer up to y = 1,762.11 um, the top
-of the supply straps, and leaves the 6.93 um below the north die edge open.
-The shrink revision has no routed layout yet and therefore no views.
+The committed base views come from run ``closure-base``, which is signed
+off. Their LEF blocks every layer up to y = 1,762.11 um, the top of the
+supply straps, and leaves the 6.93 um below the north die edge open. The
+committed shrink views come from run ``closure-shrink``, which is not signed
+off, so they may still change. Their LEF blocks every layer up to
+y = 1,576.89 um and likewise leaves 6.93 um below the north die edge open.
 
 11  Revisions
 =============
@@ -382,7 +431,8 @@ The shrink revision has no routed layout yet and therefore no views.
 Both revisions share the scan-inserted netlist of the base, which is frozen,
 and the shrink's sign-off holds its logic equal to that netlist. The west, east and south pins
 keep their exact positions, and no pin or macro lies in the strip in either
-revision. The macros stand at the same positions in both. The shrink's
+revision. The macros stand at the same positions in both, as the final
+layouts of runs ``closure-base`` and ``closure-shrink`` show. The shrink's
 placement, clock tree and routing are built afresh inside its own outline.
 The outlines of the specification (section 11.1) are listed below.
 
@@ -401,7 +451,15 @@ edges in both revisions.
 
 For the chip, the shrink differs from the base only in its height, its
 north edge, the number of supply feed points (185 a net instead of 222) and
-its own insertion delay, timing models and SPEF, which will come from its
-own clock tree and routing. None of these has been measured, because the
-shrink has no routed layout yet. Its signal pins are the base's, which its
-outline script and its sign-off's floorplan check hold it to.
+its own insertion delay, timing models and SPEF, which come from its own
+clock tree and routing. At the slow corner its clock pins load the chip's
+clock driver with 10.1 fF more on ``clk`` and 7.7 fF more on ``ring_clk``
+(section 4), its registers' mean ``clk`` arrival is 0.205 ns earlier, and
+its arcs differ as section 9 shows. Its signal pins are the base's. The
+two pin tables are identical, and the shrink's sign-off found no pin
+changed against the base's frozen database.
+
+The shrink of run ``closure-shrink`` is not signed off (section 1). Its 13
+failing endpoints miss setup by 0.271 ns in all at the slow corner, and its
+insertion delay, timing models and SPEF may still change before it signs
+off.

@@ -168,7 +168,7 @@ Sign-off
 
 With the second round of commit 37677f0, fill (98 s) and the GDS, the
 project's own checks passed on the routed layout as ``make signoff`` runs
-them: the floorplan check (routed utilization 50.0%, die 2,820.00 x
+them: the floorplan check (routed utilization 49.6%, die 2,820.00 x
 1,769.04 um), the scan shift of all eight chains and its fault case, the
 four-state reset simulation and its fault case. ``make update-views``
 then wrote the views of commit 49599c1; their LEF and pin table equal run

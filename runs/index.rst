@@ -34,4 +34,7 @@ eco-second                  routed ECO    -0.230   -1.835      +0.047    0      
 edge-base, fifth try        sign-off      -0.527   -7.849      +0.013    0         0      2,454,617
 mac-issue-base              global route  -0.650   -113.2      +0.003    0         n/a    2,432,656
 eco-pocket                  routed ECO    n/a      n/a         n/a       n/a       n/a    n/a
+closure-base, first ECO     sign-off      -0.175   -0.448      +0.022    0         0      2,434,534
+closure-base                sign-off      +0.023   0           +0.019    0         0      2,434,829
+closure-shrink              sign-off      -0.039   -0.271      +0.029    0         0      2,434,133
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -12,71 +12,60 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 
 ![Routed base revision](runs/base_route.png)
 
-The picture shows the routed base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `edge-base` (fifth try) with the
-flow of commit ccaeb0a.
+The picture shows the signed-off base revision (signal wires on Metal2 to
+Metal5, SRAMs in light green), from run `closure-base` with the flow of
+commit 37677f0.
 
 ## Status
 
-The base revision is not signed off. The RTL, its reference model, the
-testbench, coverage, mutants and their proofs, and the flow through global
-placement run in CI, and `make signoff` builds both revisions' routed
-layouts and judges them.
+The base revision is signed off: `signoff run signoff/waialeale.toml`
+gave SIGNOFF PASS on the routed, ECO-repaired and filled layout of run
+`closure-base` (RTL of commit 1de52b0, flow of commit 37677f0, views of
+commit 49599c1), with every check run, DRC included, and wrote
+`runs/signoff.csv`. The project's own checks passed on that layout ahead of
+it, as `make signoff` runs them: the floorplan check with the routed
+utilization within one point of 50%, the scan shift of all eight chains
+and its fault case, the four-state reset simulation and its fault case.
+Run record "Routed ECO in two rounds, with clock delay for the last
+misses" gives the stages, the misses of the first sign-off and the ECO
+changes that closed them:
 
-The latest sign-off ran on the routed, ECO-repaired and filled layout of
-run `edge-base` (fifth try, RTL of commit 2027f0b, flow of commit ccaeb0a,
-run record "SRAM pin cells and exit buffers"). The command ran every check
-but DRC, whose run did not finish in that session. The project's own routed
-checks passed (floorplan check with 50.0% routed utilization, scan shift
-of all eight chains, four-state reset simulation, and the clock report
-after the tree). LVS,
-equivalence, gate simulation, antennas, routing, grid, power, the bench,
-coverage and the rebuilt views passed, and hold was met at every corner
-(+0.013 ns). Against run `sram-lead-base`:
-
-- Setup missed by 0.527 ns on 32 endpoints (TNS -7.849 ns), where it had
-  missed by 0.695 ns on 1,004. The worst path runs from the trellis's held
-  forward metrics in the east column's lowest pocket to the LLR pair
-  maximum, through two buffers that the routed ECO's pocket rule inserted
-  after its repair and never sized.
-- No SRAM pin misses its limit at any corner, since the capture flops and
-  input buffers are placed at the pin edge. Two pins are over the slew
-  limit by 9 ps and one output over capacitance by 16 fF.
-- Every clock pin is under 150 ps at the typical corner on the routed
-  layout, as the command's clock check found (98.3 ps worst after the
-  tree in the project's clock report).
+- Setup at the slow corner +0.023 ns (`u_trellis.metric`, the
+  forward recursion) and hold +0.019 ns at every corner, in both modes. The routed ECO now runs twice. Its first round repairs on
+  the extraction, buffers each driver still over the slew limit, delays
+  the clock of a register whose setup its repair leaves missed where that
+  register's own paths and hold leave room, and delays the clock gate of
+  the sample input registers, which the tree had clocked ahead of the port
+  registers' mean. Its second round only delays clocks, judged on its own
+  extraction.
+- No pin misses a slew, capacitance or fanout limit, SRAM pins included,
+  and every clock pin is under 150 ps at the typical corner.
+- The registers on port paths lie within 0.5 ns of their clock's mean
+  arrival at every corner (0.447 ns worst, an LLR output register, at the
+  slow corner), where the first sign-off read the sample input registers
+  0.514 ns ahead.
 - The die is 2,820.00 x 1,769.04 um (4.989 mm2, goal at most 5.1 mm2) at
-  50.0% routed utilization.
-- Detailed routing converged in eight iterations in 39 minutes, at global
-  route reserves of 0.65 on Metal2 and 0.15 on Metal4 (commit f89af3c);
-  the routing stage took 6,775 s and the routed ECO 2,666 s on eight
-  threads.
+  49.6% routed utilization (floorplan check on the routed DEF). Static IR drop is 0.134% (1.61 mV) on VSS and
+  0.123% (1.47 mV) on VDD, at 39.6 mW for the sustained workload.
+- On this machine the routing stage took 3,796 s and the two ECO rounds
+  1,264 s and 657 s on eight threads.
 
-The routed ECO now repairs the nets of the pocket buffers that it inserts
-after its repair (commit 2a8795a). Its first version stopped in
-legalization because the second repair resized locked cells, and the
-corrected one has been run only up to legalization, where its estimate read
--0.356 ns on one endpoint (run record "Routed ECO with the pocket buffers
-repaired"). `signoff/pending` lists every open miss with
-its figure and run.
+The shrink revision is not signed off. Built as an ECO on the base's scan
+database beside run `closure-base` (run record "Shrink revision from the
+closure run"), it misses setup by 0.039 ns on 13 endpoints (TNS
+-0.271 ns) at the slow corner, in the solver's register file
+(`u_chol.wide_value` to `u_chol.g_file[*].stored_mant`). The second ECO
+round passed over 26 registers whose hold, 0.146 to 0.167 ns, would have
+kept less than 0.05 ns after a delay cell of 0.12 ns. Every other check of its sign-off passed, DRC, LVS, the frozen logic and
+signal pins against the base's scan database, its outline goal
+(2,820.00 x 1,583.82 um) and its routed utilization of 55.4% included, and
+its views are committed under `views/shrink`.
+`signoff/pending` lists its open rows. Release 1.0 waits for the shrink's
+sign-off.
 
-Since that run the MAC array's issue control compares registers, and its
-accumulator and residual sums use the kept carry-tree adder, at no cycle
-cost (commit 223efd2). On the global route this took the worst slack
-before repair from -1.327 to -1.148 ns and the failing endpoints from
-2,720 to 1,780, and after repair from -0.849 to -0.650 ns (run
-`mac-issue-base`, stopped in detailed routing). After that run, the sum
-across the lanes became carry-save rows into one kept adder and the
-coefficient select starts from a registered index (commit 1de52b0, 10.68
-to 8.49 ns and 6.07 to 3.35 ns in synthesis without wire). The bench stays
-bit-exact at 10,382 cycles, 28 of 30 and 20 of 20 mutants are caught, and
-all five mutant proofs pass on commit 1de52b0. No layout of commit 1de52b0
-exists.
-
-The shrink revision is an ECO on the base's scan database (section 11.6 of
-the specification). Built so from the first try of run `edge-base`, it was
-taken through the tree stage (run `shrink-eco`: -0.108 ns and 55.9% of the
-core after the tree), and it has no routed layout.
+The RTL of commit 1de52b0 (the MAC array's carry-save sum across the lanes
+and the registered coefficient index) is the one signed off. The bench is
+bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
 
 The cell count is 2.3 times the planned estimate (Waialeale-IRC
 Specification, section 6.2). Two mutants and one control mutant survived the
@@ -104,20 +93,22 @@ figures. Each figure names the run and the commit that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | routed WNS -0.527 ns, TNS -7.849 ns, 32 of 19,812 endpoints | `edge-base` fifth try, ccaeb0a |
-| Same, MAC issue control | 8.333 ns, WNS >= 0 | -0.650 ns, TNS -113.2 ns on the global route after repair, not routed | `mac-issue-base`, 223efd2 |
-| Hold, all corners | >= 0 | routed +0.013 ns (fast_1p32V_m40C), met at every corner | `edge-base` fifth try, ccaeb0a |
-| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (eight threads) | `edge-base` fifth try, ccaeb0a; `mac-issue-base`, 223efd2 |
-| Clock-pin slew, typical corner | <= 150 ps | routed, no pin over 150 ps (sign-off clock check); 98.3 ps worst after the tree | `edge-base` fifth try, ccaeb0a |
-| Ring clock | 40 ns, 16 ns port budgets | routed setup slack +19.39 ns from `ring_in_valid`, the least among the ring port paths | `edge-base` fifth try, ccaeb0a |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | bench, 2027f0b |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | bench, 2027f0b |
-| Utilization, base | 50% routed, within one point | 50.0% routed | `edge-base` fifth try, ccaeb0a |
-| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um), routed | `edge-base` fifth try, ccaeb0a |
-| Utilization, shrink | 56% routed | 55.9% after the tree, not routed | `shrink-eco`, ce4eff6 base |
-| Static IR drop | <= 3% per rail | 0.13% (1.55 mV) on the worse rail (VSS) at 39.5 mW | `edge-base` fifth try, ccaeb0a |
-| Cells | about 33,000 (estimate) | 76,943 in the scan netlist | `edge-base`, 2027f0b RTL |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `signoff run`, 2027f0b and 1de52b0 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | signed-off WNS +0.023 ns, no endpoint missed | `closure-base`, 37677f0 |
+| Hold, all corners | >= 0 | signed-off +0.019 ns | `closure-base`, 37677f0 |
+| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (eight threads) | `closure-base`, 4b78571 |
+| Clock-pin slew, typical corner | <= 150 ps | signed-off 80.6 ps worst; 95.7 ps after the tree | `closure-base`, 37677f0 |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.447 ns worst (slow corner) | `closure-base`, 37677f0 |
+| Ring clock | 40 ns, 16 ns port budgets | met in the sign-off | `closure-base`, 37677f0 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | `closure-base` sign-off bench, 1de52b0 |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | `closure-base` sign-off bench, 1de52b0; least over the runs at 2027f0b |
+| Utilization, base | 50% routed, within one point | 49.6% routed | `closure-base`, 37677f0 |
+| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um) | `closure-base`, 37677f0 |
+| Utilization, shrink | 56% routed, within one point | 55.4% routed | `closure-shrink`, 37677f0 |
+| Die area, shrink | at most 4,466,373 um2 (goal) | 4,466,372 um2 (2,820.00 x 1,583.82 um) | `closure-shrink`, 37677f0 |
+| Core clock, shrink | 8.333 ns, WNS >= 0 | WNS -0.039 ns, 13 of 19,854 endpoints, not signed off | `closure-shrink`, 37677f0 |
+| Static IR drop | <= 3% per rail | 0.134% (1.61 mV) on VSS at 39.6 mW | `closure-base`, 37677f0 |
+| Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops | `closure-base`, 1de52b0 RTL |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `closure-base` sign-off, 1de52b0 |
 
 ## Layout of the repository
 
@@ -157,16 +148,19 @@ make test
 
 `make test` runs its three parts side by side: the function checks on six
 jobs, the flow on eight threads and the reset simulations after synthesis.
-On a clean clone of commit 4b78571 with an empty home folder, `.ci/run`
-passed and `make test` took 518 s, beside a flow run on eight more threads
-(synthesis 142 s, global placement 279 s, mutants 249 s). A whole `make
-signoff` of the present flow has not yet run to its end. In run
-`edge-base` (fifth try, eight threads) synthesis took 4 minutes, global
-placement 10, placement 7, scan 3, the tree 9, routing 113 (6,775 s) and
-the routed ECO 44 (2,666 s). The sign-off command without DRC took 39
-minutes on four jobs, and DRC alone took about 100 minutes in run
-`sram-lead-base`, so a clean run of the base alone takes about five and a
-half hours, and of both revisions about eleven.
+On a clean clone of commit 68739ec with an empty home folder, `.ci/run`
+passed and `make test` took 782 s, beside two sign-off DRC runs (518 s for
+commit 4b78571 beside one flow run).
+
+A whole `make signoff` from a clean checkout has not been timed in one
+piece. Its stages, as run record "Routed ECO in two rounds, with clock
+delay for the last misses" gives them for run `closure-base` on eight
+threads, add up to about 2 hours 5 minutes for the base from synthesis to
+its views (routing 3,796 s, the two ECO rounds 1,264 and 657 s, the scan
+and reset simulations about 5 minutes), and the base's sign-off command
+took 60 minutes on eight jobs (DRC 3,578 s of it). The shrink's stages from its floorplan to
+its views took about 2 hours 10 minutes (routing 4,677 s) and its sign-off
+about 60 minutes (DRC 3,439 s), so both revisions take about 6 hours 15 minutes, one after the other.
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision, which starts from the base's scan database), and
