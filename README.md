@@ -26,9 +26,16 @@ commit 49599c1), with every check run, DRC included, and wrote
 it, as `make signoff` runs them: the floorplan check with the routed
 utilization within one point of 50%, the scan shift of all eight chains
 and its fault case, the four-state reset simulation and its fault case.
-Run record "Routed ECO in two rounds, with clock delay for the last
-misses" gives the stages, the misses of the first sign-off and the ECO
-changes that closed them:
+The run began as one `make signoff-base` from an empty build folder. Its
+routing stage was kept, and the ECO rounds were run again from it as the
+ECO script changed; for the commits that change only the second round the
+first round's stamp was written again rather than the round run again.
+The sign-off command was then run by hand, as `make signoff` runs it but
+with `--record`, once the views were committed. One `make signoff` from a
+clean checkout of the final commit has not been run in one piece. Run
+record "Routed ECO in two rounds, with clock delay for the last misses"
+gives the stages, the misses of the first sign-off and the ECO changes
+that closed them:
 
 - Setup at the slow corner +0.023 ns (`u_trellis.metric`, the
   forward recursion) and hold +0.019 ns at every corner, in both modes. The routed ECO now runs twice. Its first round repairs on
