@@ -155,9 +155,9 @@ make test
 
 `make test` runs its three parts side by side: the function checks on six
 jobs, the flow on eight threads and the reset simulations after synthesis.
-On a clean clone of commit 68739ec with an empty home folder, `.ci/run`
-passed and `make test` took 782 s, beside two sign-off DRC runs (518 s for
-commit 4b78571 beside one flow run).
+On a clean clone of commit a6f7652 with an empty home folder, `.ci/run`
+passed and `make test` took 680 s on an otherwise idle machine (782 s for
+commit 68739ec beside two sign-off DRC runs).
 
 A whole `make signoff` from a clean checkout has not been timed in one
 piece. Its stages, as run record "Routed ECO in two rounds, with clock
