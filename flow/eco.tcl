@@ -77,7 +77,6 @@ proc buffer_slow_drivers {master} {
     utl::error FLW 108 "[llength $pins] slew violators read from the report, [sta::max_slew_violation_count] counted"
   }
   set micron [$block getDbUnitsPerMicron]
-  set serial 0
   set count 0
   foreach pin $pins {
     if {![llength [get_pins -quiet $pin]]} {
@@ -88,16 +87,38 @@ proc buffer_slow_drivers {master} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    set buffer "slew_[incr serial]"
-    while {[$block findInst $buffer] ne "NULL"} {
-      set buffer "slew_[incr serial]"
-    }
-    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $pin]] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name $buffer
-    utl::info FLW 109 "$pin: $buffer drives its net"
-    incr count
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $pin]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name "slew_[incr count]"]
+    utl::info FLW 109 "$pin: [get_full_name $buffer] drives its net"
   }
   return $count
+}
+
+# Worst setup slack of the paths that an instance starts, or INF
+proc launched_slack {inst} {
+  set worst "INF"
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    set value [get_property $output slack_max]
+    if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Worst hold slack at a register's inputs other than its clock
+proc input_hold_slack {inst clock} {
+  set worst 1e9
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $clock]} {
+      continue
+    }
+    set value [get_property $input slack_min]
+    if {$value ne "INF" && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
 }
 
 # A register whose setup the repair could not meet gets its clock later by
@@ -108,9 +129,14 @@ proc buffer_slow_drivers {master} {
 # about 0.23 ns at the slow corner and 0.11 ns at the fast one, and the
 # hold repair that follows, with its 0.05 ns margin, mends up to 0.15 ns
 # of hold that the delay costs.
+#
+# The scan input's shift path often leaves too little hold for a delay
+# cell: in run closure-shrink 26 Cholesky file registers, 0.04 ns short at
+# most, kept 0.14 to 0.17 ns of hold. A miss of under 0.05 ns then gets
+# one small buffer instead, where one is given, which delays the clock by
+# about 0.085 ns at the slow corner and 0.04 ns at the fast one.
 # Returns the count of cells.
-proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1}} {
-  set block [ord::get_db_block]
+proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""}} {
   set count 0
   # The paths go stale once the timer runs again, so their ends are read
   # first.
@@ -125,43 +151,27 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1}} {
     }
     set inst  [get_cells -of_objects $pin]
     set clock [get_pins -quiet [get_full_name $inst]/CLK]
-    if {![llength $clock]} {
+    if {![llength $clock] || [llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
       continue
     }
-    set hold 1e9
-    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
-      if {[get_full_name $input] eq [get_full_name $clock]} {
+    set hold     [input_hold_slack $inst $clock]
+    set launched [launched_slack $inst]
+    set cell     $master
+    set stages   [expr {int(ceil((0.05 - $slack) / 0.2))}]
+    if {$hold < 0.12 * $stages + $hold_reserve || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
+      if {$small eq "" || $slack < -0.05 || $hold < 0.06 + $hold_reserve || ($launched ne "INF" && $launched < 0.6)} {
+        utl::info FLW 111 "[get_full_name $pin]: no clock delay, hold slack $hold ns, launched slack $launched ns"
         continue
       }
-      set value [get_property $input slack_min]
-      if {$value ne "INF" && $value < $hold} {
-        set hold $value
-      }
-    }
-    if {[llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
-      continue
-    }
-    set launched "INF"
-    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-      set value [get_property $output slack_max]
-      if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
-        set launched $value
-      }
-    }
-    set stages [expr {int(ceil((0.05 - $slack) / 0.2))}]
-    if {$hold < 0.12 * $stages + $hold_reserve || ($launched ne "INF" && $launched < 0.5 + 0.25 * $stages)} {
-      utl::info FLW 111 "[get_full_name $pin]: no clock delay, hold slack $hold ns, launched slack $launched ns"
-      continue
+      set cell   $small
+      set stages 1
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
       set name "skew_[incr count]"
-      while {[$block findInst $name] ne "NULL"} {
-        set name "skew_[incr count]"
-      }
-      set cell [insert_buffer -buffer_cell $master -load_pins [list $clock] -buffer_name $name -net_name ${name}_net]
-      [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock] -buffer_name $name -net_name ${name}_net]
+      [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     }
-    utl::info FLW 110 "[get_full_name $pin]: slack $slack ns, clock delayed by $stages cells"
+    utl::info FLW 110 "[get_full_name $pin]: slack $slack ns, clock delayed by $stages $cell"
   }
   return $count
 }
@@ -249,11 +259,9 @@ proc balance_port_clocks {master ports} {
     set stages [tcl::mathfunc::min {*}[lmap name $below {dict get $early $name}]]
     set launched "INF"
     foreach name $below {
-      foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        set value [get_property $output slack_max]
-        if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
-          set launched $value
-        }
+      set value [launched_slack [get_cells $name]]
+      if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
+        set launched $value
       }
     }
     if {$launched ne "INF" && $launched < 0.1 + 0.25 * $stages} {
@@ -309,12 +317,13 @@ proc registers_below {gate} {
 }
 
 # -------------------------------------------------------- timing before --
-# The incremental global route starts from the routing stage's guides and
-# the timer reads its estimate first and the extraction over it. Every net
-# then keeps its extracted parasitics, and a net that the repair changes is
-# estimated again from its own incremental global route. Without the
-# estimate the changed nets were timed without wire (EST-0027), and their
-# drivers were sized for a load that the routed wire far exceeded.
+# In the first round the incremental global route starts from the routing
+# stage's guides, and the timer reads its estimate first and the extraction
+# over it. Every net then keeps its extracted parasitics, and a net that
+# the repair changes is estimated again from its own incremental global
+# route. Without the estimate the changed nets were timed without wire
+# (EST-0027), and their drivers were sized for a load that the routed wire
+# far exceeded. A later round reads the extraction alone.
 set start [clock seconds]
 set_routing_reserves
 
@@ -324,7 +333,9 @@ if {$eco_source eq "route"} {
 }
 read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
 summary ${eco_name}_before.txt
-set unannotated [unannotated_drivers]
+if {$eco_source eq "route"} {
+  set unannotated [unannotated_drivers]
+}
 
 # ---------------------------------------------------------------- repair --
 # Slew and capacitance keep a fifth of each limit in reserve for the gap
@@ -361,7 +372,7 @@ if {$eco_source eq "route"} {
   # miss get their clock delayed where their hold keeps 0.05 ns without a
   # hold repair. The port registers were balanced by the first round.
   buffer_slow_drivers sg13g2_buf_4
-  skew_late_endpoints sg13g2_dlygate4sd1_1 0.03 0.05
+  skew_late_endpoints sg13g2_dlygate4sd1_1 0.03 0.05 sg13g2_buf_1
 }
 summary ${eco_name}_repaired.txt
 if {$eco_source eq "route" && [unannotated_drivers] > $unannotated} {
