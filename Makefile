@@ -8,7 +8,8 @@ SHELL       := /bin/bash
 
 VARIANT ?= base
 
-# Flow runs take eight threads, and only one runs at a time.
+# Every flow run takes eight threads, since a run repeats exactly only at
+# the same count. make signoff runs the two revisions side by side.
 override NUM_CORES := 8
 
 export FLOW_HOME    ?= /opt/orfs/flow
@@ -75,7 +76,7 @@ scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
 eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
-eco2_INPUT      = $(BUILD)/eco.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
+eco2_INPUT      = $(BUILD)/eco.odb $(filter-out $(BUILD)/route.odb,$(eco_INPUT))
 fill_INPUT      = $(BUILD)/eco2.odb
 
 # The second ECO round runs the first's script on its result.
@@ -115,7 +116,7 @@ $(BUILD)/%.stamp: FORCE
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(BUILD)/logs
-	@echo "stage $*"; start=$$(date +%s); \
+	@echo "stage $(VARIANT) $*"; start=$$(date +%s); \
 	env $($*_ENV) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(or $($*_SCRIPT),flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$*.time
@@ -277,19 +278,21 @@ integration-figures:
 
 # ----------------------------------------------------------------- signoff --
 # The whole sign-off of both revisions, each routed block with the project's
-# own checks of its layout and netlists ahead of it. The shrink is built and
-# judged even when the base misses, since it starts from the base's scan
-# database and not from its verdict.
+# own checks of its layout and netlists ahead of it. The shrink starts from
+# the base's scan database, so the base is built to that stage first and the
+# two revisions then go on side by side. The shrink is built and judged even
+# when the base misses, since it needs the base's database and not its
+# verdict. SIGNOFF_FLAGS passes options to the sign-off command, such as
+# --release --record for a release.
 SIGNOFF_CONFIG_base   = signoff/waialeale.toml -D variant=base
 SIGNOFF_CONFIG_shrink = signoff/waialeale_shrink.toml
 SIMS_base             = reset-sim reset-sim-fault
 SIMS_shrink           =
+SIGNOFF_FLAGS        ?=
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-shrink || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory VARIANT=base $(BASE_BUILD)/scan.odb
+	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-shrink
 
 signoff-base signoff-shrink: signoff-%:
 	$(MAKE) --no-print-directory VARIANT=$* signoff-variant
@@ -300,7 +303,7 @@ signoff-variant: route
 	python3 scripts/check_floorplan.py --stitched --routed $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/final.def
 	$(MAKE) --no-print-directory $(PIN_FAULTS_$(VARIANT)) scan-sim scan-sim-fault $(SIMS_$(VARIANT))
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -j $(NUM_CORES) --out build/signoff/$(VARIANT)
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(VARIANT)
 
 # ------------------------------------------------------------------ checks --
 # Slew at every register and SRAM clock pin of the tree at the typical

@@ -14,18 +14,20 @@ SIMS_HOME := build/sims
 ODB    ?= build/$(or $(VARIANT),base)/final.odb
 CHAINS ?= $(dir $(ODB))scan_chains.txt
 
-SCAN_SIM = python3 scripts/scan_shift/scan_shift.py --odb $(ODB) --chains $(CHAINS)
+SCAN_SIM  = python3 scripts/scan_shift/scan_shift.py --odb $(ODB) --chains $(CHAINS)
+SCAN_HOME = $(SIMS_HOME)/$(or $(VARIANT),base)
 
+# Each revision has its own folder, since make signoff runs both at once.
 scan-sim:
-	$(SCAN_SIM) --work $(SIMS_HOME)/scan
+	$(SCAN_SIM) --work $(SCAN_HOME)/scan
 
 # The middle flop of chain 3 is left out of a copy of the netlist. Only that
 # chain may fail, and one cycle short.
 scan-sim-fault:
-	@mkdir -p $(SIMS_HOME)
-	! $(SCAN_SIM) --work $(SIMS_HOME)/scan_fault --skip-flop 3 | tee $(SIMS_HOME)/scan_fault.txt
-	grep -q "^FAIL chain 3 .*(1 short)" $(SIMS_HOME)/scan_fault.txt
-	test "$$(grep -c '^FAIL' $(SIMS_HOME)/scan_fault.txt)" -eq 1
+	@mkdir -p $(SCAN_HOME)
+	! $(SCAN_SIM) --work $(SCAN_HOME)/scan_fault --skip-flop 3 | tee $(SCAN_HOME)/scan_fault.txt
+	grep -q "^FAIL chain 3 .*(1 short)" $(SCAN_HOME)/scan_fault.txt
+	test "$$(grep -c '^FAIL' $(SCAN_HOME)/scan_fault.txt)" -eq 1
 
 # ------------------------------------------------------------------ reset --
 RESET_NETLIST ?= $(SYNTH_RESULTS)/1_2_yosys.v
