@@ -283,7 +283,8 @@ integration-figures:
 # two revisions then go on side by side. The shrink is built and judged even
 # when the base misses, since it needs the base's database and not its
 # verdict. SIGNOFF_FLAGS passes options to the sign-off command, such as
-# --release --record for a release.
+# --release. A release compares its figures with runs/signoff.csv, and the
+# command writes that file only in a run of its own (--record).
 SIGNOFF_CONFIG_base   = signoff/waialeale.toml -D variant=base
 SIGNOFF_CONFIG_shrink = signoff/waialeale_shrink.toml
 SIMS_base             = reset-sim reset-sim-fault

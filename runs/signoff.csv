@@ -14,3 +14,18 @@ waialeale-base,setup_slack_ns,0.022665
 waialeale-base,synth_cells,140881
 waialeale-base,timed_endpoints,42809
 waialeale-base,wire_length_um,5.30868e+06
+waialeale-shrink,bench_burst_cycles,10382
+waialeale-shrink,bench_deadline_slack_cycles,318
+waialeale-shrink,cell_area_um2,1.40496e+06
+waialeale-shrink,core_area_um2,4.39361e+06
+waialeale-shrink,die_area_um2,4.46637e+06
+waialeale-shrink,excepted_endpoints,3232
+waialeale-shrink,exceptions,16
+waialeale-shrink,hold_slack_ns,0.02918
+waialeale-shrink,max_delays_ns,8.333
+waialeale-shrink,period_ns,8.333
+waialeale-shrink,power_mw,39.8762
+waialeale-shrink,setup_slack_ns,0.005108
+waialeale-shrink,synth_cells,140881
+waialeale-shrink,timed_endpoints,42814
+waialeale-shrink,wire_length_um,5.7162e+06
