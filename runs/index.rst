@@ -37,4 +37,7 @@ eco-pocket                  routed ECO    n/a      n/a         n/a       n/a    
 closure-base, first ECO     sign-off      -0.175   -0.448      +0.022    0         0      2,434,534
 closure-base                sign-off      +0.023   0           +0.019    0         0      2,434,829
 closure-shrink              sign-off      -0.039   -0.271      +0.029    0         0      2,434,133
+release-1.0, trial          routed ECO    +0.005   0           +0.027    0         0      2,434,343
+release-1.0, base           sign-off      +0.023   0           +0.019    0         0      2,434,829
+release-1.0, shrink         sign-off      +0.005   0           +0.029    0         0      2,434,343
 ==========================  ============  =======  ==========  ========  ========  =====  ============
