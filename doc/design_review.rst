@@ -377,7 +377,7 @@ faults below. No case gave a different phase at the write than at the read.
      - ``power`` on the bench's activity; bench runs bit-exact
 
 6  Faults found by the routed sign-off runs
-==========================================
+===========================================
 
 The whole sign-off of the tap register's layout (run record "SRAM lead at
 placement and the tap register's routed sign-off") and the routed timing of
@@ -507,7 +507,9 @@ The shrink's first builds as an ECO showed the faults below.
 ==================================
 
 The first sign-off of run ``closure-base`` (run record "Routed ECO in two
-rounds, with clock delay for the last misses") showed the faults below.
+rounds, with clock delay for the last misses") showed the first three
+faults below, and the sign-off of run ``closure-shrink`` (run record
+"Shrink revision from the closure run") the last.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +548,14 @@ rounds, with clock delay for the last misses") showed the faults below.
        where the paths that it starts have over 4 ns to spare. Balancing
        the gated branch in the tree stage would remove the cause.
      - sign-off ``slack`` (run ``closure-base``)
+   * - The shrink's routed layout left setup misses of up to 0.042 ns on
+       26 registers of the solver's factor file, whose scan inputs keep
+       only 0.14 to 0.17 ns of hold from the previous flop of their chain.
+       The second ECO round's delay cell, about 0.11 ns at the fast corner,
+       would have left less than its 0.05 ns hold reserve, so the round
+       passed over them and run ``closure-shrink`` missed by 0.0385 ns.
+     - moderate
+     - The second round gives such a register one sg13g2_buf_1 on its
+       clock pin where it misses by under 0.05 ns (about 0.085 ns later at
+       the slow corner, 0.04 ns at the fast one).
+     - sign-off ``slack`` of the shrink (run ``release-1.0``)

@@ -21,11 +21,15 @@ feedback filter takes a full-width strip from the block's north edge
 The base figures below come from run ``closure-base`` (RTL of commit
 1de52b0, flow of commit 37677f0), which is signed off and whose routed
 layout the committed base views (commit 49599c1) were built from. The
-shrink figures come from run ``closure-shrink``, which built the shrink
-beside run ``closure-base`` as an ECO on its scan database, and the
-committed shrink views were built from its routed layout. The shrink is not
-signed off. It misses setup by 0.039 ns on 13 endpoints at the slow corner,
-so its views and the shrink figures below may still change.
+shrink figures come from run ``release-1.0`` (commit b05c353), which builds
+the shrink as an ECO on the base's scan database, and the committed shrink
+views were built from the same layout. Its second ECO round also puts one
+sg13g2_buf_1 on the clock pin of 23 registers of the solver's factor file
+(``u_chol.g_file[*].stored_mant``), which run ``closure-shrink`` had left
+alone. That run missed setup there by 0.039 ns on 13 endpoints at the slow
+corner. Both revisions are signed off in run ``release-1.0`` under the
+release bars, and the base's layout there is bit-identical to that of run
+``closure-base``.
 ``make integration-figures`` prints the figures from a revision's build
 folder and sign-off output.
 
@@ -89,7 +93,7 @@ The pin table of each revision gives the centre of every signal pin
 (``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
 um, from the die's south-west corner). The rows below summarize the base
 table of run ``closure-base``, and the shrink table of run
-``closure-shrink`` gives the same rows. West pins have their centre at
+``release-1.0`` gives the same rows. West pins have their centre at
 x = 0.50 um, east pins at x = 2,819.50 um and south pins at y = 0.50 um.
 
 ====================  =====  ======  ====  ==========  ========================
@@ -136,13 +140,13 @@ every pin of the base.
 the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
 lead straight into the block's trees, with no buffer at the pin, and the
 chip's clock driver sees the input capacitance below (runs
-``closure-base`` and ``closure-shrink``, from the timing models).
+``closure-base`` and ``release-1.0``, from the timing models).
 
 ==============  ========  ========  ========  ========
 Pin             Revision  slow      typ       fast
 ==============  ========  ========  ========  ========
 ``clk``         base      209.3 fF  195.4 fF  182.1 fF
-``clk``         shrink    219.4 fF  204.4 fF  190.0 fF
+``clk``         shrink    219.5 fF  204.5 fF  190.1 fF
 ``ring_clk``    base      108.9 fF  102.9 fF  97.3 fF
 ``ring_clk``    shrink    116.6 fF  109.8 fF  103.4 fF
 ==============  ========  ========  ========  ========
@@ -164,12 +168,12 @@ Port registers   ``ring_clk``  41     0.667 / 0.689 / 0.720  0.437 / 0.448 / 0.4
 ===============  ============  =====  =====================  =====================  =====================
 
 The shrink has its own clock tree, and its insertion delay, measured in the
-same way on the routed layout of run ``closure-shrink``, is listed below.
+same way on the routed layout of run ``release-1.0``, is listed below.
 
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,494  2.177 / 2.560 / 3.674  1.416 / 1.652 / 2.308  0.986 / 1.144 / 1.527
+All registers    ``clk``       9,494  2.177 / 2.560 / 3.674  1.417 / 1.652 / 2.308  0.986 / 1.144 / 1.527
 Port registers   ``clk``       69     2.378 / 2.434 / 2.658  1.543 / 1.578 / 1.710  1.073 / 1.100 / 1.204
 SRAM clock pins  ``clk``       10     0.877 / 0.921 / 0.974  0.593 / 0.623 / 0.661  0.422 / 0.444 / 0.474
 All registers    ``ring_clk``  67     0.648 / 0.679 / 0.718  0.415 / 0.440 / 0.469  0.291 / 0.306 / 0.323
@@ -178,7 +182,7 @@ Port registers   ``ring_clk``  41     0.648 / 0.670 / 0.694  0.415 / 0.434 / 0.4
 
 The SRAM clock pins have a branch of their own and are clocked ahead of the
 registers' mean. The lead is 1.871 ns at the slow corner, 1.181 ns at the
-typical and 0.806 ns at the fast corner in the base, and 1.639 ns,
+typical and 0.806 ns at the fast corner in the base, and 1.640 ns,
 1.030 ns and 0.700 ns in the shrink. Their read paths end inside the block,
 so the lead does not reach the ports. The port budgets are referred to the
 mean arrival over all the block's registers, which at the slow corner is
@@ -245,7 +249,7 @@ and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
 chains of run ``closure-base`` are listed below. The order of each chain
 is that of the delivered netlist, and the scan stage writes it out. The
 shrink shares the base's scan-inserted netlist, and the chain file of run
-``closure-shrink`` is identical to that of run ``closure-base``.
+``release-1.0`` is identical to that of run ``closure-base``.
 
 =========  ============  =====================
 Chains     Clock         Flops in each chain
@@ -278,7 +282,7 @@ The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
 2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
 apart, and the straps run over the whole core height. The base LEF of run
 ``closure-base`` carries 37 VDD and 37 VSS straps and one short VSS strap
-piece. The shrink LEF of run ``closure-shrink`` carries the same straps and
+piece. The shrink LEF of run ``release-1.0`` carries the same straps and
 piece at the same x positions, with the top of the straps at
 y = 1,576.89 um instead of 1,762.11 um. The block uses no TopMetal2, which
 is left entirely to the chip.
@@ -288,7 +292,7 @@ of 302.4 um or less. The block's static drop is analysed with each net fed
 only where its straps cross horizontal TopMetal2 straps at that pitch, the
 first 151.2 um above the south core edge, which gives 222 feed points a net
 in the base and 185 in the shrink. The drop that the sign-offs of runs
-``closure-base`` and ``closure-shrink`` measured at the typical corner,
+``closure-base`` and ``release-1.0`` measured at the typical corner,
 with the power of the sustained workload (39.61 mW in all in the base and
 39.88 mW in the shrink), is listed below.
 
@@ -362,13 +366,13 @@ Ring outputs, clock to output       1.221 to 1.731   0.772 to 1.077   0.525 to 0
 ``scan_out[7]``, clock to output    1.544 to 1.637   0.962 to 1.025   0.650 to 0.686
 ==================================  ===============  ===============  ===============
 
-The arcs of the shrink models of run ``closure-shrink`` are summarized in
+The arcs of the shrink models of run ``release-1.0`` are summarized in
 the same way below.
 
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.499 / 1.492   -0.401 / 0.990   -0.336 / 0.694
+West inputs, setup / hold           -0.499 / 1.492   -0.401 / 0.990   -0.337 / 0.694
 ``llr_ready``, setup / hold         0.085 / 1.460    -0.052 / 0.968   -0.118 / 0.710
 ``ts_strobe``, setup / hold         -1.215 / 1.323   -0.827 / 0.890   -0.620 / 0.660
 Ring inputs, setup / hold           2.998 / 0.184    1.756 / 0.144    1.051 / 0.118
@@ -379,7 +383,7 @@ Ring inputs, setup / hold           2.998 / 0.184    1.756 / 0.144    1.051 / 0.
 ``smp_ready``, clock to output      3.448 to 3.493   2.183 to 2.212   1.500 to 1.514
 East outputs, clock to output       2.851 to 3.563   1.851 to 2.257   1.284 to 1.543
 Ring outputs, clock to output       1.166 to 1.488   0.739 to 0.922   0.506 to 0.612
-``scan_out[6:0]``, clock to output  3.336 to 3.547   2.134 to 2.259   1.461 to 1.547
+``scan_out[6:0]``, clock to output  3.336 to 3.547   2.134 to 2.260   1.461 to 1.547
 ``scan_out[7]``, clock to output    1.414 to 1.466   0.891 to 0.923   0.602 to 0.623
 ==================================  ===============  ===============  ===============
 
@@ -421,9 +425,10 @@ they source from its installation.
 The committed base views come from run ``closure-base``, which is signed
 off. Their LEF blocks every layer up to y = 1,762.11 um, the top of the
 supply straps, and leaves the 6.93 um below the north die edge open. The
-committed shrink views come from run ``closure-shrink``, which is not signed
-off, so they may still change. Their LEF blocks every layer up to
-y = 1,576.89 um and likewise leaves 6.93 um below the north die edge open.
+committed shrink views come from the layout of run ``release-1.0``, which
+is signed off. Their LEF blocks
+every layer up to y = 1,576.89 um and likewise leaves 6.93 um below the
+north die edge open.
 
 11  Revisions
 =============
@@ -432,7 +437,7 @@ Both revisions share the scan-inserted netlist of the base, which is frozen,
 and the shrink's sign-off holds its logic equal to that netlist. The west, east and south pins
 keep their exact positions, and no pin or macro lies in the strip in either
 revision. The macros stand at the same positions in both, as the final
-layouts of runs ``closure-base`` and ``closure-shrink`` show. The shrink's
+layouts of runs ``closure-base`` and ``release-1.0`` show. The shrink's
 placement, clock tree and routing are built afresh inside its own outline.
 The outlines of the specification (section 11.1) are listed below.
 
@@ -453,13 +458,13 @@ For the chip, the shrink differs from the base only in its height, its
 north edge, the number of supply feed points (185 a net instead of 222) and
 its own insertion delay, timing models and SPEF, which come from its own
 clock tree and routing. At the slow corner its clock pins load the chip's
-clock driver with 10.1 fF more on ``clk`` and 7.7 fF more on ``ring_clk``
+clock driver with 10.2 fF more on ``clk`` and 7.7 fF more on ``ring_clk``
 (section 4), its registers' mean ``clk`` arrival is 0.205 ns earlier, and
 its arcs differ as section 9 shows. Its signal pins are the base's. The
-two pin tables are identical, and the shrink's sign-off found no pin
-changed against the base's frozen database.
+two pin tables are identical, and the sign-off of run ``release-1.0``
+found no pin changed against the base's frozen database.
 
-The shrink of run ``closure-shrink`` is not signed off (section 1). Its 13
-failing endpoints miss setup by 0.271 ns in all at the slow corner, and its
-insertion delay, timing models and SPEF may still change before it signs
-off.
+The shrink is signed off in run ``release-1.0`` with setup +0.005 ns and
+hold +0.029 ns. Run ``closure-shrink`` had missed setup by 0.271 ns in all
+on 13 endpoints at the slow corner, and the clock buffers of section 1
+were added for that miss.

@@ -12,110 +12,141 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 
 ![Routed base revision](runs/base_route.png)
 
-The picture shows the signed-off base revision (signal wires on Metal2 to
-Metal5, SRAMs in light green), from run `closure-base` with the flow of
-commit 37677f0.
+The picture shows the routed base revision of release 1.0 (signal wires on
+Metal2 to Metal5, SRAMs in light green), drawn from run `closure-base`,
+whose layout run `release-1.0` repeats bit for bit. `runs/shrink_route.png`
+shows the shrink revision of run `release-1.0`.
 
-## Status
+## Release 1.0
 
-The base revision is signed off: `signoff run signoff/waialeale.toml`
-gave SIGNOFF PASS on the routed, ECO-repaired and filled layout of run
-`closure-base` (RTL of commit 1de52b0, flow of commit 37677f0, views of
-commit 49599c1), with every check run, DRC included, and wrote
-`runs/signoff.csv`. The project's own checks passed on that layout ahead of
-it, as `make signoff` runs them: the floorplan check with the routed
-utilization within one point of 50%, the scan shift of all eight chains
-and its fault case, the four-state reset simulation and its fault case.
-The run began as one `make signoff-base` from an empty build folder. Its
-routing stage was kept, and the ECO rounds were run again from it as the
-ECO script changed; for the commits that change only the second round the
-first round's stamp was written again rather than the round run again.
-The sign-off command was then run by hand, as `make signoff` runs it but
-with `--record`, once the views were committed. One `make signoff` from a
-clean checkout of the final commit has not been run in one piece. Run
-record "Routed ECO in two rounds, with clock delay for the last misses"
-gives the stages, the misses of the first sign-off and the ECO changes
-that closed them:
+Release 1.0 is the design and flow of commit b05c353, signed off in run
+`release-1.0` (run record "Release 1.0"). From a clean checkout of that
+commit, one `make signoff` built both revisions in 9,396 s (2 h 37 min) on
+this machine's 15 cores, the base to its scan database first and then the
+two revisions side by side on eight threads each, with the project's own
+checks passing for each: the floorplan check of the routed layout, the
+scan shift of all eight chains, the reset simulation, and their fault
+cases. Given `--release --record`, its sign-off step stopped with SIGNOFF
+ERROR, since the command writes the record only in a run of its own. The
+build kept, a run with `--record` wrote the shrink's figures to
+`runs/signoff.csv`, and `make signoff-base` and `make signoff-shrink` with
+`SIGNOFF_FLAGS=--release` ran the checks and the sign-off command again in
+the same checkout (404 s for the record, then 1,662 s and 1,566 s side by
+side). They gave SIGNOFF PASS for `waialeale-base` and for
+`waialeale-shrink`, with every check of the command run under the release
+bars, DRC and LVS included.
+The base's layout is bit-identical to that of run `closure-base`, which
+signed it off before.
 
-- Setup at the slow corner +0.023 ns (`u_trellis.metric`, the
-  forward recursion) and hold +0.019 ns at every corner, in both modes. The routed ECO now runs twice. Its first round repairs on
-  the extraction, buffers each driver still over the slew limit, delays
-  the clock of a register whose setup its repair leaves missed where that
-  register's own paths and hold leave room, and delays the clock gate of
-  the sample input registers, which the tree had clocked ahead of the port
-  registers' mean. Its second round only delays clocks, judged on its own
-  extraction.
-- No pin misses a slew, capacitance or fanout limit, SRAM pins included,
-  and every clock pin is under 150 ps at the typical corner.
-- The registers on port paths lie within 0.5 ns of their clock's mean
-  arrival at every corner (0.447 ns worst, an LLR output register, at the
-  slow corner), where the first sign-off read the sample input registers
-  0.514 ns ahead.
-- The die is 2,820.00 x 1,769.04 um (4.989 mm2, goal at most 5.1 mm2) at
-  49.6% routed utilization (floorplan check on the routed DEF). Static IR drop is 0.134% (1.61 mV) on VSS and
-  0.123% (1.47 mV) on VDD, at 39.6 mW for the sustained workload.
-- On this machine the routing stage took 3,796 s and the two ECO rounds
-  1,264 s and 657 s on eight threads.
+Closed in this release:
 
-The shrink revision is not signed off. Built as an ECO on the base's scan
-database beside run `closure-base` (run record "Shrink revision from the
-closure run"), it misses setup by 0.039 ns on 13 endpoints (TNS
--0.271 ns) at the slow corner, in the solver's register file
-(`u_chol.wide_value` to `u_chol.g_file[*].stored_mant`). The second ECO
-round passed over 26 registers whose hold, 0.146 to 0.167 ns, would have
-kept less than 0.05 ns after a delay cell of 0.12 ns. Every other check of its sign-off passed, DRC, LVS, the frozen logic and
-signal pins against the base's scan database, its outline goal
-(2,820.00 x 1,583.82 um) and its routed utilization of 55.4% included, and
-its views are committed under `views/shrink`.
-`signoff/pending` lists its open rows. Release 1.0 waits for the shrink's
-sign-off.
+- Both revisions meet every limit and goal of the sign-off, with no row
+  in `signoff/pending`. The cell estimate of the plan is exceeded (table
+  below).
+- The shrink is an ECO on the base's scan database, with its netlist and
+  signal pins frozen, and its views and the base's are committed under
+  `views/` and held equal to the built ones.
+- The two mutants and the control mutant that survived the bench have
+  proofs of equivalence in `make prove-mutants`, one of them under an
+  assumption and one joined from three proofs by hand (section Status).
 
-The RTL of commit 1de52b0 (the MAC array's carry-save sum across the lanes
-and the registered coefficient index) is the one signed off. The bench is
-bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
-
-The cell count is 2.3 times the planned estimate (Waialeale-IRC
-Specification, section 6.2). Two mutants and one control mutant survived the
-bench on the RTL of commit e464e39, and `make prove-mutants` proves each of
-them equivalent to the RTL by k-induction (Waialeale-IRC Specification,
-section 14). The packer's
-occupancy mutant is equivalent at the ports of `soft_out` only under the
-sequencer's hold before the trellis of pass 1, which the proof takes as an
-assumption. With free inputs it is not: an LLR written into SRAM 1 while a
-beat waits on a stalled east port lets the mutated condition be reached.
-The solver stream's
-unreset flag is equivalent at the ports of `chol_solver` with free inputs,
-although the restart does not clear all that it changes: the stream's
-operand addresses stay stepped until its next task. The training-code
-mutant is proven by three proofs, of the sequencer, the MAC array and the
-trellis, joined by hand, and no proof of the whole block was run. Since the
-trellis's register stage (commit bec8b54) the draw no longer picks it, and
-its proofs, run on the current RTL, stand for the mutant as it was drawn
-before.
+Still open, and listed in section Status: the cell count, 2.3 times the
+planned estimate; thin timing margins (setup +0.023 ns and +0.005 ns, hold
++0.019 ns and +0.029 ns); the port registers' 0.447 ns against 0.5 ns in the
+base; the clock-delay cells that the routed ECO adds (13 in the base, 166
+in the shrink) in place of a tree that balances the gated branches; and
+the verification weaknesses.
 
 ## Targets
 
-The table compares the specification's targets with the latest measured
-figures. Each figure names the run and the commit that made it.
+The table compares the specification's targets with the figures of the
+release run. Each figure names the run and the commit that made it. The
+base layout of run `release-1.0` is bit-identical to that of run
+`closure-base`, from its scan database to its final database.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | signed-off WNS +0.023 ns, no endpoint missed | `closure-base`, 37677f0 |
-| Hold, all corners | >= 0 | signed-off +0.019 ns | `closure-base`, 37677f0 |
-| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 (eight threads) | `closure-base`, 4b78571 |
-| Clock-pin slew, typical corner | <= 150 ps | signed-off 80.6 ps worst; 95.7 ps after the tree | `closure-base`, 37677f0 |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.447 ns worst (slow corner) | `closure-base`, 37677f0 |
-| Ring clock | 40 ns, 16 ns port budgets | met in the sign-off | `closure-base`, 37677f0 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | `closure-base` sign-off bench, 1de52b0 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | `closure-base` sign-off bench, 1de52b0; least over the runs at 2027f0b |
-| Utilization, base | 50% routed, within one point | 49.6% routed | `closure-base`, 37677f0 |
-| Die area, base | at most 5,100,000 um2 (goal) | 4,988,693 um2 (2,820.00 x 1,769.04 um) | `closure-base`, 37677f0 |
-| Utilization, shrink | 56% routed, within one point | 55.4% routed | `closure-shrink`, 37677f0 |
-| Die area, shrink | at most 4,466,373 um2 (goal) | 4,466,372 um2 (2,820.00 x 1,583.82 um) | `closure-shrink`, 37677f0 |
-| Core clock, shrink | 8.333 ns, WNS >= 0 | WNS -0.039 ns, 13 of 19,854 endpoints, not signed off | `closure-shrink`, 37677f0 |
-| Static IR drop | <= 3% per rail | 0.134% (1.61 mV) on VSS at 39.6 mW | `closure-base`, 37677f0 |
-| Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops | `closure-base`, 1de52b0 RTL |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | `closure-base` sign-off, 1de52b0 |
+| Target | Required | Base | Shrink | Run, commit |
+|---|---|---|---|---|
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.023 ns | +0.005 ns | `release-1.0`, b05c353 |
+| Hold, all corners, both modes | >= 0 | +0.019 ns | +0.029 ns | `release-1.0`, b05c353 |
+| Clock-pin slew, typical corner | <= 150 ps | 80.6 ps | 82.4 ps | `release-1.0`, b05c353 |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.447 ns (slow corner) | 0.231 ns (slow corner) | `release-1.0`, b05c353 |
+| Ring clock | 40 ns, 16 ns port budgets | met | met | `release-1.0`, b05c353 |
+| Utilization, routed | 50% and 56%, within one point | 49.6% | 55.4% | `release-1.0`, b05c353 |
+| Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.0`, b05c353 |
+| Static IR drop | <= 3% per rail | 0.134% (1.61 mV) on VSS | 0.146% (1.76 mV) on VSS | `release-1.0`, b05c353 |
+| Power, sustained workload | | 39.6 mW | 39.9 mW | `release-1.0`, b05c353 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | same RTL | `release-1.0` bench, b05c353 |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | same RTL | `release-1.0` bench; least over the runs at 2027f0b |
+| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 | 0.000 ns, TNS 0 | `release-1.0`, b05c353 |
+| Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops | same netlist | `closure-base`, 1de52b0 RTL |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.0` bench, b05c353 |
+
+## Status
+
+Both revisions are built by the same stage scripts, which find their
+objects by query. The base closed in run `closure-base` (run record
+"Routed ECO in two rounds, with clock delay for the last misses"), and the
+release run repeats its layout exactly. The routed ECO runs twice. Its
+first round repairs on the extraction, buffers each driver still over the
+slew limit, delays the clock of a register whose setup its repair leaves
+missed where that register's own paths and hold leave room, and delays the
+clock gate of the sample input registers, which the tree had clocked ahead
+of the port registers' mean. Its second round only delays clocks, judged
+on its own extraction. The base takes 13 clock-delay cells in all and four
+slew buffers.
+
+The shrink is an ECO on the base's scan database (section 11.6 of the
+specification): the outline cut to 2,820.00 x 1,583.82 um, the netlist and
+signal pins kept, and macros, placement, the tree and routing done again.
+Its solver register file (`u_chol.g_file[*].stored_mant`, written from
+`u_chol.wide_value`) is the tightest logic in the smaller outline, and the
+ECO delays the clocks of 165 registers, most of them in that file, with 166
+cells (101 in the first round, 65 in the second). In run `closure-shrink`
+the second round
+passed over 26 of them, whose scan inputs keep only 0.14 to 0.17 ns of
+hold from the previous flop of their chain, and setup missed by 0.039 ns.
+The second round now gives such a register one `sg13g2_buf_1` on its clock
+pin (about 0.085 ns at the slow corner and 0.04 ns at the fast one) where
+it misses by under 0.05 ns; run record "Release 1.0" shows the trial on
+that run's first-round database and the release figures.
+
+The RTL of commit 1de52b0 (the MAC array's carry-save sum across the lanes
+and the registered coefficient index) is the one released. The bench is
+bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
+
+Open weaknesses:
+
+- The cell count is 2.3 times the planned estimate (Waialeale-IRC
+  Specification, section 6.2).
+- Margins are thin: setup +0.023 ns and hold +0.019 ns in the base, setup
+  +0.005 ns in the shrink, and 0.447 ns of the 0.5 ns allowed between a
+  port register's clock and its clock's mean in the base. The clock-delay
+  cells stand in for a tree that balances the gated branches: the MAC
+  operand gate's branch arrives 0.47 ns after the ungated product
+  registers, and the forward metrics in the east column's lowest pocket
+  are held.
+- Two mutants and one control mutant survived the bench on the RTL of
+  commit e464e39, and `make prove-mutants` proves each of them equivalent
+  to the RTL by k-induction (Waialeale-IRC Specification, section 14). The
+  packer's occupancy mutant is equivalent at the ports of `soft_out` only
+  under the sequencer's hold before the trellis of pass 1, which the proof
+  takes as an assumption. With free inputs it is not: an LLR written into
+  SRAM 1 while a beat waits on a stalled east port lets the mutated
+  condition be reached. The solver stream's unreset flag is equivalent at
+  the ports of `chol_solver` with free inputs, although the restart does
+  not clear all that it changes: the stream's operand addresses stay
+  stepped until its next task. The training-code mutant is proven by three
+  proofs, of the sequencer, the MAC array and the trellis, joined by hand,
+  and no proof of the whole block was run. Since the trellis's register
+  stage (commit bec8b54) the draw no longer picks it, and its proofs, run
+  on the current RTL, stand for the mutant as it was drawn before.
+- The four-state reset simulation runs on the synthesized netlist, not on
+  the routed one. The scan simulation shifts through every chain of the
+  routed netlist, but no capture cycle is simulated and no test patterns
+  have been generated.
+- The MAC array's word-window assertion is checked by the testbench only:
+  it is not inductive at the mutant proof's depth (Waialeale-IRC
+  Specification, section 14).
 
 ## Layout of the repository
 
@@ -155,19 +186,18 @@ make test
 
 `make test` runs its three parts side by side: the function checks on six
 jobs, the flow on eight threads and the reset simulations after synthesis.
-On a clean clone of commit a6f7652 with an empty home folder, `.ci/run`
-passed and `make test` took 680 s on an otherwise idle machine (782 s for
-commit 68739ec beside two sign-off DRC runs).
+On a clean clone of commit b05c353 with an empty home folder, `.ci/run`
+passed and `make test` took 567 s, beside the routing of run
+`release-1.0` (680 s for commit a6f7652 on an otherwise idle machine).
 
-A whole `make signoff` from a clean checkout has not been timed in one
-piece. Its stages, as run record "Routed ECO in two rounds, with clock
-delay for the last misses" gives them for run `closure-base` on eight
-threads, add up to about 2 hours 5 minutes for the base from synthesis to
-its views (routing 3,796 s, the two ECO rounds 1,264 and 657 s, the scan
-and reset simulations about 5 minutes), and the base's sign-off command
-took 60 minutes on eight jobs (DRC 3,578 s of it). The shrink's stages from its floorplan to
-its views took about 2 hours 10 minutes (routing 4,677 s) and its sign-off
-about 60 minutes (DRC 3,439 s), so both revisions take about 6 hours 15 minutes, one after the other.
+One `make signoff` from a clean checkout of commit b05c353 (run
+`release-1.0`) took 9,396 s up to its sign-off step: the base to its scan
+database first, about 14 minutes, then both revisions side by side on
+eight threads each, with routing taking 4,392 s for the base and 5,178 s
+for the shrink. The sign-off commands, run again once the shrink's figures
+were recorded, took 21 and 20 minutes on eight jobs each, side by side
+(DRC about 20 minutes of it), after about six minutes of the project's
+own checks. Run record "Release 1.0" gives every stage.
 
 `make place` builds the placed database alone (`VARIANT=shrink` for the
 shrink revision, which starts from the base's scan database), and
@@ -179,17 +209,23 @@ minutes on two threads and stay outside `make test` for that reason.
 equivalent, which must end in a counterexample.
 
 `make signoff` builds the routed, ECO-repaired and filled GDS of the base
-revision from a clean checkout and judges it, and then does the same for the shrink
-revision, an ECO on the base's scan database (section 11.6 of the
-specification). For each it runs the floorplan check on the routed layout
-(utilization, macros, halos, pin sides, none in the shrink strip, routing
-layers, scan chains, and for the shrink every signal pin against the
-base's, with its moved-pin fault case), the scan shift simulation of the
-routed netlist through all eight chains and its broken-chain fault case,
-the hand-off views, and then every check of the `signoff` command in both modes, with
-`signoff/waialeale.toml` for the base and `signoff/waialeale_shrink.toml`
-for the shrink. The reset simulation of the shared synthesized netlist and
-its fault case run with the base.
+revision from a clean checkout and judges it, and does the same for the
+shrink revision, an ECO on the base's scan database (section 11.6 of the
+specification), which starts once the base's scan stage is done and then
+runs beside the base. For each revision it runs the floorplan check on the
+routed layout (utilization, macros, halos, pin sides, none in the shrink
+strip, routing layers, scan chains, and for the shrink every signal pin
+against the base's, with its moved-pin fault case), the scan shift
+simulation of the routed netlist through all eight chains and its
+broken-chain fault case, the hand-off views, and then every check of the
+`signoff` command in both modes, with `signoff/waialeale.toml` for the
+base and `signoff/waialeale_shrink.toml` for the shrink. The reset
+simulation of the shared synthesized netlist and its fault case run with
+the base. `SIGNOFF_FLAGS` passes options to the command. A release
+compares its figures with `runs/signoff.csv`, which the command writes only
+in a run of its own, so a release first runs `signoff run CONFIG --record`
+for a revision whose figures moved, and then
+`make signoff SIGNOFF_FLAGS=--release`.
 
 `make views` builds the hand-off views of a routed revision under
 `build/REVISION/views` (GDS, LEF, Liberty at three corners, netlist, SPEF,
