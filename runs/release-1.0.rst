@@ -64,9 +64,9 @@ The views of that layout were committed with commit b05c353.
 Stages
 ------
 
-The stages of the clean make took the times below, in seconds. The base
-had the machine to itself up to its scan stage, and routing, the longest
-stage, shared it with the other revision's routing.
+The stages of the clean make took the times below, in seconds. A run of
+``.ci/run`` shared the machine with the placement stages, and each
+revision's routing, the longest stage, shared it with the other's.
 
 =================  =====  ======
 Stage              Base   Shrink
@@ -126,6 +126,17 @@ Command's time, eight jobs          1,285 s (DRC 1,183)   about 1,230 s (DRC 1,2
 
 The verdict lines of the three runs are kept beside this record.
 
+Once the records were committed, ``make signoff SIGNOFF_FLAGS=--release``,
+the whole target as one command, ran in the same checkout brought to
+commit 1e3da4e, whose flow and design are those of b05c353. It found every
+stage current, ran both revisions' checks and sign-offs side by side, and
+ended in 1,811 s with the same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
+
 Open after this run
 -------------------
 
@@ -136,7 +147,7 @@ Open after this run
   refusal, and the record run and the two release sign-offs followed in
   the same checkout with the build kept. A release now records first
   (``signoff run CONFIG --record``) and then runs
-  ``make signoff SIGNOFF_FLAGS=--release``, which has not been run in one
-  piece from an empty build folder.
+  ``make signoff SIGNOFF_FLAGS=--release``, which has run as one command
+  only with the build kept, not from an empty build folder.
 - The base's sign-off figures equal those of run ``closure-base``, as its
   layout is the same.

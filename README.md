@@ -36,7 +36,9 @@ side). They gave SIGNOFF PASS for `waialeale-base` and for
 `waialeale-shrink`, with every check of the command run under the release
 bars, DRC and LVS included.
 The base's layout is bit-identical to that of run `closure-base`, which
-signed it off before.
+signed it off before. With the records committed, `make signoff
+SIGNOFF_FLAGS=--release` as one command, in the same checkout at commit
+1e3da4e with the build kept, gave SIGNOFF PASS for both again in 1,811 s.
 
 Closed in this release:
 
@@ -186,9 +188,9 @@ make test
 
 `make test` runs its three parts side by side: the function checks on six
 jobs, the flow on eight threads and the reset simulations after synthesis.
-On a clean clone of commit b05c353 with an empty home folder, `.ci/run`
-passed and `make test` took 567 s, beside the routing of run
-`release-1.0` (680 s for commit a6f7652 on an otherwise idle machine).
+On a clean clone of commit 1e3da4e with an empty home folder, `.ci/run`
+passed and `make test` took 578 s on an otherwise idle machine (567 s for
+commit b05c353, beside the routing of run `release-1.0`).
 
 One `make signoff` from a clean checkout of commit b05c353 (run
 `release-1.0`) took 9,396 s up to its sign-off step: the base to its scan
