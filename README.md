@@ -20,25 +20,19 @@ shows the shrink revision of run `release-1.0`.
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit b05c353, signed off in run
-`release-1.0` (run record "Release 1.0"). From a clean checkout of that
-commit, one `make signoff` built both revisions in 9,396 s (2 h 37 min) on
-this machine's 15 cores, the base to its scan database first and then the
-two revisions side by side on eight threads each, with the project's own
-checks passing for each: the floorplan check of the routed layout, the
-scan shift of all eight chains, the reset simulation, and their fault
-cases. Given `--release --record`, its sign-off step stopped with SIGNOFF
-ERROR, since the command writes the record only in a run of its own. The
-build kept, a run with `--record` wrote the shrink's figures to
-`runs/signoff.csv`, and `make signoff-base` and `make signoff-shrink` with
-`SIGNOFF_FLAGS=--release` ran the checks and the sign-off command again in
-the same checkout (404 s for the record, then 1,662 s and 1,566 s side by
-side). They gave SIGNOFF PASS for `waialeale-base` and for
-`waialeale-shrink`, with every check of the command run under the release
-bars, DRC and LVS included.
-The base's layout is bit-identical to that of run `closure-base`, which
-signed it off before. With the records committed, `make signoff
-SIGNOFF_FLAGS=--release` as one command, in the same checkout at commit
-1e3da4e with the build kept, gave SIGNOFF PASS for both again in 1,811 s.
+`release-1.0` (run record "Release 1.0") with SIGNOFF PASS under the
+release bars for `waialeale-base` and `waialeale-shrink`, every check of
+the command run, DRC and LVS included. From a clean checkout, `make
+signoff` built both revisions in 9,396 s (2 h 37 min) on this machine's 15
+cores, with the project's own checks passing for each (routed floorplan,
+scan shift of all eight chains, reset simulation, and their fault cases).
+Its sign-off step, given `--release --record`, stopped with SIGNOFF ERROR,
+because the command writes the record only in a run of its own. With the
+build kept, a `--record` run wrote the shrink's figures (404 s), and the
+two release sign-offs ran side by side (1,662 s and 1,566 s, checks
+included). With the records committed, `make signoff SIGNOFF_FLAGS=--release`
+as one command, at commit 1e3da4e on the same build, passed both again in
+1,811 s. The base's layout is bit-identical to that of run `closure-base`.
 
 Closed in this release:
 
