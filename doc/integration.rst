@@ -426,9 +426,8 @@ The committed base views come from run ``closure-base``, which is signed
 off. Their LEF blocks every layer up to y = 1,762.11 um, the top of the
 supply straps, and leaves the 6.93 um below the north die edge open. The
 committed shrink views come from the layout of run ``release-1.0``, which
-is signed off. Their LEF blocks
-every layer up to y = 1,576.89 um and likewise leaves 6.93 um below the
-north die edge open.
+is signed off. Their LEF blocks every layer up to y = 1,576.89 um and
+likewise leaves 6.93 um below the north die edge open.
 
 11  Revisions
 =============

@@ -86,9 +86,10 @@ Fill and GDS       113    122
 From the empty checkout to the sign-off step the make took 9,396 s
 (2 h 37 min), the shrink's views last.
 
-Both revisions' databases from synthesis to the final one have the same
-checksums as those of the trial and of run ``closure-base``, so the base's
-layout is the one signed off in that run.
+The base's scan, tree, routing and ECO databases and its final DEF have
+the same checksums as those of run ``closure-base``, so its layout is the
+one signed off in that run. The shrink's global placement, ECO databases
+and final DEF have the same checksums as those of the trial.
 
 Sign-off
 --------
@@ -141,7 +142,8 @@ Open after this run
 -------------------
 
 - Margins are thin: setup +0.005 ns in the shrink and +0.023 ns in the
-  base. The shrink's register file takes 166 clock-delay cells.
+  base. The shrink takes 166 clock-delay cells on 165 registers, most of
+  them in the solver's register file.
 - The release took three commands rather than one: the make given
   ``--release --record`` built everything and stopped at the command's
   refusal, and the record run and the two release sign-offs followed in

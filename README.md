@@ -57,8 +57,8 @@ the verification weaknesses.
 
 The table compares the specification's targets with the figures of the
 release run. Each figure names the run and the commit that made it. The
-base layout of run `release-1.0` is bit-identical to that of run
-`closure-base`, from its scan database to its final database.
+base layout of run `release-1.0` is that of run `closure-base`: its scan,
+tree, routing and ECO databases and its final DEF have the same checksums.
 
 | Target | Required | Base | Shrink | Run, commit |
 |---|---|---|---|---|
@@ -98,9 +98,9 @@ Its solver register file (`u_chol.g_file[*].stored_mant`, written from
 `u_chol.wide_value`) is the tightest logic in the smaller outline, and the
 ECO delays the clocks of 165 registers, most of them in that file, with 166
 cells (101 in the first round, 65 in the second). In run `closure-shrink`
-the second round
-passed over 26 of them, whose scan inputs keep only 0.14 to 0.17 ns of
-hold from the previous flop of their chain, and setup missed by 0.039 ns.
+the second round passed over 26 of them, whose scan inputs keep only 0.14
+to 0.17 ns of hold from the previous flop of their chain, and setup missed
+by 0.039 ns.
 The second round now gives such a register one `sg13g2_buf_1` on its clock
 pin (about 0.085 ns at the slow corner and 0.04 ns at the fast one) where
 it misses by under 0.05 ns; run record "Release 1.0" shows the trial on
