@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 .PHONY: all synth floorplan gplace place eco route views update-views integration-figures signoff signoff-base signoff-shrink signoff-variant \
-        ci-flow check-floorplan check-floorplan-fault check-base-pins-fault check-shrink-strip-fault \
+        spares ci-flow check-floorplan check-floorplan-fault check-spares-fault check-base-pins-fault check-shrink-strip-fault \
         prove-adder prove-adder-fault prove-mutants prove-mutants-fault clock-slew clock-slew-fault check-scan size \
         picture early test test-function test-flow test-sims clean FORCE
 all: place
@@ -71,11 +71,12 @@ macros_INPUT    = $(BUILD)/floorplan.odb
 pins_INPUT      = $(BUILD)/macros.odb
 grid_INPUT      = $(BUILD)/pins.odb
 gplace_INPUT    = $(BUILD)/grid.odb flow/sram_edge.tcl
-place_INPUT     = $(BUILD)/gplace.odb flow/pockets.tcl
+spares_INPUT    = $(BUILD)/gplace.odb
+place_INPUT     = $(BUILD)/spares.odb flow/pockets.tcl
 scan_INPUT      = $(BUILD)/place.odb flow/pockets.tcl
 cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
-eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
+eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl scripts/clock_report.tcl
 eco2_INPUT      = $(BUILD)/eco.odb $(filter-out $(BUILD)/route.odb,$(eco_INPUT))
 fill_INPUT      = $(BUILD)/eco2.odb
 
@@ -128,7 +129,8 @@ $(BUILD)/macros.stamp: | $(BUILD)/floorplan.odb
 $(BUILD)/pins.stamp: | $(BUILD)/macros.odb
 $(BUILD)/grid.stamp: | $(BUILD)/pins.odb
 $(BUILD)/gplace.stamp: | $(BUILD)/grid.odb
-$(BUILD)/place.stamp: | $(BUILD)/gplace.odb
+$(BUILD)/spares.stamp: | $(BUILD)/gplace.odb
+$(BUILD)/place.stamp: | $(BUILD)/spares.odb
 $(BUILD)/scan.stamp: | $(BUILD)/place.odb
 $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
@@ -145,6 +147,7 @@ $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/fill.odb
 
 floorplan: $(BUILD)/grid.odb
 gplace: $(BUILD)/gplace.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
 
 # The routed ECO repairs the extracted layout in two rounds, and fill reads
@@ -201,8 +204,9 @@ ROUTED       = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
-             $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(DESIGN_NAME)_pins.csv
-KEPT_FILES = $(DESIGN_NAME).lef $(notdir $(VIEW_LIBS)) $(DESIGN_NAME)_pins.csv
+             $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(DESIGN_NAME)_pins.csv \
+             $(VIEWS)/$(DESIGN_NAME)_spares.csv
+KEPT_FILES = $(DESIGN_NAME).lef $(notdir $(VIEW_LIBS)) $(DESIGN_NAME)_pins.csv $(DESIGN_NAME)_spares.csv
 
 VIEW_SESSION = openroad -exit -no_init -no_splash -threads $(VIEW_THREADS)
 
@@ -256,6 +260,9 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 $(VIEWS)/$(DESIGN_NAME)_pins.csv: $(VIEWS)/routed.stamp scripts/pin_table.py
 	python3 scripts/pin_table.py $(BUILD)/final.def $@
 
+$(VIEWS)/$(DESIGN_NAME)_spares.csv: $(VIEWS)/routed.stamp scripts/spare_table.py
+	python3 scripts/spare_table.py $(BUILD)/final.def $@
+
 .PRECIOUS: $(VIEWS)/%
 
 views: $(VIEW_FILES)
@@ -301,7 +308,7 @@ signoff-base signoff-shrink: signoff-%:
 # Both revisions share the synthesized netlist, whose reset simulation runs
 # with the base.
 signoff-variant: route
-	python3 scripts/check_floorplan.py --stitched --routed $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/final.def
+	python3 scripts/check_floorplan.py --stitched --routed --spares $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/final.def
 	$(MAKE) --no-print-directory $(PIN_FAULTS_$(VARIANT)) scan-sim scan-sim-fault $(SIMS_$(VARIANT))
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(VARIANT)
@@ -331,9 +338,17 @@ clock-slew-fault: $(BUILD)/cts.odb
 CHECK_OPTIONS_shrink = --stitched --base $(BASE_BUILD)/scan.def
 PIN_FAULTS_shrink    = check-base-pins-fault check-shrink-strip-fault
 
-# The globally placed design, as CI builds it
-check-floorplan: $(BUILD)/gplace.odb
-	python3 scripts/check_floorplan.py $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/gplace.def
+# The globally placed design with its spare groups, as CI builds it
+check-floorplan: $(BUILD)/spares.odb
+	python3 scripts/check_floorplan.py --spares $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/spares.def
+
+# The check must fail on the count and on the reach for the design with the
+# group in the west column's lowest channel removed.
+check-spares-fault: $(BUILD)/spares.odb
+	python3 scripts/drop_spare_group.py $(BUILD)/spares.def $(BUILD)/fault_spares.def spare_c00_r02
+	! python3 scripts/check_floorplan.py --spares $(CHECK_OPTIONS_$(VARIANT)) $(BUILD)/fault_spares.def > $(BUILD)/fault_spares.txt
+	grep "^FAIL  spare groups  95 of 96" $(BUILD)/fault_spares.txt
+	grep "^FAIL  spare reach " $(BUILD)/fault_spares.txt
 
 # The check must fail, on that pin, for the placed design with one west pin
 # moved to the north edge.
@@ -373,11 +388,12 @@ picture: $(BUILD)/final.odb
 	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/$(VARIANT)_route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -gui flow/picture.tcl
 
-early: $(BUILD)/gplace.odb
-	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) --early $(BUILD)/gplace.odb
+early: $(BUILD)/spares.odb
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) --early $(BUILD)/spares.odb
 
-# CI's flow ends at global placement. The repairs belong to make place.
-ci-flow: gplace check-floorplan check-floorplan-fault
+# CI's flow ends with the spare groups placed. The repairs belong to make
+# place.
+ci-flow: gplace check-floorplan check-floorplan-fault check-spares-fault
 
 # ------------------------------------------------------------------- test --
 # The landing checks: the sign-off's function checks on the RTL, the flow

@@ -559,3 +559,43 @@ faults below, and the sign-off of run ``closure-shrink`` (run record
        clock pin where it misses by under 0.05 ns (about 0.085 ns later at
        the slow corner, 0.04 ns at the fast one).
      - sign-off ``slack`` of the shrink (run ``release-1.0``)
+
+9  Faults found by the spare-cell trial
+=======================================
+
+The spare groups of section 11.7 of the specification were placed on the
+base's globally placed database of run ``release-1.0`` and carried through
+placement, scan, the tree and the shrink's stages up to its own spare
+stage before the release 1.1 build. The trial showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan ties the spare flops' clock pins and leaves them
+       touchable. OpenSTA counts the 384 flops as unclocked registers
+       (check_setup), and the flow's own constraint check stopped the
+       placement stage (FLW-0003). The sign-off's ``constrained`` check
+       passed the same database in an early run.
+     - minor
+     - The flow's constraint check accepts unclocked register pins only
+       when every one listed is a spare flop's clock pin.
+     - placement stage log (FLW-0005)
+   * - The supply connection skips untouchable cells (ODB-0383), so
+       spares marked untouchable before it were left off VDD and VSS.
+     - major
+     - The spare stage connects the supplies first and marks the gates
+       and ties untouchable after.
+     - sign-off ``grid`` and ``lvs``
+   * - The shrink's outline stage removes every buffer of the base's
+       placement, and the spares' two buffers per group would have gone
+       with them, together with the tie cells' untouchable marks that
+       block its tie repair.
+     - major
+     - The outline stage keeps the spares and clears their marks, and the
+       spare stage of the shrink places, ties and marks them again.
+     - floorplan check of the shrink (``spare cells``)

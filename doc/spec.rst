@@ -937,6 +937,9 @@ bypasses both reset synchronizers, which lets the internal resets follow the
 reset ports directly, and ``scan_en`` opens all clock gates. The reset ports
 are held high while the chains shift.
 
+The spare flops of section 11.7 are plain flops with their inputs tied, and
+they are on no chain.
+
 11  Floorplan and clocking
 ==========================
 
@@ -1288,6 +1291,90 @@ shrink's placement sees the chain links only as wires on the flops' outputs.
 The shrink's sign-off configuration holds its logic and its signal pins to
 the base's scan database, and its floorplan check compares every signal pin
 with the base's.
+
+11.7  Spare cells
+-----------------
+
+Both revisions carry 96 groups of spare cells, so that a change of function
+found after the base layers are made can be wired up with metal only. The
+groups stand on a grid of 12 columns by 8 rows over the core, one group to
+a grid cell, and hold the kit's ordinary cells at their smallest drive. A
+group contains the cells below.
+
+=================  =====  ===============================================
+Cell               Count  Use in a change
+=================  =====  ===============================================
+``sg13g2_dfrbp_1``  4     Register bits, with reset
+``sg13g2_mux2_1``   4     Load enables, or the select of a clip
+``sg13g2_nand2_1``  3     Write decode, read-back gating
+``sg13g2_nor2_1``   3     Write decode
+``sg13g2_inv_1``    3     Polarity
+``sg13g2_xnor2_1``  2     Equality compare
+``sg13g2_a21oi_1``  2     Magnitude compare, read-back merge
+``sg13g2_o21ai_1``  2     Magnitude compare, read-back merge
+``sg13g2_buf_1``    2     Repeaters on a long fix net
+``sg13g2_tielo``    8     Ties of the group's 57 inputs, eight to a cell
+=================  =====  ===============================================
+
+A group is sized for a new register field of four bits: four flops with
+their load multiplexers, the decode of the field's address from the
+register file's existing select terms in two or three NAND2 and NOR2
+gates, and the read-back merged into the existing read multiplexer through
+the AOI and OAI cells. A compare and clip on one 8-bit LLR against a limit
+held in such a field takes the eight multiplexers and the compare cells of
+two neighbouring groups. The 25 cells and 8 ties of a group cover
+481 um2, so the 96 groups hold 2,400 spare cells and 768 ties, 2.2% of the
+140,881 cells of the synthesized netlist, in 46,157 um2. That adds 0.94
+points to the base revision's utilization and 1.05 points to the
+shrink's, which keeps both within a point of 50% and 56%.
+
+The pitch follows from the reach of a fix net at 120 MHz. A net of an
+added cell runs from the logic that it changes to a group and back. At the
+slow corner a cell of the smallest drive adds about 4.3 ps for each fF of
+load, and a Metal2 or Metal3 wire holds about 0.20 fF/um with the 1.12
+scaling of the slow corner, so the driver adds 0.87 ps/um. The slower edge
+at the far end costs the next cell about 0.3 ps/um more. A fix therefore
+spends about 1.2 ps for each micrometre between the logic and its group on
+each leg, 2.4 ps/um of reach in all. The worst setup slack that such
+changes meet in the routed base of release 1.0, at sign-off parasitics and
+the slow corner, is 1.18 ns at the output packer's registers and 1.93 ns at
+the register file's. A compare and select of three gate levels and a
+multiplexer takes about 0.6 ns there, which leaves 0.58 ns for wire at the
+packer, or a reach of 240 um. Every free site must lie within 240 um of a
+group, counted along the routing directions to the group's outline.
+
+With one group at the centre of each grid cell, the farthest site lies
+about half the sum of the pitches from the group's outline, less half its
+size. The grid's pitches are 233.4 by 219.2 um in the base and 233.4 by
+196.1 um in the shrink. Half their sum is 226 um and 215 um, which stays
+within the reach.
+
+The spare stage runs after global placement. For each grid cell it places
+the group's footprint, three rows of 54.24 um, at the free place nearest
+to the cell's centre, outside every SRAM with its 10 um halo and every
+hard placement blockage. Where a centre falls on an SRAM column, the group
+goes to the nearest channel or pocket beside the SRAMs. Every input of a
+spare is tied low to the group's own tie cells, and the outputs are left
+open. The gates and the ties are marked untouchable for the repairs that
+follow. The flops are not, since the clock tree builder stops on an
+untouchable flop. Their clock, data and reset pins are tied low, so they
+hold their reset, no clock tree reaches them, and the timer counts them as
+unclocked registers. They are not scan flops and are on no scan chain.
+The stage then legalizes the placement.
+
+The shrink starts from the base's scan database, whose netlist holds the
+spares, and the same stage places them again on the shrink's grid and
+ties them again. Spares are named by grid cell and kind, such as
+``spare_c03_r05_nand2_1`` for the second NAND2 of column 3, row 5, and
+their ties ``spare_c03_r05_tie_0`` on nets ``spare_c03_r05_low_0``.
+
+The floorplan check counts the spares of each kind against the plan,
+holds every group to its contents, checks that every input of a spare
+flop is on a tie cell, and holds every row site outside the SRAMs and hard
+blockages within the reach of a group. It runs on the placed design in CI
+and on the routed layout of both revisions before sign-off. Its own test
+removes the group of the west column's lowest channel, and the check must
+then fail on the count and on the reach.
 
 12  Power grid
 ==============

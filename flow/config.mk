@@ -75,6 +75,15 @@ export SOUTH_BAND = 280.0
 export CHANNEL    = 80.0
 export MACRO_HALO = 10.0
 
+# ----------------------------------------------------------------- spares --
+# Groups of small ordinary cells for metal-only changes, one a grid cell,
+# and the distance within which every site must have a group
+export SPARE_COLUMNS = 12
+export SPARE_ROWS    = 8
+export SPARE_GROUP   = sg13g2_dfrbp_1:4 sg13g2_mux2_1:4 sg13g2_nand2_1:3 sg13g2_nor2_1:3 \
+                       sg13g2_inv_1:3 sg13g2_xnor2_1:2 sg13g2_a21oi_1:2 sg13g2_o21ai_1:2 sg13g2_buf_1:2
+export SPARE_REACH   = 240
+
 # ---------------------------------------------------------------- routing --
 # Signals may use Metal1 to Metal5. Metal1 carries the cells' pins and rails,
 # so wires start at Metal2, and TopMetal1 and TopMetal2 carry the supplies.

@@ -17,6 +17,10 @@ source $::env(FLOW_DIR)/pockets.tcl
 source $::env(FLOW_DIR)/routed.tcl
 pockets::setup
 
+# Sourced only with the database open, because on its own the script runs
+# its slew report.
+source [file dirname $::env(FLOW_DIR)]/scripts/clock_report.tcl
+
 # ------------------------------------------------------------- procedures --
 proc summary {file} {
   utl::teeFileBegin $::env(STAGE_DIR)/reports/$file
@@ -94,10 +98,10 @@ proc buffer_slow_drivers {master} {
   return $count
 }
 
-# Worst setup slack of the paths that an instance starts, or INF
-proc launched_slack {inst} {
+# Worst setup slack of the paths that the instances start, or INF
+proc launched_slack {insts} {
   set worst "INF"
-  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+  foreach output [get_pins -of_objects $insts -filter "direction == output"] {
     set value [get_property $output slack_max]
     if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
       set worst $value
@@ -189,37 +193,14 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""}} {
 # limit, so early registers elsewhere are only reported. Returns the count
 # of cells.
 proc balance_port_clocks {master ports} {
-  # Clock pins of the registers that the ports reach or are reached from,
-  # clock gates aside
-  set found {}
-  foreach port [get_ports $ports] {
-    if {[get_property $port direction] eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay max -group_path_count 2000 -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $port -path_delay max -group_path_count 2000 -endpoint_path_count 200 \
-                  -unique_paths_to_endpoint]
-    }
-    foreach end $ends {
-      foreach pin [list [$end pin] [lindex [[$end path] pins] end]] {
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set inst [$pin instance]
-        if {[llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
-          continue
-        }
-        foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock==1"] {
-          dict set found [get_full_name $clock_pin] 1
-        }
-      }
-    }
-  }
-
+  # Port registers, up to 200 on each output's paths, clock gates aside
   set arrivals {}
-  foreach name [dict keys $found] {
-    set pin [get_pins $name]
+  foreach pin [port_register_pins $ports 2000 200] {
+    if {[llength [get_pins -quiet [get_full_name [$pin instance]]/GCLK]]} {
+      continue
+    }
     set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-    dict set arrivals $clock $name [get_property $pin arrival_max_rise]
+    dict set arrivals $clock [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
 
   # Early registers, with the delay cells that each needs
@@ -257,13 +238,7 @@ proc balance_port_clocks {master ports} {
       continue
     }
     set stages [tcl::mathfunc::min {*}[lmap name $below {dict get $early $name}]]
-    set launched "INF"
-    foreach name $below {
-      set value [launched_slack [get_cells $name]]
-      if {$value ne "INF" && ($launched eq "INF" || $value < $launched)} {
-        set launched $value
-      }
-    }
+    set launched [launched_slack [get_cells $below]]
     if {$launched ne "INF" && $launched < 0.1 + 0.25 * $stages} {
       utl::warn FLW 113 "$gate: launched slack $launched ns, not delayed"
       continue
@@ -354,7 +329,7 @@ if {$eco_source eq "route"} {
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
   append log [utl::teeStringEnd]
   skew_late_endpoints sg13g2_dlygate4sd1_1
-  balance_port_clocks sg13g2_dlygate4sd1_1 {smp_* llr_* ts_strobe ring_in* ring_out* scan_in* scan_out*}
+  balance_port_clocks sg13g2_dlygate4sd1_1 $::clock_report_ports
   utl::teeStringBegin
   repair_timing -hold -hold_margin 0.05
   append log [utl::teeStringEnd]

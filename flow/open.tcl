@@ -68,6 +68,16 @@ proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
   set log [string trim [utl::teeStringEnd]]
+
+  # OpenSTA counts a register whose clock pin is tied as unclocked. Only the
+  # spare flops may be so, and only when all of them are listed.
+  set spares [regexp -all -line {^\s*spare_c\d+_r\d+_dfrbp_\d+/CLK\s*$} $log]
+  if {$spares && [regexp "There are $spares unclocked register/latch pins\\." $log]} {
+    regsub -all -line {^\s*spare_c\d+_r\d+_dfrbp_\d+/CLK\s*$} $log {} log
+    regsub {Warning: There are \d+ unclocked register/latch pins\.} $log {} log
+    set log [string trim $log]
+    utl::info FLW 5 "$spares spare flop clock pins tied"
+  }
   if {$log ne ""} {
     utl::error FLW 3 "check_setup is not clean"
   }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
-open_stage $::env(STAGE_DIR)/gplace.odb
+open_stage $::env(STAGE_DIR)/spares.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 model_sram_lead

@@ -186,6 +186,13 @@ proc pockets::crossing {kind} {
     if {($kind eq "clock") != [is_clock $net]} {
       continue
     }
+
+    # A tie net carries no timing. The spare groups' ties reach the clock
+    # pins of their flops, and their gates are untouchable.
+    set source [$net getFirstOutput]
+    if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
     lassign [of_net $net] driver loads
     set touched [lsort -unique [concat [list $driver] [dict keys $loads]]]
     set touched [lsearch -all -inline -not -exact $touched ""]

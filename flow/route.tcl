@@ -126,13 +126,7 @@ check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_global.txt
 # -------------------------------------------------------- detailed route --
 file delete -force $::env(STAGE_DIR)/reports/route_drc.rpt
 detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $iterations -verbose 1
-
-set violations 0
-if {[file exists $::env(STAGE_DIR)/reports/route_drc.rpt]} {
-  set stream [open $::env(STAGE_DIR)/reports/route_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
-}
+set violations [route_violations $::env(STAGE_DIR)/reports/route_drc.rpt]
 if {$violations} {
   utl::warn FLW 62 "detailed route left $violations violations, see reports/route_drc.rpt"
 }
@@ -154,8 +148,8 @@ proc summary {file} {
 repair_wire_antennas detailed
 write_db $::env(STAGE_DIR)/route_detailed.odb
 
-# A second round of antenna repair on the wires, with reports named eco.
-repair_wire_antennas eco
+# A second round of antenna repair on the wires, with reports of its own
+repair_wire_antennas detailed2
 if {$violations} {
   utl::warn FLW 93 "routing left $violations violations, see the reports"
 }
@@ -163,4 +157,4 @@ if {$violations} {
 write_db $::env(STAGE_DIR)/route.odb
 
 read_extracted $::env(STAGE_DIR)/route.odb route
-summary eco_after.txt
+summary route_extracted.txt

@@ -94,11 +94,15 @@ foreach blockage [$block getBlockages] {
 # --------------------------------------------------------------- buffers --
 # The placement buffers of the base (port, SRAM pin, pocket mouth and repair
 # buffers) served its own placement, and the stages below insert their own.
-# Only the chains' port buffers stay, since no stage below makes them.
+# Only the chains' port buffers and the spare cells stay. The spare stage
+# places the spares on the shrink's grid, ties them again and marks them
+# untouchable again.
 set buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match scan_*_buffer_* $name]} {
+  if {[string match spare_* $name]} {
+    $inst setDoNotTouch false
+  } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match scan_*_buffer_* $name]} {
     lappend buffers $name
   }
 }

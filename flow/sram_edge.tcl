@@ -123,7 +123,6 @@ proc sram_edge::pins_of {inst} {
 # close.
 proc sram_edge::place {buffer_master} {
   set block  [ord::get_db_block]
-  set db     [ord::get_db]
   set site   [[lindex [$block getRows] 0] getSite]
   set pitch  [$site getWidth]
   set origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]

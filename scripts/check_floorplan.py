@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import numpy
+
 SRAM_WEST = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_EAST = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 SRAMS = (SRAM_WEST,) + SRAM_EAST
@@ -19,6 +21,7 @@ CHAINS = 8
 RING_CHAIN = 7
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_slgcp_")
 FIRST_STAGE = re.compile(r"\.stage1\$")
+SPARE_GROUP = re.compile(r"^(spare_c\d+_r\d+)_")
 
 # ------------------------------------------------------------------ input --
 
@@ -91,8 +94,16 @@ def read_def(path):
                       "y": float(place.group(3)) / units if place else None}
 
     blockages = []
+    hard_blockages = []
     for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", parts.get("BLOCKAGES", "")):
         blockages.append([float(v) / units for v in match.groups()[1:]])
+        if "PARTIAL" not in match.group(1) and "SOFT" not in match.group(1):
+            hard_blockages.append(blockages[-1])
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0 ;", text, re.M):
+        x, y, count, step = match.groups()
+        rows.append((float(x) / units, float(y) / units, int(count), float(step) / units))
 
     supply_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", parts.get("SPECIALNETS", "")))
 
@@ -104,6 +115,7 @@ def read_def(path):
         signal_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
 
     return {"die": die, "components": components, "pins": pins, "blockages": blockages,
+            "hard_blockages": hard_blockages, "rows": rows,
             "supply_layers": supply_layers, "signal_layers": signal_layers, "nets": nets}
 
 
@@ -305,7 +317,8 @@ def trace_back(design, masters, net):
 
 def check_scan(report, design, masters, stitched):
     flops = {n for n, c in design["components"].items() if c["master"].startswith("sg13g2_sdf")}
-    plain = {n for n, c in design["components"].items() if c["master"].startswith("sg13g2_df")}
+    plain = {n for n, c in design["components"].items()
+             if c["master"].startswith("sg13g2_df") and not SPARE_GROUP.match(n)}
     report.check(not plain and flops, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops")
 
     design["pin_nets"] = {}
@@ -360,6 +373,72 @@ def check_scan(report, design, masters, stitched):
                  f"{min(core_lengths)} to {max(core_lengths)} flops")
 
 
+def check_spares(report, design, masters, plan):
+    columns, rows, content, reach = plan
+    groups = {}
+    for name, component in design["components"].items():
+        match = SPARE_GROUP.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+
+    expected = columns * rows
+    report.check(len(groups) == expected, "spare groups", f"{len(groups)} of {expected} ({columns} x {rows})")
+    for master, count in content.items():
+        found = sum(1 for name, c in design["components"].items() if SPARE_GROUP.match(name) and c["master"] == master)
+        report.check(found == expected * count, f"spare cells {master}", f"{found} of {expected * count}")
+    short = [g for g, names in groups.items()
+             if any(sum(1 for n in names if design["components"][n]["master"] == m) != c for m, c in content.items())]
+    report.check(not short, "spare group contents", f"{len(short)} groups differ from the plan{': ' + ', '.join(sorted(short)[:5]) if short else ''}")
+
+    # Spare flops keep every input on a tie cell, so that no tree or chain reaches them.
+    loose = []
+    for name, component in design["components"].items():
+        if SPARE_GROUP.match(name) and component["master"].startswith("sg13g2_df"):
+            for pin in ("CLK", "D", "RESET_B"):
+                source = driver(design, masters, net_of(design, name, pin))
+                if not source or not design["components"].get(source[0], {}).get("master", "").startswith("sg13g2_tie"):
+                    loose.append(f"{name}/{pin}")
+    report.check(not loose, "spare flops tied", f"{len(loose)} pins not on a tie cell{': ' + ', '.join(loose[:5]) if loose else ''}")
+
+    boxes = []
+    for names in groups.values():
+        cells = [box(design["components"][n], masters) for n in names if design["components"][n]["x"] is not None]
+        if cells:
+            boxes.append((min(b[0] for b in cells), min(b[1] for b in cells),
+                          max(b[2] for b in cells), max(b[3] for b in cells)))
+    if not boxes:
+        report.check(False, "spare reach", "no placed spare group")
+        return
+    boxes = numpy.array(boxes)
+    blocked = [box(c, masters) for c in design["components"].values() if c["master"] in SRAMS]
+    blocked += [tuple(b) for b in design["hard_blockages"]]
+
+    # Distance from every free site's centre to the nearest group, along the
+    # routing directions
+    farthest = (0.0, None)
+    sites = 0
+    for x0, y0, count, step in design["rows"]:
+        xs = x0 + step * (numpy.arange(count) + 0.5)
+        y = y0 + 1.89
+        free = numpy.ones(count, dtype=bool)
+        for bx0, by0, bx1, by1 in blocked:
+            if by0 <= y <= by1:
+                free &= ~((xs >= bx0) & (xs <= bx1))
+        xs = xs[free]
+        if not len(xs):
+            continue
+        sites += len(xs)
+        dx = numpy.maximum(numpy.maximum(boxes[:, 0][None, :] - xs[:, None], xs[:, None] - boxes[:, 2][None, :]), 0)
+        dy = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0)
+        distance = (dx + dy[None, :]).min(axis=1)
+        worst = int(distance.argmax())
+        if distance[worst] > farthest[0]:
+            farthest = (float(distance[worst]), (float(xs[worst]), y))
+    report.check(sites > 0 and farthest[0] <= reach, "spare reach",
+                 f"{sites} free sites, farthest {farthest[0]:.1f} um from a group"
+                 f"{' at (%.1f, %.1f)' % farthest[1] if farthest[1] else ''}, plan {reach:.0f} um")
+
+
 # ------------------------------------------------------------------- main --
 
 
@@ -369,6 +448,7 @@ def main():
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
     parser.add_argument("--routed", action="store_true", help="the design is routed and filled")
     parser.add_argument("--base", metavar="DEF", help="the base revision, whose signal pins this one keeps")
+    parser.add_argument("--spares", action="store_true", help="the spare groups must be placed to plan")
     options = parser.parse_args()
 
     variant = setting("FLOOR_VARIANT")
@@ -395,6 +475,13 @@ def main():
         check_base_pins(report, design, read_def(options.base))
     check_layers(report, design, settings)
     check_scan(report, design, masters, options.stitched)
+    if options.spares:
+        content = {}
+        for entry in setting("SPARE_GROUP").split():
+            master, count = entry.split(":")
+            content[master] = int(count)
+        plan = (int(setting("SPARE_COLUMNS")), int(setting("SPARE_ROWS")), content, float(setting("SPARE_REACH")))
+        check_spares(report, design, masters, plan)
 
     print(f"check_floorplan: {report.faults} faults in {options.def_file}")
     sys.exit(1 if report.faults else 0)

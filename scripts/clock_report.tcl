@@ -32,14 +32,16 @@ proc clock_arrival {pin} {
 }
 
 # Clock pins of the registers that the named ports reach or are reached
-# from.
-proc port_register_pins {patterns} {
+# from. An output port's registers come from its worst paths, as many as
+# output_paths.
+proc port_register_pins {patterns {group_count 1000} {output_paths 1}} {
   set pins {}
   foreach port [get_ports $patterns] {
     if {[get_property $port direction] eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set ends [find_timing_paths -from $port -path_delay max -group_path_count $group_count -endpoint_path_count 1]
     } else {
-      set ends [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count $group_count \
+                  -endpoint_path_count $output_paths -unique_paths_to_endpoint]
     }
     foreach end $ends {
       foreach pin [list [$end pin] [lindex [[$end path] pins] end]] {

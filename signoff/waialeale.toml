@@ -127,3 +127,7 @@ built     = "build/$variant/views/waialeale_*.lib"
 [[rebuilt]]
 committed = "views/$variant/waialeale_pins.csv"
 built     = "build/$variant/views/waialeale_pins.csv"
+
+[[rebuilt]]
+committed = "views/$variant/waialeale_spares.csv"
+built     = "build/$variant/views/waialeale_spares.csv"

@@ -140,3 +140,7 @@ built     = "build/shrink/views/waialeale_*.lib"
 [[rebuilt]]
 committed = "views/shrink/waialeale_pins.csv"
 built     = "build/shrink/views/waialeale_pins.csv"
+
+[[rebuilt]]
+committed = "views/shrink/waialeale_spares.csv"
+built     = "build/shrink/views/waialeale_spares.csv"
