@@ -1734,7 +1734,10 @@ between the channel and the filter coefficients.
 
 The sign-off's mutant check left three mutants that no run of the
 testbench catches. Each is proven to change no output with SymbiYosys in
-prove mode, by k-induction on smtbmc with Yices. A miter holds the original
+prove mode, by k-induction on smtbmc with z3. Yices is not used, because
+the installed version can pass a false property on wide sums, and the MAC
+array's proof holds 36- and 40-bit sums and the solver's a 43-bit trace
+sum. A miter holds the original
 module and a second copy, which start from the same state and get the same
 inputs. The core reset is asserted from the start until the first clock
 edge, and it may be asserted again in any later cycle and for any length.
@@ -1742,7 +1745,9 @@ Every output and every register of the two copies is asserted equal, except
 the registers that the mutation can change. For these the miter asserts the
 only conditions in which they may differ, and those assertions are proven
 with the rest. ``make prove-mutants`` runs the proofs and fails on a proof
-that fails or ends undecided. ``make prove-mutants-fault`` raises the
+that fails or ends undecided. Each proof has a time limit of at least three
+times its run on an idle machine, and a proof that reaches its limit, or
+that z3 leaves unknown, is reported as UNPROVEN and fails the target. ``make prove-mutants-fault`` raises the
 packer's read limit from 7 to 8 bytes, which is not equivalent, and its proof
 must end in a counterexample.
 
@@ -1767,22 +1772,23 @@ Place                      Change                                            Pro
 The proofs gave the figures below. The depth is counted in formal steps,
 two to a clock cycle.
 
-====================  ============  ==========  ====================  ================
-Proof                 Depth, steps  Time, s     Registers held equal  Result
-====================  ============  ==========  ====================  ================
-``soft_out``          20            17.3        29 of 29              PASS
-``chol_solver``       8             399.0       252 of 259            PASS
-``pass_seq``          8             2.4         48 of 49              PASS
-``mac_array``         8             320.1       201 of 201            PASS
-``trellis``           2             220.9       121 of 121            PASS
-Packer fault          20            19.9        29 of 29              FAIL, step 19
-====================  ============  ==========  ====================  ================
+====================  ============  ==========  ========  ====================  ================
+Proof                 Depth, steps  Time, s     Limit, s  Registers held equal  Result
+====================  ============  ==========  ========  ====================  ================
+``soft_out``          20            6.4         300       29 of 29              PASS
+``chol_solver``       8             532.7       1,800     252 of 259            PASS
+``pass_seq``          8             1.6         120       48 of 49              PASS
+``mac_array``         8             56.7        600       201 of 201            PASS
+``trellis``           2             589.9       1,800     121 of 121            PASS
+Packer fault          20            6.2         300       29 of 29              FAIL, step 19
+====================  ============  ==========  ========  ====================  ================
 
 The registers that a proof lets differ are stream A's flag, its operand
 addresses and address step, the two issue address registers and the tap
 register in the solver, and ``proc_tsc`` in the sequencer. Register arrays
-count one register per word. All proofs
-together take 960 s on two threads. The packer fault fails in the base case
+count one register per word. The times are those of z3 on an idle
+machine. All proofs together took 1,263 s in ``make prove-mutants`` on
+three threads beside a flow run. On Yices the same proofs took 875 s. The packer fault fails in the base case
 at step 19, where the copies' LLR SRAM 1 enables differ.
 
 14.2  Stand-ins and environment

@@ -22,7 +22,7 @@ def main():
     if not count:
         sys.exit(f"drop_spare_group: no cell of {options.group} in {options.source}")
     Path(options.target).write_text(text)
-    print(f"drop_spare_group: {count} cells of {options.group} removed")
+    print(f"drop_spare_group: {count} cells and nets of {options.group} removed")
 
 
 if __name__ == "__main__":

@@ -37,12 +37,17 @@ ENABLES = {
 # ---------------------------------------------------------------- proofs --
 # Each proof names the module under its miter, the RTL and the stand-ins
 # that it reads, the k-induction depth in formal steps (two per clock
-# cycle), the edits that make the second copy from the RTL (every edit must
-# match exactly once), and the registers that may differ between the two
-# copies. Every other register is asserted equal. The second copy is the
-# mutant, or for a unit that reads the training code an unchanged copy fed
-# with another code. The fault edits make a mutant that is not equivalent,
-# whose proof must fail.
+# cycle), its engine and time limit in seconds, the edits that make the
+# second copy from the RTL (every edit must match exactly once), and the
+# registers that may differ between the two copies. Every other register is
+# asserted equal. The second copy is the mutant, or for a unit that reads
+# the training code an unchanged copy fed with another code. The fault edits
+# make a mutant that is not equivalent, whose proof must fail.
+#
+# Every proof runs on z3. The installed Yices can pass a false property on
+# wide sums, and the array's proof holds 36- and 40-bit sums and the
+# solver's a 43-bit trace sum. Each limit is at least three times the z3
+# run on an idle machine, and a proof that reaches it fails.
 PROOFS = {
     "soft_out": {
         "top": "soft_out",
@@ -50,6 +55,8 @@ PROOFS = {
                 "rtl/soft_out.sv"],
         "models": [CLOCK_GATE, SRAM_MODELS[1]],
         "depth": 20,
+        "engine": "smtbmc z3",
+        "timeout": 300,
         "mutant": {
             "rtl/soft_out.sv": [
                 ("module soft_out", "module soft_out_mutant"),
@@ -73,6 +80,8 @@ PROOFS = {
                 "rtl/chol_solver.sv"],
         "models": [CLOCK_GATE] + UNIT_MODELS[:2],
         "depth": 8,
+        "engine": "smtbmc z3",
+        "timeout": 1800,
         "unchecked": ["chol_solver"],
         "mutant": {
             "rtl/chol_stream.sv": [
@@ -103,6 +112,8 @@ PROOFS = {
         "rtl": ["rtl/waialeale_pkg.sv", "rtl/sync_2ff.sv", "rtl/clock_gate.sv", "rtl/pass_seq.sv"],
         "models": [CLOCK_GATE],
         "depth": 8,
+        "engine": "smtbmc z3",
+        "timeout": 120,
         "mutant": {
             "rtl/pass_seq.sv": [
                 ("module pass_seq", "module pass_seq_mutant"),
@@ -124,6 +135,8 @@ PROOFS = {
                 "rtl/mac_array.sv"],
         "models": [CLOCK_GATE, UNIT_MODELS[2]],
         "depth": 8,
+        "engine": "smtbmc z3",
+        "timeout": 600,
         "unchecked": ["mac_array"],
         "mutant": {"rtl/mac_array.sv": [("module mac_array", "module mac_array_copy")]},
         "free": [],
@@ -135,6 +148,8 @@ PROOFS = {
                 "rtl/trellis_llr.sv", "rtl/trellis.sv"],
         "models": [CLOCK_GATE, SRAM_MODELS[0], UNIT_MODELS[3]],
         "depth": 2,
+        "engine": "smtbmc z3",
+        "timeout": 1800,
         "mutant": {"rtl/trellis.sv": [("module trellis\n", "module trellis_copy\n")]},
         "free": [],
     },
@@ -264,8 +279,9 @@ def write_sby(name, mutants):
     tasks = ["mutant"] + (["fault"] if "fault" in proof else [])
 
     lines = ["[tasks]"] + tasks + [""]
-    lines += ["[options]", "mode prove", f"depth {proof['depth']}", "multiclock on", ""]
-    lines += ["[engines]", "smtbmc yices", ""]
+    lines += ["[options]", "mode prove", f"depth {proof['depth']}", "multiclock on",
+              f"timeout {proof['timeout']}", ""]
+    lines += ["[engines]", proof["engine"], ""]
     lines += ["[script]",
               f"read_slang --blackboxed-module formal_clock --top {name}_miter " + " ".join(reads)]
     if unchecked:
@@ -286,14 +302,34 @@ def write_sby(name, mutants):
 
 def run(name, kind):
     task_dir = WORK / f"{name}_{kind}"
+    log = WORK / f"{name}_{kind}.log"
     start = time.time()
-    result = subprocess.run(["sby", "-f", "-d", str(task_dir), str(WORK / f"{name}.sby"), kind],
-                            cwd=WORK, capture_output=True, text=True)
+
+    # SBY stops the engines at its own limit and reports TIMEOUT. The outer
+    # limit only catches an SBY that hangs. It gets SIGTERM first, because
+    # each engine runs in a process group of its own that only SBY ends.
+    process = subprocess.Popen(["sby", "-f", "-d", str(task_dir), str(WORK / f"{name}.sby"), kind],
+                               cwd=WORK, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    stopped = False
+    try:
+        output, _ = process.communicate(timeout=PROOFS[name]["timeout"] + 120)
+    except subprocess.TimeoutExpired:
+        stopped = True
+        process.terminate()
+        try:
+            output, _ = process.communicate(timeout=60)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            output, _ = process.communicate()
+        output += "\nprove.py: SBY stopped after its time limit\n"
     seconds = time.time() - start
-    (WORK / f"{name}_{kind}.log").write_text(result.stdout + result.stderr)
+    log.write_text(output)
+
     status_file = task_dir / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
-    return status, seconds
+    if stopped:
+        status = "TIMEOUT"
+    return status, seconds, output
 
 
 def main():
@@ -306,21 +342,39 @@ def main():
     kind = "fault" if args.fault else "mutant"
     expected = "FAIL" if args.fault else "PASS"
     names = [name for name in args.names if kind in PROOFS[name]]
-    misses = 0
+    misses = []
+    undecided = []
     for name in names:
+        proof = PROOFS[name]
         registers_all, registers_kept, units = write_state(name)
         mutants = write_mutant(name, "mutant")
-        if "fault" in PROOFS[name]:
+        if "fault" in proof:
             write_mutant(name, "fault")
         write_sby(name, mutants)
-        status, seconds = run(name, kind)
+        status, seconds, output = run(name, kind)
+
+        # Only a base case that fails gives a counterexample. A failed
+        # induction step alone ends as UNKNOWN, which proves nothing.
+        if status == "PASS":
+            result = "proven"
+        elif status == "FAIL":
+            steps = re.findall(r"summary: +failed assertion .* step (\d+)", output)
+            result = f"counterexample, step {min(map(int, steps))}" if steps else "counterexample"
+        else:
+            result = f"UNPROVEN ({status})"
+            undecided.append(f"{name} ({status.lower()} after {seconds:.0f} s, limit {proof['timeout']} s)")
         verdict = "ok" if status == expected else "MISS"
-        misses += status != expected
-        print(f"{verdict:4}  {name:12} {kind:6} {status:7}  depth {PROOFS[name]['depth']:>2} steps  "
-              f"{seconds:7.1f} s  {registers_kept} of {registers_all} registers and {units} stand-ins "
-              f"asserted equal", flush=True)
+        if status != expected:
+            misses.append(name)
+        print(f"{verdict:4}  {name:12} {kind:6} {proof['engine']:11} {result:23} "
+              f"depth {proof['depth']:>2} steps  {seconds:7.1f} s  "
+              f"{registers_kept} of {registers_all} registers and {units} stand-ins asserted equal",
+              flush=True)
+
+    for entry in undecided:
+        print(f"UNPROVEN {entry}")
     if misses:
-        print(f"{misses} proof(s) did not end as {expected}")
+        print(f"{len(misses)} proof(s) did not end as {expected}: {' '.join(misses)}")
         sys.exit(1)
 
 
