@@ -398,8 +398,8 @@ clock pins as clock tree paths (``clk`` 0.861 to 3.320 ns in the base and
 =========
 
 ``make views`` builds the hand-off views of a revision from its routed and
-filled database. ``make update-views`` copies the LEF, the timing models and
-the pin table into ``views/REVISION``, and the sign-off command checks that
+filled database. ``make update-views`` copies the LEF, the timing models,
+the pin table and the spare table into ``views/REVISION``, and the sign-off command checks that
 these equal what ``make views`` builds (Liberty figures within 1%). The
 other views are built under ``build/REVISION/views`` and are not kept in the
 repository. The views are listed below.
@@ -416,6 +416,8 @@ Netlist        ``waialeale.v``                Final Verilog netlist with scan, w
 SPEF           ``waialeale_CORNER.spef``      Extracted parasitics of each corner
 SDC            ``func.sdc``, ``shift.sdc``    Constraints of the functional and shift modes
 Pin table      ``waialeale_pins.csv``         Pin, layer, side and centre of every signal pin
+Spare table    ``waialeale_spares.csv``       Group, name, cell, origin and orientation of every
+                                              spare cell and spare tie
 =============  =============================  ==================================================
 
 The SDC files refer their port budgets to the registers' mean clock
@@ -467,3 +469,51 @@ The shrink is signed off in run ``release-1.0`` with setup +0.005 ns and
 hold +0.029 ns. Run ``closure-shrink`` had missed setup by 0.271 ns in all
 on 13 endpoints at the slow corner, and the clock buffers of section 1
 were added for that miss.
+
+12  Spare cells
+===============
+
+Both revisions carry 96 groups of spare cells for metal-only changes, one
+group to each cell of a grid of 12 columns by 8 rows over the core
+(specification, section 11.7). Every group holds the cells below, and its
+own tie cells hold every input low. The outputs are open.
+
+==================  =====  ======  ==========================================
+Cell                Group  Block   Inputs
+==================  =====  ======  ==========================================
+``sg13g2_dfrbp_1``  4      384     ``CLK``, ``D`` and ``RESET_B`` tied low
+``sg13g2_mux2_1``   4      384     ``A0``, ``A1``, ``S``
+``sg13g2_nand2_1``  3      288     ``A``, ``B``
+``sg13g2_nor2_1``   3      288     ``A``, ``B``
+``sg13g2_inv_1``    3      288     ``A``
+``sg13g2_xnor2_1``  2      192     ``A``, ``B``
+``sg13g2_a21oi_1``  2      192     ``A1``, ``A2``, ``B1``
+``sg13g2_o21ai_1``  2      192     ``A1``, ``A2``, ``B1``
+``sg13g2_buf_1``    2      192     ``A``
+``sg13g2_tielo``    8      768     Ties of the group, up to eight inputs each
+==================  =====  ======  ==========================================
+
+A spare is named by its grid cell and kind, ``spare_cCC_rRR_KIND_N``, where
+CC is the column from the west (00 to 11), RR the row from the south (00 to
+07), KIND the cell name without the kit prefix and drive (``dfrbp``,
+``mux2``, ``nand2``, ``nor2``, ``inv``, ``xnor2``, ``a21oi``, ``o21ai``,
+``buf``) and N its index in the group. The ties are
+``spare_cCC_rRR_tie_N`` on nets ``spare_cCC_rRR_low_N``. The spare table
+of each revision lists every spare with its origin, and
+``spare_c05_r03`` is a group near the middle of the core. A group is three
+rows of about 59 um, fixed in place. Where its grid cell's centre falls on an SRAM column,
+it stands in the nearest channel or pocket beside the SRAMs.
+
+To use a spare, its input pins are taken off the group's tie nets and
+joined to the logic that the change needs, and its output pin is joined to
+the loads. A tie net that is left with no load can stay. The spare flops
+have no clock and no scan, so a flop that is used needs its ``CLK`` joined
+to a leaf of the clock tree near it, and its ``RESET_B`` to the domain's
+reset. It is then outside the scan chains, which the test program must
+allow for. The gates and ties are marked untouchable in the database, and
+the mark must be cleared before their pins can be reconnected. A change of
+this kind needs only new metal and vias, so the base layers stay.
+
+The specification plans every free site within 240 um of a group, which a
+fix net of the smallest drive crosses and returns within about 0.58 ns at
+the slow corner. Longer fixes should use a spare buffer halfway.

@@ -1343,24 +1343,37 @@ multiplexer takes about 0.6 ns there, which leaves 0.58 ns for wire at the
 packer, or a reach of 240 um. Every free site must lie within 240 um of a
 group, counted along the routing directions to the group's outline.
 
-With one group at the centre of each grid cell, the farthest site lies
-about half the sum of the pitches from the group's outline, less half its
-size. The grid's pitches are 233.4 by 219.2 um in the base and 233.4 by
-196.1 um in the shrink. Half their sum is 226 um and 215 um, which stays
-within the reach.
+The grid divides the base core into cells of 233.40 by 219.24 um. With
+one group at the centre of each cell, the farthest site lies about half
+the sum of the pitches (226 um) from the group's outline, less half the
+group's size, which stays within the reach. The shrink keeps the base's
+pitch and origin, so that its groups stand where the base's do beside the
+SRAMs, which keep their places. The centres of its top row lie above its
+core, and those 12 groups stand below its north edge.
 
 The spare stage runs after global placement. For each grid cell it places
-the group's footprint, three rows of 54.24 um, at the free place nearest
-to the cell's centre, outside every SRAM with its 10 um halo and every
-hard placement blockage. Where a centre falls on an SRAM column, the group
-goes to the nearest channel or pocket beside the SRAMs. Every input of a
-spare is tied low to the group's own tie cells, and the outputs are left
-open. The gates and the ties are marked untouchable for the repairs that
-follow. The flops are not, since the clock tree builder stops on an
-untouchable flop. Their clock, data and reset pins are tied low, so they
-hold their reset, no clock tree reaches them, and the timer counts them as
-unclocked registers. They are not scan flops and are on no scan chain.
-The stage then legalizes the placement.
+the group's footprint, three rows of 58.56 um, at the free place nearest
+to the cell's centre. The footprint must lie on the rows, which the macro
+stage cuts around every SRAM and its 10 um halo, and outside every
+placement blockage, partial ones included, since the legalizer treats
+those as full. Where a centre falls on an SRAM column, the group goes to
+the nearest channel or pocket beside the SRAMs. Every input of a spare is
+tied low to the group's own tie cells, each placed just ahead of the
+eight pins that it drives, and the outputs are left open. The cells of a
+group are fixed in place, so that legalization moves the logic around the
+group and not the group. The gates and the ties are marked untouchable
+for the repairs that follow. The flops are not, since the clock tree
+builder stops on an untouchable flop. Their clock, data and reset pins are
+tied low, so they hold their reset, no clock tree reaches them, and the
+timer counts them as unclocked registers. They are not scan flops and are
+on no scan chain. The stage then legalizes the placement.
+
+The first trial let the legalizer move the groups. Groups in the east
+column's channels spread out to twice their width and pushed the pocket
+logic toward the channel mouth, and the base's global route overflowed by
+two edges there. The shrink's grid then had its own row pitch, which put
+six groups into one east channel, and its global route overflowed by 916
+edges (run record "Release 1.1").
 
 The shrink starts from the base's scan database, whose netlist holds the
 spares, and the same stage places them again on the shrink's grid and

@@ -80,6 +80,8 @@ export MACRO_HALO = 10.0
 # and the distance within which every site must have a group
 export SPARE_COLUMNS = 12
 export SPARE_ROWS    = 8
+export SPARE_PITCH_X = 233.40
+export SPARE_PITCH_Y = 219.24
 export SPARE_GROUP   = sg13g2_dfrbp_1:4 sg13g2_mux2_1:4 sg13g2_nand2_1:3 sg13g2_nor2_1:3 \
                        sg13g2_inv_1:3 sg13g2_xnor2_1:2 sg13g2_a21oi_1:2 sg13g2_o21ai_1:2 sg13g2_buf_1:2
 export SPARE_REACH   = 240

@@ -31,9 +31,9 @@ proc spare_kind {master} {
 }
 
 # ---------------------------------------------------------- free area --
-# Macros with their halo and the hard placement blockages. A group must
-# fit beside them, in a pocket or channel where the grid point falls on a
-# macro column.
+# Macros with their halo and the placement blockages, partial ones too,
+# which the legalizer treats as full. A group must fit beside them, in a
+# pocket or channel where the grid point falls on a macro column.
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $micron)}]
 set keepouts {}
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+  if {[$blockage isSoft]} {
     continue
   }
   set box [$blockage getBBox]
@@ -68,15 +68,39 @@ set ties [expr {($inputs + 7) / 8}]
 set tie_master [$db findMaster sg13g2_tielo]
 set area [expr {$area + $ties * [$tie_master getWidth] * [$tie_master getHeight]}]
 set group_rows 3
-set group_width [expr {round(1.3 * $area / ($group_rows * $row_height) / $site_width) * $site_width}]
+set group_width [expr {round(1.4 * $area / ($group_rows * $row_height) / $site_width) * $site_width}]
 set group_height [expr {$group_rows * $row_height}]
 
+# Row segments by height, since the macro stage cuts the rows around the
+# SRAMs and their halos
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+proc row_orient {x x1 y} {
+  global row_segments
+  if {![dict exists $row_segments $y]} {
+    return ""
+  }
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment x0 x2 orient
+    if {$x0 <= $x && $x1 <= $x2} {
+      return $orient
+    }
+  }
+  return ""
+}
+
 proc fits {x y} {
-  global core keepouts group_width group_height placed
+  global core keepouts group_width group_height group_rows placed row_height
   set x1 [expr {$x + $group_width}]
   set y1 [expr {$y + $group_height}]
-  if {$x < [$core xMin] || $y < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
-    return 0
+  for {set row 0} {$row < $group_rows} {incr row} {
+    if {[row_orient $x $x1 [expr {$y + $row * $row_height}]] eq ""} {
+      return 0
+    }
   }
   foreach box [concat $keepouts $placed] {
     lassign $box bx0 by0 bx1 by1
@@ -153,8 +177,10 @@ foreach inst [$block getInsts] {
   }
 }
 set placed {}
-set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+# The base's pitch in both revisions, so that the shrink's groups stand
+# where the base's do and its top row goes below the lower north edge.
+set pitch_x [expr {$::env(SPARE_PITCH_X) * $micron}]
+set pitch_y [expr {$::env(SPARE_PITCH_Y) * $micron}]
 set made 0
 set moved 0
 set untouchable {}
@@ -194,9 +220,11 @@ for {set row 0} {$row < $rows} {incr row} {
       }
     }
 
-    # New ties, each beside the pins it drives
+    # New ties, each placed just ahead of the pins it drives, so that no
+    # tie net crosses the group
     set tie_index 0
     set load 8
+    set order {}
     foreach inst $cells {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
@@ -206,29 +234,31 @@ for {set row 0} {$row < $rows} {incr row} {
           set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
           set net [odb::dbNet_create $block ${prefix}_low_$tie_index]
           [$tie findITerm L_LO] connect $net
-          lappend cells $tie
+          lappend order $tie
           incr tie_index
           set load 0
         }
         $iterm connect $net
         incr load
       }
+      lappend order $inst
     }
 
-    # Cells side by side in the group's rows. The flops stay touchable,
-    # because the tree builder stops on an untouchable flop, and their tied
-    # clock pins keep them out of the tree.
+    # Cells side by side in the group's rows, fixed there, so that
+    # legalization moves the logic around a group and not the group. The
+    # flops stay touchable, because the tree builder stops on an untouchable
+    # flop, and their tied clock pins keep them out of the tree.
     set x $gx
     set y $gy
-    foreach inst $cells {
+    foreach inst $order {
       set width [[$inst getMaster] getWidth]
       if {$x + $width > $gx + $group_width} {
         set x $gx
         set y [expr {$y + $row_height}]
       }
-      $inst setOrient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+      $inst setOrient [row_orient $x [expr {$x + $width}] $y]
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       if {![string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
         lappend untouchable $inst
       }
