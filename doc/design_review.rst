@@ -566,7 +566,9 @@ faults below, and the sign-off of run ``closure-shrink`` (run record
 The spare groups of section 11.7 of the specification were placed on the
 base's globally placed database of run ``release-1.0`` and carried through
 placement, scan, the tree and the shrink's stages up to its own spare
-stage before the release 1.1 build. The trial showed the faults below.
+stage, and then built in runs ``spares-first`` and ``spares-fixed`` (run
+record "Spare cells: first builds and trials"). These showed the faults
+below.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +601,24 @@ stage before the release 1.1 build. The trial showed the faults below.
      - The outline stage keeps the spares and clears their marks, and the
        spare stage of the shrink places, ties and marks them again.
      - floorplan check of the shrink (``spare cells``)
+   * - The plan places each group at the free place nearest its grid
+       cell's centre and lets the legalizer move it. In the east column's
+       channels the groups spread to twice their width and pushed the
+       pocket logic toward the channel mouths, and the base's global route
+       overflowed on two edges there. The shrink's grid had its own row
+       pitch, which put six groups into one east channel, and its global
+       route overflowed on 916 edges.
+     - major
+     - The groups are fixed in place, on the base's pitch in both
+       revisions.
+     - global route of the routing stage (run ``spares-first``)
+   * - Where a grid row's centres fall on the SRAM columns, the nearest
+       free place is the channel that the row below already uses, so the
+       base's channels held six groups each. The global-route repair of
+       the base then stopped on GRT-0232 when the incremental routes of
+       its changed nets crowded a few edges.
+     - major
+     - No group stands within 60 um of another, which keeps three groups
+       to a channel, and the incremental routes of the repairs allow
+       congestion, as their closing routes did.
+     - routing stage log (runs ``spares-fixed`` and ``spares-spacing``)

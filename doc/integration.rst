@@ -473,10 +473,12 @@ were added for that miss.
 12  Spare cells
 ===============
 
-Both revisions carry 96 groups of spare cells for metal-only changes, one
-group to each cell of a grid of 12 columns by 8 rows over the core
-(specification, section 11.7). Every group holds the cells below, and its
-own tie cells hold every input low. The outputs are open.
+The flow places 96 groups of spare cells in both revisions for
+metal-only changes, one group to each cell of a grid of 12 columns by 8
+rows over the core (specification, section 11.7). The views of release
+1.0 in ``views/`` come from layouts without spares, and no layout with
+spares has been routed and signed off yet. Every group holds the cells
+below, and its own tie cells hold every input low. The outputs are open.
 
 ==================  =====  ======  ==========================================
 Cell                Group  Block   Inputs

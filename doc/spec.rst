@@ -1357,7 +1357,10 @@ to the cell's centre. The footprint must lie on the rows, which the macro
 stage cuts around every SRAM and its 10 um halo, and outside every
 placement blockage, partial ones included, since the legalizer treats
 those as full. Where a centre falls on an SRAM column, the group goes to
-the nearest channel or pocket beside the SRAMs. Every input of a spare is
+the nearest channel or pocket beside the SRAMs. No group stands within
+60 um of another, so that two grid rows whose centres fall on the same
+SRAM column do not both go into one channel. The second goes past the
+column instead. Every input of a spare is
 tied low to the group's own tie cells, each placed just ahead of the
 eight pins that it drives, and the outputs are left open. The cells of a
 group are fixed in place, so that legalization moves the logic around the
@@ -1373,7 +1376,15 @@ column's channels spread out to twice their width and pushed the pocket
 logic toward the channel mouth, and the base's global route overflowed by
 two edges there. The shrink's grid then had its own row pitch, which put
 six groups into one east channel, and its global route overflowed by 916
-edges (run record "Release 1.1").
+edges. With the groups fixed on the base's pitch, both global routes
+were free of overflow, but the base's second grid rows over both columns
+still shared the channels with the rows below them, six groups to a
+channel, and the global-route repair of the base stopped on GRT-0232 when
+its incremental routes crowded a few edges (run record "Spare cells:
+first builds and trials").
+The spacing rule above keeps three groups to a channel, and the
+incremental routes of the repairs now allow congestion, as their closing
+route already did.
 
 The shrink starts from the base's scan database, whose netlist holds the
 spares, and the same stage places them again on the shrink's grid and

@@ -302,7 +302,8 @@ proc registers_below {gate} {
 set start [clock seconds]
 set_routing_reserves
 
-global_route -start_incremental
+# Congestion is judged on the closing route, as in the routing stage.
+global_route -start_incremental -allow_congestion
 if {$eco_source eq "route"} {
   estimate_parasitics -global_routing
 }

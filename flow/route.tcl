@@ -68,8 +68,13 @@ report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout input
 # and 40 drivers over the capacitance limit (343 fF against 300, an SRAM
 # output 76 fF against 64). Both repairs here keep a quarter of each limit
 # in reserve for that.
+#
+# The incremental routes allow congestion from the start, as the closing
+# one does. Without it, the hold repair of the spare-cell build stopped on
+# GRT-0232 when the routes of its changed nets crowded a few edges, and
+# the closing route's report is where such edges are judged.
 if {$overflow == 0} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffer_removal
@@ -81,7 +86,7 @@ if {$overflow == 0} {
 
   # The mouth buffers added by the repair's new nets are repaired in turn,
   # on their own global routes (see the tree stage).
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_design -slew_margin 25 -cap_margin 25
   detailed_placement

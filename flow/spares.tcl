@@ -120,7 +120,7 @@ proc nearest_free {cx cy} {
   set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
   set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $row_height) * $row_height}]
   set step_x [expr {5 * $site_width}]
-  for {set ring 0} {$ring < 200} {incr ring} {
+  for {set ring 0} {$ring < 400} {incr ring} {
     set best {}
     for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
       set j [expr {$ring - abs($i)}]
@@ -177,6 +177,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed {}
+set spacing [expr {60 * $micron}]
 # The base's pitch in both revisions, so that the shrink's groups stand
 # where the base's do and its top row goes below the lower north edge.
 set pitch_x [expr {$::env(SPARE_PITCH_X) * $micron}]
@@ -191,8 +192,11 @@ for {set row 0} {$row < $rows} {incr row} {
     set cx [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
     set cy [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
     lassign [nearest_free $cx $cy] gx gy
-    lappend placed [list [expr {$gx - $site_width}] $gy [expr {$gx + $group_width + $site_width}] \
-                         [expr {$gy + $group_height}]]
+
+    # No group stands within 60 um of another, so that two grid rows
+    # whose centres fall on one SRAM column do not share its channel.
+    lappend placed [list [expr {$gx - $spacing}] [expr {$gy - $spacing}] \
+                         [expr {$gx + $group_width + $spacing}] [expr {$gy + $group_height + $spacing}]]
 
     # Cells of the group, made or found by name
     set cells {}

@@ -6,7 +6,9 @@ for the functional mode at slow_1p08V_125C (setup) and over both corners
 (hold), and area is the standard cells' and SRAMs' together. A sign-off row
 gives the command's figures on extracted parasitics (hold over all three
 corners), and its DRC column the detailed router's own count. A routed row
-gives the same figures from the command's timing checks alone.
+gives the same figures from the command's timing checks alone. A global
+route row gives the routing stage's own figures on the global route's
+parasitics, after its repair unless the record says otherwise.
 
 ==========================  ============  =======  ==========  ========  ========  =====  ============
 Run                         Stage         WNS ns   TNS ns      Hold ns   Overflow  DRC    Area um2
@@ -40,4 +42,9 @@ closure-shrink              sign-off      -0.039   -0.271      +0.029    0      
 release-1.0, trial          routed ECO    +0.005   0           +0.027    0         0      2,434,343
 release-1.0, base           sign-off      +0.023   0           +0.019    0         0      2,434,829
 release-1.0, shrink         sign-off      +0.005   0           +0.029    0         0      2,434,343
+spares-first, base          global route  -1.080   n/a         -0.106    2         n/a    n/a
+spares-first, shrink        global route  -1.043   n/a         -0.074    916       n/a    n/a
+spares-fixed, base          global route  -1.15    n/a         n/a       0         n/a    n/a
+spares-fixed, shrink        global route  -1.843   -364.2      +0.100    0         n/a    2,472,837
+spares-spacing, base        global route  -0.721   -30.69      +0.054    0         n/a    2,479,204
 ==========================  ============  =======  ==========  ========  ========  =====  ============
