@@ -1301,20 +1301,20 @@ groups stand on a grid of 12 columns by 8 rows over the core, one group to
 a grid cell, and hold the kit's ordinary cells at their smallest drive. A
 group contains the cells below.
 
-=================  =====  ===============================================
-Cell               Count  Use in a change
-=================  =====  ===============================================
-``sg13g2_dfrbp_1``  4     Register bits, with reset
-``sg13g2_mux2_1``   4     Load enables, or the select of a clip
-``sg13g2_nand2_1``  3     Write decode, read-back gating
-``sg13g2_nor2_1``   3     Write decode
-``sg13g2_inv_1``    3     Polarity
-``sg13g2_xnor2_1``  2     Equality compare
-``sg13g2_a21oi_1``  2     Magnitude compare, read-back merge
-``sg13g2_o21ai_1``  2     Magnitude compare, read-back merge
-``sg13g2_buf_1``    2     Repeaters on a long fix net
-``sg13g2_tielo``    8     Ties of the group's 57 inputs, eight to a cell
-=================  =====  ===============================================
+==================  =====  ===============================================
+Cell                Count  Use in a change
+==================  =====  ===============================================
+``sg13g2_dfrbp_1``  4      Register bits, with reset
+``sg13g2_mux2_1``   4      Load enables, or the select of a clip
+``sg13g2_nand2_1``  3      Write decode, read-back gating
+``sg13g2_nor2_1``   3      Write decode
+``sg13g2_inv_1``    3      Polarity
+``sg13g2_xnor2_1``  2      Equality compare
+``sg13g2_a21oi_1``  2      Magnitude compare, read-back merge
+``sg13g2_o21ai_1``  2      Magnitude compare, read-back merge
+``sg13g2_buf_1``    2      Repeaters on a long fix net
+``sg13g2_tielo``    8      Ties of the group's 57 inputs, eight to a cell
+==================  =====  ===============================================
 
 A group is sized for a new register field of four bits: four flops with
 their load multiplexers, the decode of the field's address from the

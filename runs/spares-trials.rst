@@ -97,12 +97,32 @@ Global route, before repair         -1.28              n/a
 After the repairs                   -0.721             +0.054
 ==================================  =================  ==================
 
-RESULT_DETAIL
+The repairs left the closing global route congested (GRT-0115), with 69
+congested edges listed, most at the mouth of the east column's first
+channel (x 2,059 to 2,182 um, y 583 to 626 um), where the alpha SRAMs'
+nets leave it. The antenna repair on the guides inserted 177 diodes, and
+the incremental route after it had not ended some 25 minutes later, when
+the trial was stopped. Detailed routing was not reached.
 
 Trial with global placement around the groups, shrink
 -----------------------------------------------------
 
-RESULT_SHRINK
+The groups cut into a finished timing-driven placement, so a variant of
+the stage ran global placement again from the present positions
+(``-skip_initial_place``) with the groups fixed and the SRAM pin cells
+held, before legalizing. It started from the shrink's global placement of
+run spares-fixed and went on through placement, scan and the tree:
+
+==================================  =================  =================
+Stage                               Stage of commit    Placement again
+                                    94cacb5            around the groups
+==================================  =================  =================
+Tree stage, setup WNS, ns           -0.064             -0.660
+Legalization after the spare stage  0%                 4% HPWL
+==================================  =================  =================
+
+The second placement lost the first one's timing, and the trial was
+stopped at the tree. The variant was not committed.
 
 Not run
 -------

@@ -206,9 +206,9 @@ make test
 
 `make test` runs its three parts side by side: the function checks on six
 jobs, the flow on eight threads and the reset simulations after synthesis.
-On a clean clone of commit 1e3da4e with an empty home folder, `.ci/run`
-passed and `make test` took 578 s on an otherwise idle machine (567 s for
-commit b05c353, beside the routing of run `release-1.0`).
+On a clean clone of commit fccd1e9 with an empty home folder, `.ci/run`
+passed and `make test` took 811 s beside two eight-thread flow trials
+(578 s for commit 1e3da4e on an otherwise idle machine).
 
 One `make signoff` from a clean checkout of commit b05c353 (run
 `release-1.0`) took 9,396 s up to its sign-off step: the base to its scan
