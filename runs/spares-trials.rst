@@ -104,6 +104,17 @@ nets leave it. The antenna repair on the guides inserted 177 diodes, and
 the incremental route after it had not ended some 25 minutes later, when
 the trial was stopped. Detailed routing was not reached.
 
+A second base trial kept every group whose centre falls on an SRAM
+column 250 um from the column's open edge, which moved the east
+channels' western groups 80 um east. The closing route of its repairs was
+as congested as before (80 edges, 92 tracks over, at x 2,000 to 2,200 um
+and y 500 to 700 um, against 69 edges and 87 tracks), with setup at
+-0.657 ns and hold at +0.096 ns after the repairs. The rule was not
+committed. The group of the centre column's grid cell beside that mouth,
+``spare_c08_r02`` at x 1,957 um and y 540 um, stood in both trials at the
+corner of the mouth's partial blockage, where the channel's nets and the
+mouth buffers leave the channel.
+
 Trial with global placement around the groups, shrink
 -----------------------------------------------------
 
