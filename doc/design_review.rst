@@ -622,3 +622,12 @@ below.
        to a channel, and the incremental routes of the repairs allow
        congestion, as their closing routes did.
      - routing stage log (runs ``spares-fixed`` and ``spares-spacing``)
+   * - The plan lets a group stand anywhere outside the blockages. The
+       centre column's group beside the east column's first channel stood
+       at the corner of the channel mouth's partial blockage, where the
+       channel's nets and mouth buffers leave, and the closing route of
+       the base's global-route repair was congested there (69 edges).
+     - major
+     - Groups keep 60 um from the partial blockages at the channel mouths.
+       The repair's closing route then had no congestion.
+     - routing stage log (run ``spares-mouth``)

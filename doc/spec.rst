@@ -1356,7 +1356,8 @@ the group's footprint, three rows of 58.56 um, at the free place nearest
 to the cell's centre. The footprint must lie on the rows, which the macro
 stage cuts around every SRAM and its 10 um halo, and outside every
 placement blockage, partial ones included, since the legalizer treats
-those as full. Where a centre falls on an SRAM column, the group goes to
+those as full. It also keeps 60 um from the partial blockages, which mark
+the channel mouths where the channels' nets and mouth buffers leave. Where a centre falls on an SRAM column, the group goes to
 the nearest channel or pocket beside the SRAMs. No group stands within
 60 um of another, so that two grid rows whose centres fall on the same
 SRAM column do not both go into one channel. The second goes past the
@@ -1384,7 +1385,10 @@ its incremental routes crowded a few edges (run record "Spare cells:
 first builds and trials").
 The spacing rule above keeps three groups to a channel, and the
 incremental routes of the repairs now allow congestion, as their closing
-route already did.
+route already did. The closing route was then still congested at the east
+column's first channel mouth, beside which a group stood at the corner of
+the mouth's blockage. With the 60 um margin around the mouths, the base's
+repairs ended with no congestion.
 
 The shrink starts from the base's scan database, whose netlist holds the
 spares, and the same stage places them again on the shrink's grid and

@@ -44,12 +44,18 @@ foreach inst [$block getInsts] {
                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# The partial blockages mark the channel mouths, where the channels' nets
+# and mouth buffers leave. A group at the east mouth's corner left the
+# global-route repair's closing route congested, so groups keep 60 um
+# from them.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
   }
   set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set margin [expr {[$blockage getMaxDensity] > 0 ? 60 * $micron : 0}]
+  lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
 # Footprint of one group: its cells side by side in three rows.

@@ -47,4 +47,5 @@ spares-first, shrink        global route  -1.043   n/a         -0.074    916    
 spares-fixed, base          global route  -1.15    n/a         n/a       0         n/a    n/a
 spares-fixed, shrink        global route  -1.843   -364.2      +0.100    0         n/a    2,472,837
 spares-spacing, base        global route  -0.721   -30.69      +0.054    0         n/a    2,479,204
+spares-mouth, base          global route  -0.658   -33.8       +0.046    0         n/a    n/a
 ==========================  ============  =======  ==========  ========  ========  =====  ============

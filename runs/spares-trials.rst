@@ -84,8 +84,8 @@ were already.
 Trial with the spacing rule, base
 ---------------------------------
 
-The stage with a spacing of 100 um (60 um in the commit, which places the
-channel groups alike) ran on the base's global placement of run
+In run ``spares-spacing`` the stage with a spacing of 100 um (60 um in
+the commit, which places the channel groups alike) ran on the base's global placement of run
 spares-fixed, followed by placement, scan, the tree and routing. The
 hold repair on the global route ran through:
 
@@ -114,6 +114,23 @@ committed. The group of the centre column's grid cell beside that mouth,
 ``spare_c08_r02`` at x 1,957 um and y 540 um, stood in both trials at the
 corner of the mouth's partial blockage, where the channel's nets and the
 mouth buffers leave the channel.
+
+A third base trial (run ``spares-mouth``) kept every group 60 um away
+from the partial blockages at the channel mouths, which moved ``spare_c08_r02`` 57 um
+south, away from that corner. The repairs' closing routes then finished
+with no congestion, as in run ``release-1.0``:
+
+==================================  =================  =================
+Step                                Setup WNS, ns      Hold WNS, ns
+==================================  =================  =================
+Tree stage, placement parasitics    -0.094             +0.050
+After the repairs, global route     -0.658             +0.046
+Run release-1.0, after the repairs  -0.586             +0.022
+==================================  =================  =================
+
+The margin is in the commit that adds this paragraph. The trial stopped
+after the repairs, and neither detailed routing nor the shrink was run
+with it.
 
 Trial with global placement around the groups, shrink
 -----------------------------------------------------

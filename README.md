@@ -68,9 +68,13 @@ Two clean builds of `make signoff` stopped in the routing stage: the
 first (commit 3eac1a4) on global-route overflow in the east SRAM column's
 channels, the second (commit 94cacb5) on GRT-0232 in the base's
 global-route repair, while its shrink ran through the repair at -1.843 ns
-of setup. The head's flow has not built either revision past routing, so
-release 1.0 at commit b05c353 stays the signed-off design, and its views
-stay in `views/`. Run record "Spare cells: first builds and trials" gives
+of setup. Groups now keep 60 um from each other and from the channel mouths, and
+the repairs' incremental routes allow congestion. A base trial with those
+rules (run `spares-mouth`) ended the global-route repairs with no
+congestion at -0.658 ns of setup and +0.046 ns of hold, against -0.586 ns
+and +0.022 ns in run `release-1.0`, and stopped there. The head's flow has
+not built either revision past routing, so release 1.0 at commit b05c353
+stays the signed-off design, and its views stay in `views/`. Run record "Spare cells: first builds and trials" gives
 the runs, the trials and what was changed after each.
 
 ## Targets
