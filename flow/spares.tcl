@@ -100,7 +100,7 @@ proc row_orient {x x1 y} {
 }
 
 proc fits {x y} {
-  global core keepouts group_width group_height group_rows placed row_height
+  global keepouts group_width group_height group_rows placed row_height
   set x1 [expr {$x + $group_width}]
   set y1 [expr {$y + $group_height}]
   for {set row 0} {$row < $group_rows} {incr row} {

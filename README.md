@@ -70,7 +70,8 @@ channels, the second (commit 94cacb5) on GRT-0232 in the base's
 global-route repair, while its shrink ran through the repair at -1.843 ns
 of setup. Groups now keep 60 um from each other and from the channel mouths, and
 the repairs' incremental routes allow congestion. A base trial with those
-rules (run `spares-mouth`) ended the global-route repairs with no
+rules (run `spares-mouth`, the spare stage of commit 7c46f58 on the global
+placement of run `spares-fixed`) ended the global-route repairs with no
 congestion at -0.658 ns of setup and +0.046 ns of hold, against -0.586 ns
 and +0.022 ns in run `release-1.0`, and stopped there. The head's flow has
 not built either revision past routing, so release 1.0 at commit b05c353
