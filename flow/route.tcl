@@ -73,6 +73,7 @@ report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout input
 # one does. Without it, the hold repair of the spare-cell build stopped on
 # GRT-0232 when the routes of its changed nets crowded a few edges, and
 # the closing route's report is where such edges are judged.
+set congested 0
 if {$overflow == 0} {
   global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
@@ -91,8 +92,34 @@ if {$overflow == 0} {
   repair_design -slew_margin 25 -cap_margin 25
   detailed_placement
   pockets::keep signal sg13g2_buf_4
+  utl::teeStringBegin
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(STAGE_DIR)/reports/congestion_mouths.rpt
+  set congested [regexp {GRT-0115} [utl::teeStringEnd]]
+}
+
+# The closing route can end congested where the first route did not: in
+# the shrink of commit 08cd0e0, seven horizontal edges at the mouth of the
+# east column's lower channel were over by one track. Antenna repair then
+# routes its changed nets again on those guides, and its first round had
+# not ended after 40 minutes. A congested closing route is therefore
+# routed again from the start, as the first route was, and if that leaves
+# congestion the repair on the guides is skipped and the antennas wait for
+# the repair on the wires after the detailed route.
+if {$congested} {
+  utl::warn FLW 65 "the repairs' closing route is congested, see reports/congestion.rpt; routing every net again"
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_again.rpt -verbose
+  set log [utl::teeStringEnd]
+  set table [regexp -inline {Final congestion report:.*?\n(Total[^\n]*)\n} $log]
+  if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} [lindex $table 1] -> again]} {
+    utl::error FLW 66 "the second global route printed no congestion table"
+  }
+  set congested [expr {$again > 0 || [regexp {GRT-0115} $log]}]
+  set stream [open $::env(STAGE_DIR)/reports/global_route_again.txt w]
+  puts $stream [lindex $table 0]
+  close $stream
 }
 
 estimate_parasitics -global_routing
@@ -120,11 +147,11 @@ if {$overflow > 0} {
 # congestion iterations; on a congested route one round took over 30 minutes
 # and changed no overflow, so a congested route skips the repair and its
 # antenna violations stay in the detailed report.
-if {$overflow == 0} {
+if {$overflow == 0 && !$congested} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   check_placement -verbose
 } else {
-  utl::warn FLW 64 "antenna repair skipped on a global route with overflow"
+  utl::warn FLW 64 "antenna repair on the guides skipped on a global route with overflow or congestion"
 }
 check_antennas -report_file $::env(STAGE_DIR)/reports/antennas_global.txt
 
