@@ -631,3 +631,19 @@ below.
      - Groups keep 60 um from the partial blockages at the channel mouths.
        The repair's closing route then had no congestion.
      - routing stage log (run ``spares-mouth``)
+   * - The routing stage judged congestion on its first global route only.
+       In the shrink, the closing route of the repairs ended with seven
+       horizontal edges at the mouth of the east column's lower channel
+       one track over (GRT-0115), and the antenna repair on those guides
+       had not finished its first round after 40 minutes.
+     - major
+     - A congested closing route is routed again from the start. In the
+       shrink that left 16 tracks over at the same mouth; the detailed
+       route ended clean, but the antenna repair on the wires then stopped
+       the stage on DRT-0352 (the detailed router refuses congested guides).
+       An overflow on the second route now takes the stage's overflow path
+       (no antenna repair, layout judged but not signed off). The
+       congestion itself is not mended: the shrink with spares has no
+       routed layout.
+     - routing stage log, FLW-0065, FLW-0064 and FLW-0061 (runs
+       ``spares-head`` and ``spares-route``)

@@ -103,9 +103,12 @@ if {$overflow == 0} {
 # east column's lower channel were over by one track. Antenna repair then
 # routes its changed nets again on those guides, and its first round had
 # not ended after 40 minutes. A congested closing route is therefore
-# routed again from the start, as the first route was, and if that leaves
-# congestion the repair on the guides is skipped and the antennas wait for
-# the repair on the wires after the detailed route.
+# routed again from the start, as the first route was. If that leaves an
+# overflow, the layout takes the overflow path below: in the shrink of
+# commit c911141 the second route left 16 tracks over on the same mouth,
+# the detailed route ended clean, and the antenna repair on the wires
+# then stopped the stage, since the detailed router refuses congested
+# guides for the diodes' nets (DRT-0352).
 if {$congested} {
   utl::warn FLW 65 "the repairs' closing route is congested, see reports/congestion.rpt; routing every net again"
   utl::teeStringBegin
@@ -117,6 +120,7 @@ if {$congested} {
     utl::error FLW 66 "the second global route printed no congestion table"
   }
   set congested [expr {$again > 0 || [regexp {GRT-0115} $log]}]
+  set overflow $again
   set stream [open $::env(STAGE_DIR)/reports/global_route_again.txt w]
   puts $stream [lindex $table 0]
   close $stream
