@@ -477,7 +477,10 @@ The flow places 96 groups of spare cells in both revisions for
 metal-only changes, one group to each cell of a grid of 12 columns by 8
 rows over the core (specification, section 11.7). The views of release
 1.0 in ``views/`` come from layouts without spares, and no layout with
-spares has been routed and signed off yet. Every group holds the cells
+spares is signed off: the base with spares was routed and missed the
+sign-off (run ``spares-route``), and the shrink with spares has not been
+routed. The groups in the SRAM columns' channels stand on the SRAMs' pin
+rows at present, and their places will change. Every group holds the cells
 below, and its own tie cells hold every input low. The outputs are open.
 
 ==================  =====  ======  ==========================================

@@ -48,4 +48,10 @@ spares-fixed, base          global route  -1.15    n/a         n/a       0      
 spares-fixed, shrink        global route  -1.843   -364.2      +0.100    0         n/a    2,472,837
 spares-spacing, base        global route  -0.721   -30.69      +0.054    0         n/a    2,479,204
 spares-mouth, base          global route  -0.658   -33.8       +0.046    0         n/a    n/a
+spares-head, base           global route  -0.658   -15.52      +0.046    0         n/a    2,478,302
+spares-head, shrink         global route  -1.040   -15.85      +0.090    0         n/a    2,474,653
+spares-route, base          sign-off      -0.062   -0.284      +0.014    0         0      2,482,401
+spares-route, shrink        global route  -1.102   -20.77      +0.009    16        n/a    2,474,653
+spares-channel-out, shrink  global route  -0.799   -25.47      +0.070    0         n/a    2,474,603
+spares-channel-200, shrink  global route  -0.583   -22.18      +0.011    0         n/a    2,474,853
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -2,8 +2,10 @@ Spare cells: first builds and trials
 ====================================
 
 The spare stage of specification section 11.7 was tried on databases of
-run ``release-1.0`` and then in two clean builds of ``make signoff``. Both
-builds stopped in the routing stage, and release 1.1 was not built. This
+run ``release-1.0`` and then in three clean builds of ``make signoff``.
+The first two stopped in the routing stage. The third routed the base
+through its ECO to a sign-off run that failed, and stopped in the
+shrink's routing stage, so release 1.1 was not built. This
 record gives what each try showed and what was changed after it. Every
 build and trial ran its stages on eight threads, beside at most one other.
 
@@ -132,6 +134,183 @@ The margin is in the commit that adds this paragraph. The trial stopped
 after the repairs, and neither detailed routing nor the shrink was run
 with it.
 
+Run spares-head (commit 08cd0e0)
+--------------------------------
+
+A clean ``make signoff`` of commit 08cd0e0 built the base to its scan
+database and then both revisions side by side. The base repeated trial
+``spares-mouth`` to the figure: the repairs' closing routes had no
+congestion, and setup and hold after them were -0.658 ns and +0.046 ns.
+Its antenna repair on the guides inserted 185 diodes in five rounds, and
+the detailed route and both antenna rounds on the wires ended with no
+violations.
+
+The shrink's first global route had no overflow after 13 extra
+iterations. Its repairs left setup at -1.040 ns (TNS -15.85 ns) and hold
+at +0.090 ns, where run ``release-1.0`` had -0.845 ns (TNS -375.9 ns)
+and +0.075 ns at the same step. Both closing routes of the repairs ended
+congested (GRT-0115): seven horizontal edges at x 2,059 to 2,066 um and
+y 554 to 634 um, one track over each, carrying the alpha SRAMs' nets out
+of the east column's lower channel. The antenna repair on those guides
+inserted 166 diodes in its first round, and the route of the changed nets
+that follows had printed nothing 40 minutes later. A stack trace showed
+it in the global router's maze routing, called from the antenna repair.
+The build was stopped by hand.
+
+The routing stage had judged congestion only on its first global route,
+so the repair on the guides ran on a congested one, which its own comment
+ruled out. Commit c911141 routes a congested closing route again from the
+start and skips the antenna repair on the guides if that stays
+congested, leaving the antennas to the repair on the wires after the
+detailed route. An uncongested closing route takes the same path as
+before.
+
+Run spares-route (commit c911141)
+---------------------------------
+
+The same build went on in a clean checkout of commit c911141 with the
+build folder of run ``spares-head`` copied in, so that only the routing
+stages of both revisions ran again. The base's closing route had no
+congestion, so it took the path of before, and its routing database has
+the same checksum as that of run ``spares-head``. After extraction the
+routing stage read setup -0.202 ns (TNS -0.578 ns) and hold -0.074 ns,
+against -0.102 ns and -0.033 ns in run ``release-1.0``. The ECO's two
+rounds (1,590 s and 1,443 s) then left, on their own extraction:
+
+==================================  ==================  ==================
+After                               Base, spares-route  Base, release-1.0
+==================================  ==================  ==================
+First ECO round, setup / hold, ns   -0.153 / +0.014     -0.056 / +0.051
+Second ECO round, setup / hold, ns  -0.062 / +0.014     +0.023 / +0.021
+Setup endpoints missed              10                  0
+Pins over the slew limit            64                  0
+Drivers over the capacitance limit  2                   0
+==================================  ==================  ==================
+
+The floorplan check of the routed DEF (spare counts and reach included),
+the scan shift of all eight chains and the reset simulation, with their
+fault cases, passed, and the sign-off command then judged the base:
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+slack                               FAIL: setup -0.062413 ns, 10 of 19,854
+                                    endpoints, ``u_trellis.metric[1][30]``
+                                    to ``u_trellis.metric[0][61]``; hold met
+electrical                          FAIL: slew on 64 pins at the slow corner,
+                                    worst ``u_trellis.u_alpha0.u_macro/A_BM[62]``
+                                    0.933 ns against 0.595 ns; capacitance on
+                                    two drivers, worst ``wire38839/X`` 411.9 fF
+                                    against 300 fF
+clocks                              FAIL: port registers of ``clk`` 0.514 ns
+                                    from the mean (at most 0.5); clock-pin
+                                    slew 260.9 ps on two registers
+                                    (``u_trellis.alpha_write_word[114]``)
+rebuilt                             FAIL: the committed views are release
+                                    1.0's, and the spare table is not
+                                    committed
+lock, design, size, placement,      PASS
+structure, antenna, bench,
+crossings, equiv, grid,
+parasitics, corners, coverage,
+constrained, macros, exceptions,
+sdc, power, routing, gatesim,
+mutants, rtl, ir, lvs
+==================================  ==========================================
+
+The 64 slew misses are the byte-mask and BIST pins of the east column's
+first SRAM, whose ties legalization had moved (next section). The spares
+added 3,168 cells to the base (96 groups of 25 cells and 8 ties), counted
+by ``scripts/cell_kinds.py`` on the two final DEFs:
+
+================================  ==================  ==================
+Kind                              Base, release-1.0   Base, spares-route
+================================  ==================  ==================
+spare cells                       0                   3,168
+scan flops                        9,561               9,561
+clock gates                       171                 171
+clock-tree buffers and inverters  3,515               3,514
+ECO clock-delay cells             13                  18
+hold delay cells                  1,094               1,128
+other buffers                     10,617              10,653
+inverters                         7,447               7,447
+tie cells                         2,494               2,494
+antenna diodes                    439                 444
+logic gates                       50,479              50,479
+standard cells, fill left out     85,830              89,077
+================================  ==================  ==================
+
+The shrink's closing route was congested as before (FLW-0065), and the
+second global route from the start took 7 min 27 s and left an overflow
+of 16 tracks on 15 edges (5 on Metal3, 11 on Metal5), all at the same
+mouth (x 2,023 to 2,102 um, y 554 to 641 um), with setup at -1.102 ns
+and hold at +0.009 ns on its parasitics. The antenna repair on the
+guides was skipped (FLW-0064). The detailed route ended with no
+violations after eight iterations. The antenna repair on the wires found
+319 nets over the ratio and inserted 553 diodes, and the detailed route
+of the changed nets then stopped the stage:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+Commit 568fa12 sends an overflow left by the second route down the
+stage's overflow path, which skips the antenna repair and routes in
+eight detailed iterations, so that such a layout reaches a GDS and is
+judged, though not signed off. The congestion at the east column's lower
+channel mouth is not mended, and the shrink with spares has no routed
+layout.
+
+Cause: groups on the SRAM pin rows
+----------------------------------
+
+The SRAM pin stage (flow/sram_edge.tcl) puts the SRAMs' capture flops,
+input buffers and shared tie cells on the three rows beyond the halo
+along each pin edge, before global placement. In the east column's lower
+channel those rows are y 565.24 to 576.58 um, and the channel's groups
+stand at y 567.00 to 578.34 um, on top of them. The groups are fixed, so
+legalization moves the pin cells. In the base of run ``spares-route``,
+the tie that holds nine of ``u_trellis.u_alpha0.u_macro``'s byte-mask
+pins (``A_BM[55]`` to ``A_BM[62]``) stood at (2,747.52, 567.00) um in
+run ``release-1.0`` and at (2,800.32, 275.94) um in the final layout,
+280 um from its pins, on the far side of the SRAM column, where group
+``spare_c11_r02`` (x 2,664.0 to 2,718.7 um) now holds the pin rows. Such
+nets have to reach the channel from outside it, which fits the
+congestion at the mouth, though their routes were not traced. A count of
+the tied SRAM pins whose tie stands over 50 um from the pin, on the
+placed databases (a scratch script, not committed):
+
+=================================  ==========  ===========  ==============
+Placed database                    Tied pins   Over 50 um   Farthest, um
+=================================  ==========  ===========  ==============
+release-1.0, base                  1,872       261          142.2
+release-1.0, shrink                1,872       266          154.5
+spares-route, base                 1,872       377          164.7
+spares-route, shrink               1,872       385          199.0
+=================================  ==========  ===========  ==============
+
+Two shrink trials on the global placement of run ``spares-route`` then
+moved the channel groups, with the rest of the flow unchanged, through
+placement, scan, the tree and the repairs on the global route:
+
+- Trial ``spares-channel-out`` kept groups 250 um from each mouth's
+  partial blockage along its row band, on both sides. ``spare_c09_r02``
+  left the east lower channel for y 400.68 um, and the repairs' closing
+  routes had no congestion, with setup at -0.799 ns (TNS -25.47 ns) and
+  hold at +0.070 ns. Its floorplan check failed on reach: a free site
+  of the west column's upper channel at (669.8, 1,049.0) um stood
+  267.0 um from a group. Ties over 50 um away: 338.
+- Trial ``spares-channel-200`` kept groups 200 um from the mouth on the
+  channel's side only, which moved four channel groups 70 um deeper into
+  their channels and passed the reach check (farthest site 216.6 um).
+  Both closing routes of its repairs were congested again, on ten edges
+  at the same mouth, with setup at -0.583 ns (TNS -22.18 ns) and hold at
+  +0.011 ns. Ties over 50 um away: 393.
+
+Neither rule keeps the groups off the pin rows, so neither is committed.
+The trials' figures come from the routing stage's script up to its
+closing route, run from scratch folders outside the build.
+
 Trial with global placement around the groups, shrink
 -----------------------------------------------------
 
@@ -155,6 +334,6 @@ stopped at the tree. The variant was not committed.
 Not run
 -------
 
-No revision with spares has been routed through its ECO, filled or signed
-off. The views, the spare table and runs/signoff.csv are still those of
-release 1.0.
+No revision with spares is signed off, and the shrink with spares has no
+routed layout. The views, the spare table and runs/signoff.csv are still
+those of release 1.0.

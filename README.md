@@ -63,20 +63,39 @@ section 12). The floorplan check counts them, checks their tied flops and
 holds every free site within 240 um of a group, and its fault case drops
 one group. CI builds the stage and runs both.
 
-No layout with spares has been routed through its ECO or signed off.
-Two clean builds of `make signoff` stopped in the routing stage: the
-first (commit 3eac1a4) on global-route overflow in the east SRAM column's
-channels, the second (commit 94cacb5) on GRT-0232 in the base's
-global-route repair, while its shrink ran through the repair at -1.843 ns
-of setup. Groups now keep 60 um from each other and from the channel mouths, and
-the repairs' incremental routes allow congestion. A base trial with those
-rules (run `spares-mouth`, the spare stage of commit 7c46f58 on the global
-placement of run `spares-fixed`) ended the global-route repairs with no
-congestion at -0.658 ns of setup and +0.046 ns of hold, against -0.586 ns
-and +0.022 ns in run `release-1.0`, and stopped there. The head's flow has
-not built either revision past routing, so release 1.0 at commit b05c353
-stays the signed-off design, and its views stay in `views/`. Run record "Spare cells: first builds and trials" gives
-the runs, the trials and what was changed after each.
+Release 1.1 is not built, and release 1.0 at commit b05c353 stays the
+signed-off design, with its views in `views/`. The clean build of commit
+08cd0e0 (run `spares-head`) and its continuation at commit c911141 (run
+`spares-route`, the routing stages again on the same placements) gave:
+
+- Base: routed, through both ECO rounds and filled, and judged by the
+  sign-off command (`make signoff` at c911141), which did not sign it
+  off. It failed
+  setup at -0.062 ns (10 endpoints, the trellis metrics), the slew limit
+  on 64 SRAM pins (worst 0.933 ns against 0.595 ns, byte-mask and BIST
+  pins of `u_trellis.u_alpha0.u_macro`, held by ties that legalization
+  had moved 280 um away), the capacitance limit on two drivers, the
+  port registers' clock spread (0.514 ns against 0.5 ns), the clock-pin
+  slew on two registers (260.9 ps against 150 ps), and `rebuilt`, since
+  the committed views are release 1.0's. Release 1.0's base passed all of
+  these. `runs/spares-route-base.png` shows the routed base with spares.
+- Shrink: not routed. Its repairs' closing global route was congested at
+  the mouth of the east SRAM column's lower channel. At 08cd0e0 the
+  antenna repair on those guides did not end, and at c911141 the route
+  from the start left an overflow of 16, and the antenna repair on the
+  wires stopped on DRT-0352. Commit 568fa12 sends such a layout down the
+  routing stage's overflow path.
+- Cause: the groups in the SRAM columns' channels stand on the three
+  rows along the SRAMs' pin edges, which the SRAM pin stage fills with
+  capture flops, input buffers and ties before global placement. The
+  groups are fixed, so legalization moves those cells away from their
+  pins. Two shrink trials that moved the channel groups deeper into
+  their channels or out of them kept the pin rows occupied or broke the
+  240 um reach; neither is committed.
+
+Next: keep the groups off the SRAM pin rows (with a footprint of fewer
+rows where a channel band has no three rows left free), and build again. Run record "Spare
+cells: first builds and trials" gives every run and trial.
 
 ## Targets
 
@@ -137,9 +156,11 @@ bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
 
 Open weaknesses:
 
-- The spare cells of release 1.1 have not been carried through routing,
-  the ECO and sign-off (section "Spare cells, release 1.1 in progress").
-  `make signoff` at the head of main has not passed.
+- The spare cells of release 1.1 are not signed off in either revision:
+  the base with spares misses setup, slew, capacitance and clock limits,
+  and the shrink with spares has no routed layout (section "Spare cells,
+  release 1.1 in progress"). `make signoff` at the head of main has not
+  passed.
 - The cell count is 2.3 times the planned estimate (Waialeale-IRC
   Specification, section 6.2).
 - Margins are thin: setup +0.023 ns and hold +0.019 ns in the base, setup
