@@ -54,4 +54,5 @@ spares-route, base          sign-off      -0.062   -0.284      +0.014    0      
 spares-route, shrink        global route  -1.102   -20.77      +0.009    16        n/a    2,474,653
 spares-channel-out, shrink  global route  -0.799   -25.47      +0.070    0         n/a    2,474,603
 spares-channel-200, shrink  global route  -0.583   -22.18      +0.011    0         n/a    2,474,853
+spares-pinrows, shrink      placement     -0.545   -35.80      +0.091    n/a       n/a    2,308,540
 ==========================  ============  =======  ==========  ========  ========  =====  ============

@@ -307,7 +307,22 @@ placement, scan, the tree and the repairs on the global route:
   at the same mouth, with setup at -0.583 ns (TNS -22.18 ns) and hold at
   +0.011 ns. Ties over 50 um away: 393.
 
-Neither rule keeps the groups off the pin rows, so neither is committed.
+A third shrink trial, ``spares-pinrows``, kept every group off the three
+rows beyond the halo along each SRAM pin edge. With three-row footprints
+only, its floorplan check failed on reach (a site of the east column's
+lower channel 443.0 um from a group). Where the nearest three-row place
+lay over 100 um from the grid point, the trial then took a two-row or a
+one-row footprint of the same cells if that stood nearer: twelve channel
+groups became single rows of about 176 um (in the east column's channels
+on the rows left free between the two SRAMs' pin rows), and the reach
+check passed. After placement, 312 tied SRAM pins had their tie over
+50 um away, the farthest 235.9 um (``u_trellis.u_alpha0.u_macro/A_BM[8]``),
+against 385 in run ``spares-route`` and 266 in run ``release-1.0``. It
+was not taken further than placement.
+
+Neither of the first two rules keeps the groups off the pin rows, so
+neither is committed, and the third is not committed either, since it
+was not routed.
 The trials' figures come from the routing stage's script up to its
 closing route, run from scratch folders outside the build.
 

@@ -93,8 +93,11 @@ signed-off design, with its views in `views/`. The clean build of commit
   their channels or out of them kept the pin rows occupied or broke the
   240 um reach; neither is committed.
 
-Next: keep the groups off the SRAM pin rows (with a footprint of fewer
-rows where a channel band has no three rows left free), and build again. Run record "Spare
+Next: keep the groups off the SRAM pin rows, with a footprint of fewer
+rows where a channel band has no three rows left free, and build again. A
+shrink trial of that rule (`spares-pinrows`) passed the reach check and
+left 312 ties over 50 um from their pins after placement, against 385 in
+run `spares-route` and 266 in release 1.0; it was not routed. Run record "Spare
 cells: first builds and trials" gives every run and trial.
 
 ## Targets
