@@ -278,7 +278,9 @@ run ``release-1.0`` and at (2,800.32, 275.94) um in the final layout,
 nets have to reach the channel from outside it, which fits the
 congestion at the mouth, though their routes were not traced. A count of
 the tied SRAM pins whose tie stands over 50 um from the pin, on the
-placed databases (a scratch script, not committed):
+placed databases (``scripts/tie_distance.tcl``; it fails on a database
+with no SRAM or no tied SRAM pin, which was seen with the SRAM test
+switched off):
 
 =================================  ==========  ===========  ==============
 Placed database                    Tied pins   Over 50 um   Farthest, um
