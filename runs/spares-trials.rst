@@ -209,14 +209,25 @@ clocks                              FAIL: port registers of ``clk`` 0.514 ns
 rebuilt                             FAIL: the committed views are release
                                     1.0's, and the spare table is not
                                     committed
-lock, design, size, placement,      PASS
-structure, antenna, bench,
+record                              FAIL: cell area 1.453e6 um2 against
+                                    1.4054e6 recorded, wire length 5.4304e6 um
+                                    against 5.3087e6, excepted endpoints 3,212
+                                    against 3,222 (release 1.0's record)
+lock, design, size, placement,      PASS (DRC in 3,939 s, on a loaded
+structure, antenna, bench,          machine)
 crossings, equiv, grid,
 parasitics, corners, coverage,
 constrained, macros, exceptions,
 sdc, power, routing, gatesim,
-mutants, rtl, ir, lvs
+mutants, rtl, ir, lvs, drc, goals
 ==================================  ==========================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL waialeale-base (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt, record; not applicable: frozen, levels, faults
+
+Its hold slack was +0.014151 ns and its power 39.60 mW (39.61 mW in
+release 1.0).
 
 The 64 slew misses are the byte-mask and BIST pins of the east column's
 first SRAM, whose ties legalization had moved (next section). The spares

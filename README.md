@@ -76,9 +76,10 @@ signed-off design, with its views in `views/`. The clean build of commit
   pins of `u_trellis.u_alpha0.u_macro`, held by ties that legalization
   had moved 280 um away), the capacitance limit on two drivers, the
   port registers' clock spread (0.514 ns against 0.5 ns), the clock-pin
-  slew on two registers (260.9 ps against 150 ps), and `rebuilt`, since
-  the committed views are release 1.0's. Release 1.0's base passed all of
-  these. `runs/spares-route-base.png` shows the routed base with spares.
+  slew on two registers (260.9 ps against 150 ps), `rebuilt`, since
+  the committed views are release 1.0's, and `record`, whose cell area
+  and wire length moved by more than 2%. DRC, LVS, IR drop and the other
+  23 checks passed. Release 1.0's base passed all of these. `runs/spares-route-base.png` shows the routed base with spares.
 - Shrink: not routed. Its repairs' closing global route was congested at
   the mouth of the east SRAM column's lower channel. At 08cd0e0 the
   antenna repair on those guides did not end, and at c911141 the route
