@@ -32,18 +32,25 @@ set_routing_reserves
 # The congestion is judged here, and detailed routing starts only when no
 # edge overflows. The congestion report shows where.
 pin_access
-utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt -verbose
-set log [utl::teeStringEnd]
 
-set table [regexp -inline {Final congestion report:.*?\n(Total[^\n]*)\n} $log]
-if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} [lindex $table 1] -> overflow]} {
-  utl::error FLW 60 "global route printed no congestion table"
+# A global route of every net, judged by its congestion table, which goes
+# to reports/global_route<suffix>.txt. Returns the total overflow and the
+# route's log.
+proc full_global_route {suffix} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion$suffix.rpt -verbose
+  set log [utl::teeStringEnd]
+  set table [regexp -inline {Final congestion report:.*?\n(Total[^\n]*)\n} $log]
+  if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} [lindex $table 1] -> overflow]} {
+    utl::error FLW 60 "global route printed no congestion table"
+  }
+  set stream [open $::env(STAGE_DIR)/reports/global_route$suffix.txt w]
+  puts $stream [lindex $table 0]
+  close $stream
+  return [list $overflow $log]
 }
-set stream [open $::env(STAGE_DIR)/reports/global_route.txt w]
-puts $stream [lindex $table 0]
-close $stream
+lassign [full_global_route ""] overflow
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end \
@@ -111,19 +118,8 @@ if {$overflow == 0} {
 # guides for the diodes' nets (DRT-0352).
 if {$congested} {
   utl::warn FLW 65 "the repairs' closing route is congested, see reports/congestion.rpt; routing every net again"
-  utl::teeStringBegin
-  global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_again.rpt -verbose
-  set log [utl::teeStringEnd]
-  set table [regexp -inline {Final congestion report:.*?\n(Total[^\n]*)\n} $log]
-  if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} [lindex $table 1] -> again]} {
-    utl::error FLW 66 "the second global route printed no congestion table"
-  }
-  set congested [expr {$again > 0 || [regexp {GRT-0115} $log]}]
-  set overflow $again
-  set stream [open $::env(STAGE_DIR)/reports/global_route_again.txt w]
-  puts $stream [lindex $table 0]
-  close $stream
+  lassign [full_global_route _again] overflow log
+  set congested [expr {$overflow > 0 || [regexp {GRT-0115} $log]}]
 }
 
 estimate_parasitics -global_routing
