@@ -79,8 +79,10 @@ signed-off design, with its views in `views/`. The clean build of commit
   slew on two registers (260.9 ps against 150 ps), `rebuilt`, since
   the committed views are release 1.0's, and `record`, whose cell area
   and wire length moved by more than 2%. DRC, LVS, IR drop and the other
-  23 checks passed. Release 1.0's base passed all of these. `runs/spares-route-base.png` shows the routed base with spares.
-- Shrink: not routed. Its repairs' closing global route was congested at
+  23 checks passed. Release 1.0's base passed all of these. The five misses stand as rows in `signoff/pending`, with their
+  figures. `runs/spares-route-base.png` shows the routed base with spares.
+- Shrink: not routed, so its sign-off has not run (noted in
+  `signoff/pending`). Its repairs' closing global route was congested at
   the mouth of the east SRAM column's lower channel. At 08cd0e0 the
   antenna repair on those guides did not end, and at c911141 the route
   from the start left an overflow of 16, and the antenna repair on the
