@@ -37,7 +37,8 @@ as one command, at commit 1e3da4e on the same build, passed both again in
 Closed in this release:
 
 - Both revisions meet every limit and goal of the sign-off, with no row
-  in `signoff/pending`. The cell estimate of the plan is exceeded (table
+  in `signoff/pending` at commit b05c353 (its rows now are those of the
+  spare-cell build, below). The cell estimate of the plan is exceeded (table
   below).
 - The shrink is an ECO on the base's scan database, with its netlist and
   signal pins frozen, and its views and the base's are committed under
