@@ -479,8 +479,8 @@ rows over the core (specification, section 11.7). The views of release
 1.0 in ``views/`` come from layouts without spares, and no layout with
 spares is signed off: the base with spares was routed and missed the
 sign-off (run ``spares-route``), and the shrink with spares has not been
-routed. The groups in the SRAM columns' channels stand on the SRAMs' pin
-rows at present, and their places will change. Every group holds the cells
+routed. A group in an SRAM column's channel stands in the channel's middle,
+off the bands of rows along the SRAMs' pin edges. Every group holds the cells
 below, and its own tie cells hold every input low. The outputs are open.
 
 ==================  =====  ======  ==========================================
@@ -507,7 +507,7 @@ CC is the column from the west (00 to 11), RR the row from the south (00 to
 of each revision lists every spare with its origin, and
 ``spare_c05_r03`` is a group near the middle of the core. A group is three
 rows of about 59 um, fixed in place. Where its grid cell's centre falls on an SRAM column,
-it stands in the nearest channel or pocket beside the SRAMs.
+it stands in the middle of the nearest channel or in a pocket beside the SRAMs.
 
 To use a spare, its input pins are taken off the group's tie nets and
 joined to the logic that the change needs, and its output pin is joined to

@@ -1354,11 +1354,19 @@ core, and those 12 groups stand below its north edge.
 The spare stage runs after global placement. For each grid cell it places
 the group's footprint, three rows of 58.56 um, at the free place nearest
 to the cell's centre. The footprint must lie on the rows, which the macro
-stage cuts around every SRAM and its 10 um halo, and outside every
-placement blockage, partial ones included, since the legalizer treats
-those as full. It also keeps 60 um from the partial blockages, which mark
-the channel mouths where the channels' nets and mouth buffers leave. Where a centre falls on an SRAM column, the group goes to
-the nearest channel or pocket beside the SRAMs. No group stands within
+stage cuts around every SRAM and its 10 um halo, and off the 16 um band
+beyond the halo along each SRAM's pin edge. That band holds the capture
+flops, input buffers and ties that serve the SRAM's pins, which the SRAM
+edge stage puts there before global placement. The footprint must also lie
+outside every partial blockage, which the legalizer treats as full, and
+keep 60 um from it, since the partial blockages mark the channel mouths
+where the channels' nets and mouth buffers leave. The full blockage in the
+middle of a channel keeps logic out, because logic there would send its own
+nets through the mouth. A group has no net beyond its own ties, so it may
+stand there, and the stage cuts that blockage around the group's cells row
+by row, so that the group's free sites stay blocked. The other full
+blockages, in the gaps between back-to-back SRAMs, stay closed. Where a centre falls on an SRAM column, the group goes to
+the middle of the nearest channel or to a pocket beside the SRAMs. No group stands within
 60 um of another, so that two grid rows whose centres fall on the same
 SRAM column do not both go into one channel. The second goes past the
 column instead. Every input of a spare is
@@ -1388,7 +1396,15 @@ incremental routes of the repairs now allow congestion, as their closing
 route already did. The closing route was then still congested at the east
 column's first channel mouth, beside which a group stood at the corner of
 the mouth's blockage. With the 60 um margin around the mouths, the base's
-repairs ended with no congestion.
+repairs ended with no congestion. The groups in the channels then stood
+on the pin bands, since the channels' middles were closed to them, and
+legalization pushed the pin cells away: the tie of alpha0's A_BM[55..62]
+moved about 280 um to the far side of its column, and the routed base
+missed the slew limit on 64 SRAM pins and the setup limit by 0.062 ns
+(run record "Spare cells: first builds and trials", run
+``spares-route``). With the groups off the pin bands and in the channels'
+middles, every one of the base's 1,872 tied SRAM pins has its tie at the
+same origin after placement as in release 1.0 (trial ``spares-middle``).
 
 The shrink starts from the base's scan database, whose netlist holds the
 spares, and the same stage places them again on the shrink's grid and

@@ -31,31 +31,77 @@ proc spare_kind {master} {
 }
 
 # ---------------------------------------------------------- free area --
-# Macros with their halo and the placement blockages, partial ones too,
+# Macros with their halo, and the placement blockages, partial ones too,
 # which the legalizer treats as full. A group must fit beside them, in a
 # pocket or channel where the grid point falls on a macro column.
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $micron)}]
 set keepouts {}
+set halos {}
+# The band of rows beyond the halo along an SRAM's pin edge holds the
+# capture flops, input buffers and ties that serve its pins (the SRAM edge
+# stage puts them there before global placement, and the macro stage keeps
+# the band 16 um deep). A group on that band pushed them away: in the first
+# build with spares the tie of alpha0's A_BM[55..62] moved about 280 um, to
+# the far side of its column, and 64 SRAM pins missed their slew limit. No
+# group stands on a pin band.
+set band [expr {round(16.0 * $micron)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo_box [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend keepouts $halo_box
+  lappend halos $halo_box
+  # The SRAMs' pins are on the edge that an MX orientation turns north.
+  if {[$inst getOrient] eq "MX"} {
+    lappend keepouts [list [lindex $halo_box 0] [$box yMax] [lindex $halo_box 2] [expr {[lindex $halo_box 3] + $band}]]
+  } else {
+    lappend keepouts [list [lindex $halo_box 0] [expr {[lindex $halo_box 1] - $band}] [lindex $halo_box 2] [$box yMin]]
   }
 }
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
 # The partial blockages mark the channel mouths, where the channels' nets
 # and mouth buffers leave. A group at the east mouth's corner left the
 # global-route repair's closing route congested, so groups keep 60 um
 # from them.
+# The full blockage in a channel's middle, clear of every halo, keeps logic
+# out, because logic there sends its own nets through the mouth. A group
+# has no net beyond its own ties, so it may stand there, off the pin bands;
+# the blockage is cut around its cells below. The other full blockages (the
+# gaps between back-to-back SRAMs) stay closed.
+set middles {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
   }
   set box [$blockage getBBox]
-  set margin [expr {[$blockage getMaxDensity] > 0 ? 60 * $micron : 0}]
-  lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] > 0} {
+    set margin [expr {60 * $micron}]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    continue
+  }
+  set middle 1
+  foreach h $halos {
+    if {[overlaps $b $h]} {
+      set middle 0
+    }
+  }
+  if {$middle} {
+    lappend middles $blockage
+  } else {
+    lappend keepouts $b
+  }
 }
 
 # Footprint of one group: its cells side by side in three rows.
@@ -183,6 +229,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed {}
+set filled {}
 set spacing [expr {60 * $micron}]
 # The base's pitch in both revisions, so that the shrink's groups stand
 # where the base's do and its top row goes below the lower north edge.
@@ -260,6 +307,7 @@ for {set row 0} {$row < $rows} {incr row} {
     # flop, and their tied clock pins keep them out of the tree.
     set x $gx
     set y $gy
+    set extent {}
     foreach inst $order {
       set width [[$inst getMaster] getWidth]
       if {$x + $width > $gx + $group_width} {
@@ -273,6 +321,10 @@ for {set row 0} {$row < $rows} {incr row} {
         lappend untouchable $inst
       }
       set x [expr {$x + $width}]
+      dict set extent $y $x
+    }
+    dict for {row_y row_x} $extent {
+      lappend filled [list $gx $row_y $row_x [expr {$row_y + $row_height}]]
     }
   }
 }
@@ -280,6 +332,54 @@ if {[llength $existing] && $made} {
   utl::error FLW 122 "$made spare cells made where the database already holds [llength $existing]"
 }
 utl::info FLW 123 "[expr {$rows * $columns}] spare groups, $made cells made and $moved moved, group [expr {$group_width / double($micron)}] by [expr {$group_height / double($micron)}] um"
+
+# A channel's middle blockage gives way to the group cells in it, row by
+# row, and to nothing else: the group's free sites at the row ends stay
+# blocked.
+proc subtract {b h} {
+  if {![overlaps $b $h]} {
+    return [list $b]
+  }
+  lassign $b bx0 by0 bx1 by1
+  lassign $h hx0 hy0 hx1 hy1
+  set pieces {}
+  if {$bx0 < $hx0} {
+    lappend pieces [list $bx0 $by0 $hx0 $by1]
+  }
+  if {$hx1 < $bx1} {
+    lappend pieces [list $hx1 $by0 $bx1 $by1]
+  }
+  set x0 [expr {max($bx0, $hx0)}]
+  set x1 [expr {min($bx1, $hx1)}]
+  if {$by0 < $hy0} {
+    lappend pieces [list $x0 $by0 $x1 $hy0]
+  }
+  if {$hy1 < $by1} {
+    lappend pieces [list $x0 $hy1 $x1 $by1]
+  }
+  return $pieces
+}
+set opened 0
+foreach blockage $middles {
+  set box [$blockage getBBox]
+  set whole [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  set pieces $whole
+  foreach cells $filled {
+    set next {}
+    foreach piece $pieces {
+      lappend next {*}[subtract $piece $cells]
+    }
+    set pieces $next
+  }
+  if {$pieces ne $whole} {
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+      odb::dbBlockage_create $block {*}$piece
+    }
+    incr opened
+  }
+}
+utl::info FLW 124 "$opened channel middles opened for spare groups"
 
 # global_connect skips untouchable cells, so the supplies come first.
 global_connect
