@@ -171,6 +171,7 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$names
   }
   utl::info FLW 80 "[llength $names] rebuffer cells removed from chains"
+  return [llength $names]
 }
 
 # The tree stage clocks the SRAMs from a branch of their own, ahead of the

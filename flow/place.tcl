@@ -55,10 +55,22 @@ pockets::keep signal sg13g2_buf_4
 # at their pins, five buffers of the last split left a 4.4 ns slew on the
 # sample buffer's read select, -3.9 ns, so repair and split alternate until
 # a split inserts nothing.
+#
+# The repair in this loop can rebuffer a path into a chain of small buffers
+# too. In the shrink with spare cells its last round left 24 single-drive
+# buffers in a row on a fanout-one net of the MAC array (about 2.5 ns), and
+# the stage ended at -0.545 ns. Such chains go again, and the repair that
+# follows only resizes and swaps; with them gone the same placement reached
+# -0.244 ns (run record "Spare cells: first builds and trials", trial
+# spares-middle). A layout with no chain takes the loop as before.
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+  if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20 -skip_buffering
+  }
   detailed_placement
   if {![pockets::keep signal sg13g2_buf_4]} {
     break
