@@ -339,6 +339,50 @@ was not routed.
 The trials' figures come from the routing stage's script up to its
 closing route, run from scratch folders outside the build.
 
+Trial spares-middle: groups in the channels' middles
+----------------------------------------------------
+
+Each channel of an SRAM column holds, from each SRAM's pin edge inward,
+the 10 um halo, a 16 um band of rows for the pin cells, and between the
+two bands a full placement blockage that keeps logic from sending its
+nets through the mouth. The earlier rules closed that middle to the
+groups, so the channels' groups had only the bands. Trial
+``spares-middle`` kept every group off the 16 um band beyond the halo
+along each SRAM pin edge, let groups stand in a channel's blocked middle
+(a full blockage clear of every halo), and cut that blockage around the
+group's cells row by row. The legalizer does not place a cell inside a
+full blockage: without the cut, ``check_placement`` failed on 396 cells
+(DPL-0004). The stage ran on the global placements of run
+``spares-route`` (base and shrink) and was followed by the placement
+stage; all 96 groups kept the three-row footprint.
+
+================================  ==========  ===========  ==============  ============
+Placed database                   Tied pins   Over 50 um   Farthest, um    Setup, ns
+================================  ==========  ===========  ==============  ============
+release-1.0, base                 1,872       261          142.2           +0.006
+spares-middle, base               1,872       261          142.2           +0.006
+release-1.0, shrink               1,872       266          154.5           +0.010
+spares-middle, shrink             1,872       268          143.2           -0.545
+================================  ==========  ===========  ==============  ============
+
+In the base every tie stands at the same origin as in run
+``release-1.0``; in the shrink 1,160 of the 1,872 do. The floorplan
+check's reach was 221.1 um in both revisions (plan 240 um).
+
+The shrink's placement missed setup by 0.545 ns, as in run
+``spares-route`` and trial ``spares-pinrows``. The worst path, in the
+MAC array (``u_mac.phase_now[1]`` to ``u_mac.g_symbol[5].stored[0]``),
+ran through 24 single-drive buffers in a row on fanout-one nets, about
+2.5 ns, which the placement stage's last repair loop had inserted and
+does not remove; the shrink's placement held 63 rebuffer cells against
+5 in release 1.0. Removing chains of four or more (24 cells), repairing
+without buffering and legalizing gave -0.244 ns (TNS -10.14 ns) on the
+same database, with hold at +0.091 ns. The base's placement has no such
+chain. Commit 7fb1f7b takes the spare rule into the stage and commit
+188f6fe the chain removal into the loop; both revisions were then built
+from their spare stages in run ``spares-middle-build`` (below, when it
+has run).
+
 Trial with global placement around the groups, shrink
 -----------------------------------------------------
 
@@ -362,6 +406,8 @@ stopped at the tree. The variant was not committed.
 Not run
 -------
 
-No revision with spares is signed off, and the shrink with spares has no
+Trial ``spares-middle`` was not routed; the shrink's placement with the
+chain removal inside the stage's loop (rather than after it) was not run
+on its own. No revision with spares is signed off, and the shrink with spares has no
 routed layout. The views, the spare table and runs/signoff.csv are still
 those of release 1.0.

@@ -89,20 +89,24 @@ signed-off design, with its views in `views/`. The clean build of commit
   from the start left an overflow of 16, and the antenna repair on the
   wires stopped on DRT-0352. Commit 568fa12 sends such a layout down the
   routing stage's overflow path.
-- Cause: the groups in the SRAM columns' channels stand on the three
+- Cause: the groups in the SRAM columns' channels stood on the three
   rows along the SRAMs' pin edges, which the SRAM pin stage fills with
   capture flops, input buffers and ties before global placement. The
-  groups are fixed, so legalization moves those cells away from their
-  pins. Two shrink trials that moved the channel groups deeper into
-  their channels or out of them kept the pin rows occupied or broke the
-  240 um reach; neither is committed.
+  groups are fixed, so legalization moved those cells away from their
+  pins.
 
-Next: keep the groups off the SRAM pin rows, with a footprint of fewer
-rows where a channel band has no three rows left free, and build again. A
-shrink trial of that rule (`spares-pinrows`) passed the reach check and
-left 312 ties over 50 um from their pins after placement, against 385 in
-run `spares-route` and 266 in release 1.0; it was not routed. Run record "Spare
-cells: first builds and trials" gives every run and trial.
+Commit 7fb1f7b keeps every group off the 16 um band along each SRAM pin
+edge and lets the channels' groups stand in the channel's blocked
+middle, whose blockage the stage cuts around their cells. In trial
+`spares-middle` (on the global placements of run `spares-route`) every
+tie of the base's 1,872 tied SRAM pins stood at release 1.0's origin
+after placement, and the reach check passed at 221.1 um in both
+revisions. The shrink's placement then missed setup by 0.545 ns on a
+chain of 24 single-drive buffers that its last repair loop had left;
+commit 188f6fe removes such chains in that loop, which gave -0.244 ns on
+the same database. Both revisions are being built again from these
+commits (run `spares-middle-build`). Run record "Spare cells: first
+builds and trials" gives every run and trial.
 
 ## Targets
 
