@@ -647,3 +647,62 @@ below.
        routed layout.
      - routing stage log, FLW-0065, FLW-0064 and FLW-0061 (runs
        ``spares-head`` and ``spares-route``)
+
+10  Review of the spare groups in the channels' middles
+=======================================================
+
+The spare groups moved off the SRAM pin bands and into the blocked middles
+of the SRAM channels (specification, section 11.7; integration notes,
+section 12). The changed sections were reviewed against the requirements
+alone, with worked cases for a group in each channel, the shrink, reach at
+the farthest sites, a metal-only change that uses a spare in a channel, and
+the legalizer beside a cut blockage. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The specification's macro table put the east column and the LLR
+       SRAMs 25.44 um west of the macro stage's places (x 2,000.48 to
+       2,784.96 for the forward-metric SRAMs), which contradicts its own
+       "flush with the east core edge". Worked from that table, a 15.44 um
+       strip of rows east of the column lay 261 um from the nearest group,
+       over the 240 um reach.
+     - major
+     - The table gives the macro stage's places (x 2,025.92 to 2,810.40),
+       which are flush. The floorplan check on the placed design found
+       the farthest site 221.1 um from a group in both revisions (trial
+       ``spares-middle``).
+     - floorplan check, spare reach
+   * - The plan did not say in which order the grid cells claim places,
+       nor where a group goes when its centre falls on a column and the
+       channels beside it are taken. On row 3 of both columns the text
+       allowed more than one outcome, so "the shrink's groups stand where
+       the base's do" was not determined by it.
+     - minor
+     - The stage's order (rows from the south, west to east) and its ring
+       search are stated. Every group's origin is in each revision's
+       spare table.
+     - spare table in the views
+   * - A used spare flop needs a clock leaf and a reset buffer with a load
+       free. Leaf clusters hold up to eight sinks, Liberty's fanout limit,
+       and the plan kept no load free, so a change that joins a full leaf
+       would fail the sign-off's fanout limit.
+     - minor
+     - The integration notes tell the user to find a leaf with fewer than
+       eight sinks or to split one. No load is reserved; this stays open.
+     - open
+   * - The reach is counted straight across the SRAMs, but a net of a
+       group in a channel can leave only through the mouth. The group in
+       the west column's lowest channel is about 650 um by route from the
+       nearest logic outside the column. Every such site is at present in
+       reach of another group, but the metric does not show it.
+     - minor
+     - The specification states the limit of the metric, and the
+       integration notes say that a channel group serves the channel's
+       own pin logic best. The check is not changed; this stays open.
+     - open

@@ -514,7 +514,12 @@ joined to the logic that the change needs, and its output pin is joined to
 the loads. A tie net that is left with no load can stay. The spare flops
 have no clock and no scan, so a flop that is used needs its ``CLK`` joined
 to a leaf of the clock tree near it, and its ``RESET_B`` to the domain's
-reset. It is then outside the scan chains, which the test program must
+reset. The tree's leaf buffers drive up to eight sinks, Liberty's fanout
+limit, and the flow keeps no load free on them for spares, so the change must find a leaf
+with fewer than eight sinks or split one. The same holds for the reset
+buffers. A group in the middle of an SRAM channel reaches the logic
+outside the column only through the channel's mouth, so it serves changes
+to the channel's own pin logic best. It is then outside the scan chains, which the test program must
 allow for. The gates and ties are marked untouchable in the database, and
 the mark must be cleared before their pins can be reconnected. A change of
 this kind needs only new metal and vias, so the base layers stay.

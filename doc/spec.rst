@@ -1026,27 +1026,27 @@ in both revisions.
      - 1,064.28 to 1,255.62
    * - ``u_out.u_llr0``
      - R0
-     - 2,271.36 to 2,508.16
+     - 2,296.80 to 2,533.60
      - 294.00 to 412.78
    * - ``u_out.u_llr1``
      - R0
-     - 2,548.16 to 2,784.96
+     - 2,573.60 to 2,810.40
      - 294.00 to 412.78
    * - ``u_trellis.u_alpha0``
      - MX
-     - 2,000.48 to 2,784.96
+     - 2,025.92 to 2,810.40
      - 436.46 to 555.24
    * - ``u_trellis.u_alpha1``
      - R0
-     - 2,000.48 to 2,784.96
+     - 2,025.92 to 2,810.40
      - 639.66 to 758.44
    * - ``u_trellis.u_alpha2``
      - MX
-     - 2,000.48 to 2,784.96
+     - 2,025.92 to 2,810.40
      - 782.12 to 900.90
    * - ``u_trellis.u_mf``
      - R0
-     - 2,000.48 to 2,784.96
+     - 2,025.92 to 2,810.40
      - 984.90 to 1,103.68
 
 No two macros may touch. Touching macros would break the 0.21 um Metal2
@@ -1341,7 +1341,10 @@ the slow corner, is 1.18 ns at the output packer's registers and 1.93 ns at
 the register file's. A compare and select of three gate levels and a
 multiplexer takes about 0.6 ns there, which leaves 0.58 ns for wire at the
 packer, or a reach of 240 um. Every free site must lie within 240 um of a
-group, counted along the routing directions to the group's outline.
+group, counted along the routing directions to the group's outline. The
+count runs straight across the SRAMs, although a net of a group in a
+channel can leave only through the channel's mouth. A site beyond an SRAM
+from such a group is therefore in reach only through another group.
 
 The grid divides the base core into cells of 233.40 by 219.24 um. With
 one group at the centre of each cell, the farthest site lies about half
@@ -1351,9 +1354,12 @@ pitch and origin, so that its groups stand where the base's do beside the
 SRAMs, which keep their places. The centres of its top row lie above its
 core, and those 12 groups stand below its north edge.
 
-The spare stage runs after global placement. For each grid cell it places
-the group's footprint, three rows of 58.56 um, at the free place nearest
-to the cell's centre. The footprint must lie on the rows, which the macro
+The spare stage runs after global placement. It takes the grid cells row
+by row from the south, west to east in each row, and places each group's
+footprint, three rows of 58.56 um, at the free place nearest to the cell's
+centre. The search runs in rings of growing Manhattan distance on a step
+of five sites across and one row up or down, and takes the nearest place
+in the first ring that has one. The footprint must lie on the rows, which the macro
 stage cuts around every SRAM and its 10 um halo, and off the 16 um band
 beyond the halo along each SRAM's pin edge. That band holds the capture
 flops, input buffers and ties that serve the SRAM's pins, which the SRAM
@@ -1417,8 +1423,8 @@ holds every group to its contents, checks that every input of a spare
 flop is on a tie cell, and holds every row site outside the SRAMs and hard
 blockages within the reach of a group. It runs on the placed design in CI
 and on the routed layout of both revisions before sign-off. Its own test
-removes the group of the west column's lowest channel, and the check must
-then fail on the count and on the reach.
+removes group ``spare_c00_r02``, in the middle of the west column's lowest
+channel, and the check must then fail on the count and on the reach.
 
 12  Power grid
 ==============
