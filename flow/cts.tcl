@@ -383,10 +383,20 @@ pockets::keep signal sg13g2_buf_4
 # 1.16 ns at a mouth buffer's input. Those nets are repaired, and any net
 # that the repair makes to join two pockets gets its own mouth buffer, so
 # repair and split alternate until a split inserts nothing.
+#
+# The repair in this loop strings rebuffer chains as well. In the shrink
+# with spare cells it left 85 chain cells, one run of over 30 on a MAC-array
+# path, and the stage ended at -2.436 ns, so chains go here too and the
+# paths are resized without buffering. A layout with no chain takes the
+# loop as before.
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffer_removal
+  if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 20 -max_passes 10 -skip_buffering -skip_buffer_removal
+  }
   detailed_placement
   if {![pockets::keep signal sg13g2_buf_4]} {
     break
