@@ -239,9 +239,19 @@ proc balance_port_clocks {master ports} {
     }
     set stages [tcl::mathfunc::min {*}[lmap name $below {dict get $early $name}]]
     set launched [launched_slack [get_cells $below]]
+
+    # Fewer cells where the launched paths have no room for all. In the
+    # base with spare cells the sample input registers needed two, their
+    # paths had 0.595 ns for 0.6, and with none the sign-off read them
+    # 0.563 ns ahead against 0.5.
     if {$launched ne "INF" && $launched < 0.1 + 0.25 * $stages} {
-      utl::warn FLW 113 "$gate: launched slack $launched ns, not delayed"
-      continue
+      set room [expr {int(floor(($launched - 0.1) / 0.25))}]
+      if {$room < 1} {
+        utl::warn FLW 113 "$gate: launched slack $launched ns, not delayed"
+        continue
+      }
+      utl::warn FLW 115 "$gate: launched slack $launched ns, delayed by $room of $stages cells"
+      set stages $room
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
       set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $gate/CLK] -buffer_name port_skew -net_name port_skew_net]
