@@ -379,9 +379,95 @@ does not remove; the shrink's placement held 63 rebuffer cells against
 without buffering and legalizing gave -0.244 ns (TNS -10.14 ns) on the
 same database, with hold at +0.091 ns. The base's placement has no such
 chain. Commit 7fb1f7b takes the spare rule into the stage and commit
-188f6fe the chain removal into the loop; both revisions were then built
-from their spare stages in run ``spares-middle-build`` (below, when it
-has run).
+188f6fe the chain removal into the loop, inside it rather than after
+it; both revisions were then built from their spare stages in run
+``spares-middle-build``.
+
+Run spares-middle-build (commits 188f6fe, 0dc27d5 and 497e6f7)
+---------------------------------------------------------------
+
+A clean checkout of commit 188f6fe, with the synthesized netlist and the
+base's stages up to global placement of run ``spares-route`` copied in
+(their inputs were unchanged), ran ``make signoff``. Both revisions were
+built again from their spare stages.
+
+The base took the same path as release 1.0 through the tree stage and
+the repairs on the global route:
+
+==================================  ==================  ==================  ==================
+Step, setup / hold WNS, ns          Base, this run      Base, spares-route  Base, release-1.0
+==================================  ==================  ==================  ==================
+Placement                           +0.006 / +0.090     +0.006 / +0.090     +0.006 / +0.090
+Tree stage                          -0.050 / +0.050     -0.094 / +0.050     -0.034 / +0.050
+After the repairs, global route     -0.582 / +0.083     -0.658 / +0.046     -0.586 / +0.022
+Extracted route                     -0.136 / -0.074     -0.202 / -0.074     -0.102 / -0.033
+First ECO round                     -0.077 / +0.045     -0.153 / +0.014     -0.056 / +0.051
+Second ECO round                    +0.030 / +0.045     -0.062 / +0.014     +0.023 / +0.021
+==================================  ==================  ==================  ==================
+
+The closing route had no congestion, the detailed route ended with no
+violations and no antenna net, and routing took 5,133 s. The sign-off
+command then passed slack and electrical (no slew, capacitance or setup
+miss) and failed their pending rows, which now have nothing under them.
+It failed ``clocks`` on one item:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.56349 ns (at most 0.5),
+        u_smp.in_data[18]$_DFF_P_/CLK at 2.521, mean 3.084
+
+The routed ECO's port-clock balance had wanted two delay cells on the
+sample input clock gate, and with 0.595 ns of launched slack against the
+0.6 ns that two need, it inserted none (FLW-0113). In release 1.0 the
+same gate took two. Commit 497e6f7 inserts as many as fit (one here).
+``rebuilt`` failed as expected, since the committed views are release
+1.0's.
+
+The shrink placed at -0.324 ns with the chain removal of commit 188f6fe
+(108 chain cells removed in the loop). Its tree stage then ended at
+-2.436 ns (TNS -242.8 ns): the repair loop after the hold repair had
+strung 85 rebuffer cells into chains again, one of over 30 single-drive
+buffers on the path from ``u_mac.phase_now[1]`` to the MAC symbol
+stores. Commit 0dc27d5 removes chains in that loop too. Run on the same
+scan database it gave -1.082 ns (TNS -76.6 ns); the base's tree
+database holds no chain, and its tree stage at that commit wrote a
+byte-identical database. The remaining worst path still crosses the
+core, from x 907 to 1,606 um and y 499 to 1,244 um, as the same path
+does in release 1.0's shrink, but with a single-drive NAND3 on a
+148 fF wire (2.0 ns slew) where the chain had been.
+
+The shrink went on from that tree in a clean checkout of commit
+0dc27d5. Its first global route had no overflow, the repairs left
+-1.057 ns and +0.052 ns with a closing route free of congestion (release
+1.0's shrink: -0.845 ns), the detailed route ended with no violations
+after the antenna repair, and the extracted route gave -0.598 ns and
++0.022 ns (release 1.0: -0.283 ns). The congestion at the east
+column's lower mouth of runs ``spares-head`` and ``spares-route`` is
+gone.
+
+With commit 497e6f7 the base's routed ECO ran again on the same routed
+database (the tree stage of commit 0dc27d5 wrote a byte-identical tree
+database, so routing was not repeated). The sample input gate took one
+delay cell (FLW-0115, launched slack 0.595 ns), the ECO rounds ended at
+-0.077 ns and then +0.031 ns with hold at +0.050 ns, and the sign-off
+command passed slack, electrical and clocks, with only their pending rows
+left to remove. The shrink's routed ECO, at the same commit, ended at
+-0.513 ns after both rounds (release 1.0's shrink: -0.053 ns and then
++0.005 ns), and the sign-off command failed slack on 32 endpoints:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.51258 ns (at least 0),
+        u_chol.f_shift[1]$_DFF_PN0_/Q to u_chol.h_int[316]$_DFF_PN0_/D;
+        32 of 19854 endpoints miss, by 13.55 ns in all
+
+The worst path runs through about forty levels of small gates in the
+Cholesky unit's headroom logic, where release 1.0's shrink met timing.
+Electrical, clocks, LVS, IR drop, power, routing, frozen and the other
+function and structure checks passed in both revisions; ``rebuilt``
+failed in both, since the committed views are release 1.0's.
+``runs/spares-middle-base.png`` and ``runs/spares-middle-shrink.png``
+show the two routed layouts.
 
 Trial with global placement around the groups, shrink
 -----------------------------------------------------
@@ -406,8 +492,7 @@ stopped at the tree. The variant was not committed.
 Not run
 -------
 
-Trial ``spares-middle`` was not routed; the shrink's placement with the
-chain removal inside the stage's loop (rather than after it) was not run
-on its own. No revision with spares is signed off, and the shrink with spares has no
-routed layout. The views, the spare table and runs/signoff.csv are still
-those of release 1.0.
+Trial ``spares-middle`` was not routed. No revision with spares is
+signed off: the shrink misses setup, and both revisions' views and
+record are still release 1.0's: the views, the spare table and
+runs/signoff.csv are those of release 1.0.

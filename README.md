@@ -65,48 +65,35 @@ holds every free site within 240 um of a group, and its fault case drops
 one group. CI builds the stage and runs both.
 
 Release 1.1 is not built, and release 1.0 at commit b05c353 stays the
-signed-off design, with its views in `views/`. The clean build of commit
-08cd0e0 (run `spares-head`) and its continuation at commit c911141 (run
-`spares-route`, the routing stages again on the same placements) gave:
+signed-off design, with its views in `views/`. Run `spares-middle-build`
+built both revisions with spares at the head of main (commit 497e6f7 for
+the routed ECO, run record "Spare cells: first builds and trials") and
+judged them with the sign-off command:
 
-- Base: routed, through both ECO rounds and filled, and judged by the
-  sign-off command (`make signoff` at c911141), which did not sign it
-  off. It failed
-  setup at -0.062 ns (10 endpoints, the trellis metrics), the slew limit
-  on 64 SRAM pins (worst 0.933 ns against 0.595 ns, byte-mask and BIST
-  pins of `u_trellis.u_alpha0.u_macro`, held by ties that legalization
-  had moved 280 um away), the capacitance limit on two drivers, the
-  port registers' clock spread (0.514 ns against 0.5 ns), the clock-pin
-  slew on two registers (260.9 ps against 150 ps), `rebuilt`, since
-  the committed views are release 1.0's, and `record`, whose cell area
-  and wire length moved by more than 2%. DRC, LVS, IR drop and the other
-  23 checks passed. Release 1.0's base passed all of these. The five misses stand as rows in `signoff/pending`, with their
-  figures. `runs/spares-route-base.png` shows the routed base with spares.
-- Shrink: not routed, so its sign-off has not run (noted in
-  `signoff/pending`). Its repairs' closing global route was congested at
-  the mouth of the east SRAM column's lower channel. At 08cd0e0 the
-  antenna repair on those guides did not end, and at c911141 the route
-  from the start left an overflow of 16, and the antenna repair on the
-  wires stopped on DRT-0352. Commit 568fa12 sends such a layout down the
-  routing stage's overflow path.
-- Cause: the groups in the SRAM columns' channels stood on the three
-  rows along the SRAMs' pin edges, which the SRAM pin stage fills with
-  capture flops, input buffers and ties before global placement. The
-  groups are fixed, so legalization moved those cells away from their
-  pins.
+| Revision | Setup, slow corner | Hold | Failed checks | Run |
+|---|---|---|---|---|
+| Base | +0.031 ns (ECO stage's own figure) | +0.050 ns | `rebuilt`, `record` (views and record are release 1.0's) | `spares-middle-build`, 497e6f7 |
+| Shrink | -0.513 ns, 32 endpoints (`u_chol.f_shift[1]` to `u_chol.h_int[316]`) | +0.047 ns | `slack`, `rebuilt` | `spares-middle-build`, 497e6f7 |
 
-Commit 7fb1f7b keeps every group off the 16 um band along each SRAM pin
-edge and lets the channels' groups stand in the channel's blocked
-middle, whose blockage the stage cuts around their cells. In trial
-`spares-middle` (on the global placements of run `spares-route`) every
-tie of the base's 1,872 tied SRAM pins stood at release 1.0's origin
-after placement, and the reach check passed at 221.1 um in both
-revisions. The shrink's placement then missed setup by 0.545 ns on a
-chain of 24 single-drive buffers that its last repair loop had left;
-commit 188f6fe removes such chains in that loop, which gave -0.244 ns on
-the same database. Both revisions are being built again from these
-commits (run `spares-middle-build`). Run record "Spare cells: first
-builds and trials" gives every run and trial.
+- Base: slack, electrical (slew and capacitance) and clocks (port
+  registers and clock-pin slew) now pass, so their pending rows are
+  gone. The spare groups stand in the channels' blocked middles, off the
+  SRAM pin bands, and every tie of the SRAMs' tied pins stands where it
+  did in release 1.0 after placement. `rebuilt` and `record` stay open
+  on purpose: the views and the record are to be replaced together for
+  both revisions when both sign off.
+- Shrink: routed with no congestion (the east channel mouth's overflow of
+  runs `spares-head` and `spares-route` is gone) and passing every check
+  but `slack` and `rebuilt`. Its tree stage had strung rebuffer chains
+  (-2.436 ns); commit 0dc27d5 removes them (-1.082 ns), but the shrink
+  still lands 0.5 ns short after the two ECO rounds, against +0.005 ns in
+  release 1.0.
+- Both revisions' DRC and LVS results of this run are in the run record
+  and in `signoff/pending`'s header.
+
+Next: close the shrink's setup (its placement and tree stages end
+0.3 to 0.9 ns behind release 1.0's shrink), then replace the views and
+the record of both revisions and release.
 
 ## Targets
 
@@ -167,11 +154,10 @@ bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
 
 Open weaknesses:
 
-- The spare cells of release 1.1 are not signed off in either revision:
-  the base with spares misses setup, slew, capacitance and clock limits,
-  and the shrink with spares has no routed layout (section "Spare cells,
-  release 1.1 in progress"). `make signoff` at the head of main has not
-  passed.
+- The spare cells of release 1.1 are not signed off: the shrink with
+  spares misses setup by 0.513 ns, and both revisions' views and record
+  are still release 1.0's (section "Spare cells, release 1.1 in
+  progress"). `make signoff` at the head of main has not passed.
 - The cell count is 2.3 times the planned estimate (Waialeale-IRC
   Specification, section 6.2).
 - Margins are thin: setup +0.023 ns and hold +0.019 ns in the base, setup
