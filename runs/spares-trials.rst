@@ -463,9 +463,22 @@ left to remove. The shrink's routed ECO, at the same commit, ended at
 
 The worst path runs through about forty levels of small gates in the
 Cholesky unit's headroom logic, where release 1.0's shrink met timing.
-Electrical, clocks, LVS, IR drop, power, routing, frozen and the other
-function and structure checks passed in both revisions; ``rebuilt``
-failed in both, since the committed views are release 1.0's.
+DRC (3,662 s for the base, 3,534 s for the shrink), LVS, electrical,
+clocks, IR drop, power (39.61 mW and 40.41 mW), routing, frozen and the
+other function and structure checks passed in both revisions.
+``rebuilt`` and ``record`` failed in both, since the committed views
+and the record are release 1.0's. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF FAIL waialeale-base (not signed off): 26 passed; failed: slack,
+     clocks, electrical; open: rebuilt, record
+   SIGNOFF FAIL waialeale-shrink (not signed off): 29 passed; failed: slack,
+     rebuilt, record
+
+The base's slack, clocks and electrical failed only on their pending rows
+(setup +0.031 ns and hold +0.033 ns by the command's figures), which the
+commit that adds this paragraph removes.
 ``runs/spares-middle-base.png`` and ``runs/spares-middle-shrink.png``
 show the two routed layouts.
 

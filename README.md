@@ -72,8 +72,8 @@ judged them with the sign-off command:
 
 | Revision | Setup, slow corner | Hold | Failed checks | Run |
 |---|---|---|---|---|
-| Base | +0.031 ns (ECO stage's own figure) | +0.050 ns | `rebuilt`, `record` (views and record are release 1.0's) | `spares-middle-build`, 497e6f7 |
-| Shrink | -0.513 ns, 32 endpoints (`u_chol.f_shift[1]` to `u_chol.h_int[316]`) | +0.047 ns | `slack`, `rebuilt` | `spares-middle-build`, 497e6f7 |
+| Base | +0.031 ns | +0.033 ns | `rebuilt`, `record` (views and record are release 1.0's) | `spares-middle-build`, 497e6f7 |
+| Shrink | -0.513 ns, 32 endpoints (`u_chol.f_shift[1]` to `u_chol.h_int[316]`) | +0.040 ns | `slack`, `rebuilt`, `record` (the record also holds release 1.0's setup) | `spares-middle-build`, 497e6f7 |
 
 - Base: slack, electrical (slew and capacitance) and clocks (port
   registers and clock-pin slew) now pass, so their pending rows are
@@ -84,12 +84,15 @@ judged them with the sign-off command:
   both revisions when both sign off.
 - Shrink: routed with no congestion (the east channel mouth's overflow of
   runs `spares-head` and `spares-route` is gone) and passing every check
-  but `slack` and `rebuilt`. Its tree stage had strung rebuffer chains
+  but `slack`, `rebuilt` and `record`. Its tree stage had strung rebuffer chains
   (-2.436 ns); commit 0dc27d5 removes them (-1.082 ns), but the shrink
   still lands 0.5 ns short after the two ECO rounds, against +0.005 ns in
   release 1.0.
-- Both revisions' DRC and LVS results of this run are in the run record
-  and in `signoff/pending`'s header.
+- DRC (3,662 s and 3,534 s) and LVS passed in both revisions, as did IR
+  drop, power (39.6 mW and 40.4 mW), routing and the function checks.
+  The verdicts were `SIGNOFF FAIL` for both, the base's only on its
+  emptied pending rows and the two held open. Setup and hold above are
+  the sign-off command's figures.
 
 Next: close the shrink's setup (its placement and tree stages end
 0.3 to 0.9 ns behind release 1.0's shrink), then replace the views and
