@@ -479,9 +479,11 @@ rows over the core (specification, section 11.7). The views of release
 1.0 in ``views/`` come from layouts without spares, and no layout with
 spares is signed off. In run ``spares-middle-build`` the base with spares
 met every timing, electrical and physical limit (its views and record
-are still release 1.0's), and the shrink with spares missed setup by 0.513 ns. A group in an SRAM column's channel stands in the channel's middle,
-off the bands of rows along the SRAMs' pin edges. Every group holds the cells
-below, and its own tie cells hold every input low. The outputs are open.
+are still release 1.0's), and the shrink with spares missed setup by
+0.513 ns. A group in an SRAM column's channel stands in the channel's
+middle, off the bands of rows along the SRAMs' pin edges. Every group
+holds the cells below, and its own tie cells hold every input low. The
+outputs are open.
 
 ==================  =====  ======  ==========================================
 Cell                Group  Block   Inputs

@@ -78,8 +78,9 @@ judged them with the sign-off command:
 - Base: slack, electrical (slew and capacitance) and clocks (port
   registers and clock-pin slew) now pass, so their pending rows are
   gone. The spare groups stand in the channels' blocked middles, off the
-  SRAM pin bands, and every tie of the SRAMs' tied pins stands where it
-  did in release 1.0 after placement. `rebuilt` and `record` stay open
+  SRAM pin bands, and in trial `spares-middle` every tie of the SRAMs'
+  tied pins stood where it did in release 1.0 after placement (not
+  counted again on this run's placement). `rebuilt` and `record` stay open
   on purpose: the views and the record are to be replaced together for
   both revisions when both sign off.
 - Shrink: routed with no congestion (the east channel mouth's overflow of
