@@ -110,12 +110,20 @@ proc launched_slack {insts} {
   return $worst
 }
 
-# Worst hold slack at a register's inputs other than its clock
-proc input_hold_slack {inst clock} {
+# Worst hold slack at a register's inputs other than its clock. An input
+# whose setup slack exceeds free_setup is left out where given, since the
+# hold repair that follows can delay it at no cost to its setup.
+proc input_hold_slack {inst clock {free_setup ""}} {
   set worst 1e9
   foreach input [get_pins -of_objects $inst -filter "direction == input"] {
     if {[get_full_name $input] eq [get_full_name $clock]} {
       continue
+    }
+    if {$free_setup ne ""} {
+      set setup [get_property $input slack_max]
+      if {$setup eq "INF" || $setup > $free_setup} {
+        continue
+      }
     }
     set value [get_property $input slack_min]
     if {$value ne "INF" && $value < $worst} {
@@ -139,8 +147,15 @@ proc input_hold_slack {inst clock} {
 # most, kept 0.14 to 0.17 ns of hold. A miss of under 0.05 ns then gets
 # one small buffer instead, where one is given, which delays the clock by
 # about 0.085 ns at the slow corner and 0.04 ns at the fast one.
+#
+# In the first round the hold repair follows, so an input whose setup
+# slack exceeds 1 ns does not bound the delay: in run spares-middle-build
+# the shrink's u_chol.h_int[316] missed setup by 0.513 ns with 0.569 ns of
+# hold at D, and got no delay for the 0.200 ns of hold at its scan input,
+# whose setup slack was 7.16 ns. The second round repairs no hold and
+# passes no free_setup.
 # Returns the count of cells.
-proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""}} {
+proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""} {free_setup ""}} {
   set count 0
   # The paths go stale once the timer runs again, so their ends are read
   # first.
@@ -158,7 +173,7 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""}} {
     if {![llength $clock] || [llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
       continue
     }
-    set hold     [input_hold_slack $inst $clock]
+    set hold     [input_hold_slack $inst $clock $free_setup]
     set launched [launched_slack $inst]
     set cell     $master
     set stages   [expr {int(ceil((0.05 - $slack) / 0.2))}]
@@ -339,7 +354,7 @@ if {$eco_source eq "route"} {
   utl::teeStringBegin
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
   append log [utl::teeStringEnd]
-  skew_late_endpoints sg13g2_dlygate4sd1_1
+  skew_late_endpoints sg13g2_dlygate4sd1_1 0 -0.1 "" 1.0
   balance_port_clocks sg13g2_dlygate4sd1_1 $::clock_report_ports
   utl::teeStringBegin
   repair_timing -hold -hold_margin 0.05
