@@ -1,31 +1,31 @@
 name,figure,value
 waialeale-base,bench_burst_cycles,10382
 waialeale-base,bench_deadline_slack_cycles,318
-waialeale-base,cell_area_um2,1.40544e+06
+waialeale-base,cell_area_um2,1.45278e+06
 waialeale-base,core_area_um2,4.91238e+06
 waialeale-base,die_area_um2,4.98869e+06
-waialeale-base,excepted_endpoints,3222
+waialeale-base,excepted_endpoints,3216
 waialeale-base,exceptions,16
-waialeale-base,hold_slack_ns,0.019106
+waialeale-base,hold_slack_ns,0.03305
 waialeale-base,max_delays_ns,8.333
 waialeale-base,period_ns,8.333
-waialeale-base,power_mw,39.6083
-waialeale-base,setup_slack_ns,0.022665
+waialeale-base,power_mw,39.6075
+waialeale-base,setup_slack_ns,0.03069
 waialeale-base,synth_cells,140881
-waialeale-base,timed_endpoints,42809
-waialeale-base,wire_length_um,5.30868e+06
+waialeale-base,timed_endpoints,42806
+waialeale-base,wire_length_um,5.33879e+06
 waialeale-shrink,bench_burst_cycles,10382
 waialeale-shrink,bench_deadline_slack_cycles,318
-waialeale-shrink,cell_area_um2,1.40496e+06
+waialeale-shrink,cell_area_um2,1.45399e+06
 waialeale-shrink,core_area_um2,4.39361e+06
 waialeale-shrink,die_area_um2,4.46637e+06
-waialeale-shrink,excepted_endpoints,3232
+waialeale-shrink,excepted_endpoints,3216
 waialeale-shrink,exceptions,16
-waialeale-shrink,hold_slack_ns,0.02918
+waialeale-shrink,hold_slack_ns,0.03933
 waialeale-shrink,max_delays_ns,8.333
 waialeale-shrink,period_ns,8.333
-waialeale-shrink,power_mw,39.8762
-waialeale-shrink,setup_slack_ns,0.005108
+waialeale-shrink,power_mw,40.4186
+waialeale-shrink,setup_slack_ns,0.026067
 waialeale-shrink,synth_cells,140881
-waialeale-shrink,timed_endpoints,42814
-waialeale-shrink,wire_length_um,5.7162e+06
+waialeale-shrink,timed_endpoints,42806
+waialeale-shrink,wire_length_um,5.81584e+06
