@@ -18,18 +18,12 @@ equalizer. The shrink revision serves the second stepping, whose longer
 feedback filter takes a full-width strip from the block's north edge
 (section 11).
 
-The base figures below come from run ``closure-base`` (RTL of commit
-1de52b0, flow of commit 37677f0), which is signed off and whose routed
-layout the committed base views (commit 49599c1) were built from. The
-shrink figures come from run ``release-1.0`` (commit b05c353), which builds
-the shrink as an ECO on the base's scan database, and the committed shrink
-views were built from the same layout. Its second ECO round also puts one
-sg13g2_buf_1 on the clock pin of 23 registers of the solver's factor file
-(``u_chol.g_file[*].stored_mant``), which run ``closure-shrink`` had left
-alone. That run missed setup there by 0.039 ns on 13 endpoints at the slow
-corner. Both revisions are signed off in run ``release-1.0`` under the
-release bars, and the base's layout there is bit-identical to that of run
-``closure-base``.
+The figures below come from run ``release-1.1`` (release 1.1, with the
+spare cells of section 12; the flow of commit 109394a, signed off at
+commit cf4b9ff), which builds both revisions, the shrink as an ECO on the
+base's scan database, and whose routed layouts the committed views were
+built from. Both revisions are signed off in that run under the release
+bars. Where a figure is older, its run is named.
 ``make integration-figures`` prints the figures from a revision's build
 folder and sign-off output.
 
@@ -92,8 +86,8 @@ buses in increasing bit order from south to north and from west to east.
 The pin table of each revision gives the centre of every signal pin
 (``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
 um, from the die's south-west corner). The rows below summarize the base
-table of run ``closure-base``, and the shrink table of run
-``release-1.0`` gives the same rows. West pins have their centre at
+table of run ``release-1.1``, which is the same as release 1.0's, and the
+shrink table gives the same rows. West pins have their centre at
 x = 0.50 um, east pins at x = 2,819.50 um and south pins at y = 0.50 um.
 
 ====================  =====  ======  ====  ==========  ========================
@@ -139,20 +133,20 @@ every pin of the base.
 ``clk`` runs at 120 MHz (8.333 ns) and ``ring_clk`` at 25 MHz (40 ns), and
 the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
 lead straight into the block's trees, with no buffer at the pin, and the
-chip's clock driver sees the input capacitance below (runs
-``closure-base`` and ``release-1.0``, from the timing models).
+chip's clock driver sees the input capacitance below (run
+``release-1.1``, from the timing models).
 
 ==============  ========  ========  ========  ========
 Pin             Revision  slow      typ       fast
 ==============  ========  ========  ========  ========
-``clk``         base      209.3 fF  195.4 fF  182.1 fF
-``clk``         shrink    219.5 fF  204.5 fF  190.1 fF
-``ring_clk``    base      108.9 fF  102.9 fF  97.3 fF
-``ring_clk``    shrink    116.6 fF  109.8 fF  103.4 fF
+``clk``         base      216.3 fF  201.6 fF  187.6 fF
+``clk``         shrink    181.1 fF  170.2 fF  159.9 fF
+``ring_clk``    base      103.8 fF  98.4 fF   93.3 fF
+``ring_clk``    shrink    142.0 fF  132.5 fF  123.3 fF
 ==============  ========  ========  ========  ========
 
 The insertion delay from each clock pin, measured on the routed layout of
-run ``closure-base``, is listed below. Each figure is the rising-edge
+run ``release-1.1``, is listed below. Each figure is the rising-edge
 arrival in ns, midway between the early and the late path, with the
 extracted wires of section 9. The port registers are the registers that
 the stream, strobe, ring and scan ports reach, or are reached from.
@@ -160,36 +154,36 @@ the stream, strobe, ring and scan ports reach, or are reached from.
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,494  2.310 / 2.765 / 3.226  1.502 / 1.780 / 2.059  1.047 / 1.233 / 1.392
-Port registers   ``clk``       69     2.671 / 2.703 / 2.817  1.747 / 1.761 / 1.823  1.220 / 1.232 / 1.288
-SRAM clock pins  ``clk``       10     0.861 / 0.894 / 0.946  0.576 / 0.599 / 0.638  0.410 / 0.426 / 0.460
-All registers    ``ring_clk``  67     0.667 / 0.694 / 0.721  0.437 / 0.453 / 0.475  0.303 / 0.317 / 0.341
-Port registers   ``ring_clk``  41     0.667 / 0.689 / 0.720  0.437 / 0.448 / 0.474  0.303 / 0.313 / 0.340
+All registers    ``clk``       9,494  2.261 / 2.742 / 3.162  1.480 / 1.767 / 2.024  1.033 / 1.226 / 1.374
+Port registers   ``clk``       69     2.402 / 2.495 / 2.794  1.577 / 1.630 / 1.806  1.106 / 1.143 / 1.271
+SRAM clock pins  ``clk``       10     0.874 / 0.896 / 0.935  0.588 / 0.600 / 0.631  0.417 / 0.426 / 0.454
+All registers    ``ring_clk``  67     0.665 / 0.692 / 0.716  0.435 / 0.450 / 0.468  0.302 / 0.314 / 0.334
+Port registers   ``ring_clk``  41     0.665 / 0.687 / 0.716  0.435 / 0.445 / 0.468  0.302 / 0.310 / 0.334
 ===============  ============  =====  =====================  =====================  =====================
 
 The shrink has its own clock tree, and its insertion delay, measured in the
-same way on the routed layout of run ``release-1.0``, is listed below.
+same way on the routed layout of run ``release-1.1``, is listed below.
 
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,494  2.177 / 2.560 / 3.674  1.417 / 1.652 / 2.308  0.986 / 1.144 / 1.527
-Port registers   ``clk``       69     2.378 / 2.434 / 2.658  1.543 / 1.578 / 1.710  1.073 / 1.100 / 1.204
-SRAM clock pins  ``clk``       10     0.877 / 0.921 / 0.974  0.593 / 0.623 / 0.661  0.422 / 0.444 / 0.474
-All registers    ``ring_clk``  67     0.648 / 0.679 / 0.718  0.415 / 0.440 / 0.469  0.291 / 0.306 / 0.323
-Port registers   ``ring_clk``  41     0.648 / 0.670 / 0.694  0.415 / 0.434 / 0.453  0.291 / 0.302 / 0.312
+All registers    ``clk``       9,494  2.083 / 2.593 / 3.916  1.366 / 1.670 / 2.472  0.955 / 1.155 / 1.667
+Port registers   ``clk``       69     2.118 / 2.511 / 2.683  1.387 / 1.624 / 1.739  0.970 / 1.131 / 1.230
+SRAM clock pins  ``clk``       10     0.911 / 0.944 / 1.008  0.609 / 0.634 / 0.681  0.431 / 0.450 / 0.488
+All registers    ``ring_clk``  67     0.690 / 0.704 / 0.716  0.443 / 0.460 / 0.472  0.308 / 0.322 / 0.329
+Port registers   ``ring_clk``  41     0.690 / 0.700 / 0.713  0.443 / 0.456 / 0.469  0.308 / 0.319 / 0.325
 ===============  ============  =====  =====================  =====================  =====================
 
 The SRAM clock pins have a branch of their own and are clocked ahead of the
-registers' mean. The lead is 1.871 ns at the slow corner, 1.181 ns at the
-typical and 0.806 ns at the fast corner in the base, and 1.640 ns,
-1.030 ns and 0.700 ns in the shrink. Their read paths end inside the block,
+registers' mean. The lead is 1.846 ns at the slow corner, 1.167 ns at the
+typical and 0.800 ns at the fast corner in the base, and 1.649 ns,
+1.036 ns and 0.704 ns in the shrink. Their read paths end inside the block,
 so the lead does not reach the ports. The port budgets are referred to the
 mean arrival over all the block's registers, which at the slow corner is
-2.765 ns in the base and 2.560 ns in the shrink. The chip must clock the
+2.742 ns in the base and 2.593 ns in the shrink. The chip must clock the
 registers that face the block's ports to that arrival, or count the
 difference in its own timing. Note that the two revisions differ here by
-0.205 ns, so the chip's clock balance for the block must be set for the
+0.149 ns, so the chip's clock balance for the block must be set for the
 revision that it carries.
 
 5  Resets
@@ -246,10 +240,11 @@ registers are given in the Waialeale-IRC Interface, sections 5 and 6.
 The block is full scan with eight chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and shift on ``clk``,
 and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
-chains of run ``closure-base`` are listed below. The order of each chain
+chains of run ``release-1.1`` are listed below. The order of each chain
 is that of the delivered netlist, and the scan stage writes it out. The
-shrink shares the base's scan-inserted netlist, and the chain file of run
-``release-1.0`` is identical to that of run ``closure-base``.
+shrink shares the base's scan-inserted netlist and its chain file. The
+stitching follows the placement, which the spare groups changed, so the
+order within the chains differs from release 1.0's; the lengths do not.
 
 =========  ============  =====================
 Chains     Clock         Flops in each chain
@@ -281,8 +276,8 @@ no constraint mode of its own. Its paths are the functional ones, timed at
 The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
 2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
 apart, and the straps run over the whole core height. The base LEF of run
-``closure-base`` carries 37 VDD and 37 VSS straps and one short VSS strap
-piece. The shrink LEF of run ``release-1.0`` carries the same straps and
+``release-1.1`` (the same as release 1.0's) carries 37 VDD and 37 VSS
+straps and one short VSS strap piece. The shrink LEF carries the same straps and
 piece at the same x positions, with the top of the straps at
 y = 1,576.89 um instead of 1,762.11 um. The block uses no TopMetal2, which
 is left entirely to the chip.
@@ -291,18 +286,18 @@ The chip's TopMetal2 straps must cross the block with both nets at a pitch
 of 302.4 um or less. The block's static drop is analysed with each net fed
 only where its straps cross horizontal TopMetal2 straps at that pitch, the
 first 151.2 um above the south core edge, which gives 222 feed points a net
-in the base and 185 in the shrink. The drop that the sign-offs of runs
-``closure-base`` and ``release-1.0`` measured at the typical corner,
-with the power of the sustained workload (39.61 mW in all in the base and
-39.88 mW in the shrink), is listed below.
+in the base and 185 in the shrink. The drop that the sign-offs of run
+``release-1.1`` measured at the typical corner, with the power of the
+sustained workload (39.61 mW in all in the base and 40.42 mW in the
+shrink), is listed below.
 
 ========  ======  =========  ========  ======
 Revision  Net     Drop (mV)  Drop      Limit
 ========  ======  =========  ========  ======
-base      VDD     1.47       0.123%    3%
-base      VSS     1.61       0.134%    3%
-shrink    VDD     1.54       0.129%    3%
-shrink    VSS     1.76       0.146%    3%
+base      VDD     1.48       0.124%    3%
+base      VSS     1.60       0.133%    3%
+shrink    VDD     1.65       0.137%    3%
+shrink    VSS     2.19       0.182%    3%
 ========  ======  =========  ========  ======
 
 The chip's drop down to the block's pins adds to the block's own drop, and
@@ -343,7 +338,7 @@ a setup arc and no hold arc, because the block's constraints do not time the
 hold side of their paths. Shift mode has no model, and the chip times it from the
 netlist, the SPEF and the shift constraints.
 
-The arcs of the base models of run ``closure-base`` are summarized below,
+The arcs of the base models of run ``release-1.1`` are summarized below,
 in ns against the rising edge at the clock pin. Each figure is the worst
 over the group, setup and hold as the largest constraint and
 clock-to-output at a load of 20 fF.
@@ -351,48 +346,48 @@ clock-to-output at a load of 20 fF.
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.765 / 1.783   -0.591 / 1.192   -0.476 / 0.841
-``llr_ready``, setup / hold         0.034 / 1.579    -0.071 / 1.056   -0.125 / 0.782
-``ts_strobe``, setup / hold         -1.566 / 1.676   -1.044 / 1.111   -0.770 / 0.807
-Ring inputs, setup / hold           2.945 / 0.165    1.729 / 0.135    1.038 / 0.112
-``scan_in[6:0]``, setup / hold      -1.418 / 1.893   -0.980 / 1.231   -0.710 / 0.868
-``scan_in[7]``, setup / hold        0.349 / -0.238   0.209 / -0.143   0.122 / -0.080
-``rst_n``, setup                    -2.463           -1.595           -1.124
-``ring_rst_n``, setup               -0.372           -0.246           -0.177
-``smp_ready``, clock to output      3.697 to 3.756   2.342 to 2.385   1.613 to 1.634
-East outputs, clock to output       3.013 to 3.914   1.931 to 2.484   1.323 to 1.700
-Ring outputs, clock to output       1.221 to 1.731   0.772 to 1.077   0.525 to 0.715
-``scan_out[6:0]``, clock to output  3.356 to 4.122   2.151 to 2.584   1.478 to 1.726
-``scan_out[7]``, clock to output    1.544 to 1.637   0.962 to 1.025   0.650 to 0.686
+West inputs, setup / hold           -0.534 / 1.513   -0.442 / 1.022   -0.373 / 0.727
+``llr_ready``, setup / hold         -0.531 / 2.115   -0.423 / 1.386   -0.361 / 1.002
+``ts_strobe``, setup / hold         -1.532 / 1.642   -1.023 / 1.088   -0.756 / 0.793
+Ring inputs, setup / hold           2.954 / 0.168    1.737 / 0.135    1.043 / 0.112
+``scan_in[6:0]``, setup / hold      -1.451 / 1.884   -0.973 / 1.261   -0.709 / 0.905
+``scan_in[7]``, setup / hold        0.346 / -0.235   0.207 / -0.141   0.122 / -0.079
+``rst_n``, setup                    -2.429           -1.571           -1.106
+``ring_rst_n``, setup               -0.375           -0.248           -0.178
+``smp_ready``, clock to output      3.646 to 3.705   2.302 to 2.344   1.581 to 1.603
+East outputs, clock to output       3.122 to 3.800   2.002 to 2.411   1.379 to 1.650
+Ring outputs, clock to output       1.224 to 1.728   0.773 to 1.072   0.526 to 0.709
+``scan_out[6:0]``, clock to output  3.305 to 4.031   2.121 to 2.533   1.460 to 1.694
+``scan_out[7]``, clock to output    1.544 to 1.637   0.959 to 1.022   0.645 to 0.681
 ==================================  ===============  ===============  ===============
 
-The arcs of the shrink models of run ``release-1.0`` are summarized in
+The arcs of the shrink models of run ``release-1.1`` are summarized in
 the same way below.
 
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.499 / 1.492   -0.401 / 0.990   -0.337 / 0.694
-``llr_ready``, setup / hold         0.085 / 1.460    -0.052 / 0.968   -0.118 / 0.710
-``ts_strobe``, setup / hold         -1.215 / 1.323   -0.827 / 0.890   -0.620 / 0.660
-Ring inputs, setup / hold           2.998 / 0.184    1.756 / 0.144    1.051 / 0.118
-``scan_in[6:0]``, setup / hold      -0.992 / 2.158   -0.712 / 1.396   -0.539 / 0.979
-``scan_in[7]``, setup / hold        0.385 / -0.274   0.230 / -0.163   0.135 / -0.093
-``rst_n``, setup                    -1.987           -1.316           -0.953
-``ring_rst_n``, setup               -0.304           -0.208           -0.154
-``smp_ready``, clock to output      3.448 to 3.493   2.183 to 2.212   1.500 to 1.514
-East outputs, clock to output       2.851 to 3.563   1.851 to 2.257   1.284 to 1.543
-Ring outputs, clock to output       1.166 to 1.488   0.739 to 0.922   0.506 to 0.612
-``scan_out[6:0]``, clock to output  3.336 to 3.547   2.134 to 2.260   1.461 to 1.547
-``scan_out[7]``, clock to output    1.414 to 1.466   0.891 to 0.923   0.602 to 0.623
+West inputs, setup / hold           -0.883 / 1.608   -0.644 / 1.102   -0.522 / 0.822
+``llr_ready``, setup / hold         0.124 / 1.496    -0.012 / 0.998   -0.079 / 0.737
+``ts_strobe``, setup / hold         -1.252 / 1.360   -0.854 / 0.916   -0.640 / 0.681
+Ring inputs, setup / hold           3.144 / 0.045    1.821 / 0.076    1.089 / 0.081
+``scan_in[6:0]``, setup / hold      -0.618 / 2.106   -0.489 / 1.356   -0.396 / 0.947
+``scan_in[7]``, setup / hold        -0.249 / 0.360   -0.161 / 0.226   -0.121 / 0.166
+``rst_n``, setup                    -1.939           -1.292           -0.942
+``ring_rst_n``, setup               -0.100           -0.101           -0.098
+``smp_ready``, clock to output      3.483 to 3.537   2.195 to 2.234   1.502 to 1.523
+East outputs, clock to output       2.872 to 3.870   1.846 to 2.430   1.267 to 1.627
+Ring outputs, clock to output       1.499 to 1.919   0.933 to 1.175   0.628 to 0.762
+``scan_out[6:0]``, clock to output  2.996 to 3.629   1.925 to 2.308   1.318 to 1.566
+``scan_out[7]``, clock to output    1.707 to 1.808   1.060 to 1.125   0.709 to 0.746
 ==================================  ===============  ===============  ===============
 
 The large hold figures of the ``clk`` inputs, and their setup figures near
 or below zero, come from the clock's insertion delay, which the arcs
 include. They are met when the chip's registers are clocked to the block's
 port registers as in section 4. The models give the insertion delay on the
-clock pins as clock tree paths (``clk`` 0.861 to 3.320 ns in the base and
-0.876 to 3.674 ns in the shrink, at the slow corner).
+clock pins as clock tree paths (``clk`` 0.874 to 3.171 ns in the base and
+0.909 to 3.995 ns in the shrink, at the slow corner).
 
 10  Views
 =========
@@ -424,12 +419,11 @@ The SDC files refer their port budgets to the registers' mean clock
 arrival through the sign-off command's ``at_mean_arrival`` procedure, which
 they source from its installation.
 
-The committed base views come from run ``closure-base``, which is signed
-off. Their LEF blocks every layer up to y = 1,762.11 um, the top of the
-supply straps, and leaves the 6.93 um below the north die edge open. The
-committed shrink views come from the layout of run ``release-1.0``, which
-is signed off. Their LEF blocks every layer up to y = 1,576.89 um and
-likewise leaves 6.93 um below the north die edge open.
+The committed views of both revisions come from the layouts of run
+``release-1.1``, which are signed off. The base LEF blocks every layer up
+to y = 1,762.11 um, the top of the supply straps, and leaves the 6.93 um
+below the north die edge open. The shrink LEF blocks every layer up to
+y = 1,576.89 um and likewise leaves 6.93 um below the north die edge open.
 
 11  Revisions
 =============
@@ -438,7 +432,7 @@ Both revisions share the scan-inserted netlist of the base, which is frozen,
 and the shrink's sign-off holds its logic equal to that netlist. The west, east and south pins
 keep their exact positions, and no pin or macro lies in the strip in either
 revision. The macros stand at the same positions in both, as the final
-layouts of runs ``closure-base`` and ``release-1.0`` show. The shrink's
+layouts of run ``release-1.1`` show. The shrink's
 placement, clock tree and routing are built afresh inside its own outline.
 The outlines of the specification (section 11.1) are listed below.
 
@@ -459,28 +453,25 @@ For the chip, the shrink differs from the base only in its height, its
 north edge, the number of supply feed points (185 a net instead of 222) and
 its own insertion delay, timing models and SPEF, which come from its own
 clock tree and routing. At the slow corner its clock pins load the chip's
-clock driver with 10.2 fF more on ``clk`` and 7.7 fF more on ``ring_clk``
-(section 4), its registers' mean ``clk`` arrival is 0.205 ns earlier, and
+clock driver with 35.2 fF less on ``clk`` and 38.2 fF more on ``ring_clk``
+(section 4), its registers' mean ``clk`` arrival is 0.149 ns earlier, and
 its arcs differ as section 9 shows. Its signal pins are the base's. The
-two pin tables are identical, and the sign-off of run ``release-1.0``
+two pin tables are identical, and the sign-off of run ``release-1.1``
 found no pin changed against the base's frozen database.
 
-The shrink is signed off in run ``release-1.0`` with setup +0.005 ns and
-hold +0.029 ns. Run ``closure-shrink`` had missed setup by 0.271 ns in all
-on 13 endpoints at the slow corner, and the clock buffers of section 1
-were added for that miss.
+The shrink is signed off in run ``release-1.1`` with setup +0.026 ns and
+hold +0.039 ns (release 1.0: +0.005 ns and +0.029 ns).
 
 12  Spare cells
 ===============
 
 The flow places 96 groups of spare cells in both revisions for
 metal-only changes, one group to each cell of a grid of 12 columns by 8
-rows over the core (specification, section 11.7). The views of release
-1.0 in ``views/`` come from layouts without spares, and no layout with
-spares is signed off. In run ``spares-middle-build`` the base with spares
-met every timing, electrical and physical limit (its views and record
-are still release 1.0's), and the shrink with spares missed setup by
-0.513 ns. A group in an SRAM column's channel stands in the channel's
+rows over the core (specification, section 11.7). Both revisions with
+spares were signed off as release 1.1 in run ``release-1.1``, and the
+views in ``views/`` are theirs, the spare tables
+(``views/REVISION/waialeale_spares.csv``) included. A group in an SRAM
+column's channel stands in the channel's
 middle, off the bands of rows along the SRAMs' pin edges. Every group
 holds the cells below, and its own tie cells hold every input low. The
 outputs are open.

@@ -1246,9 +1246,25 @@ on the layout of run ``mac-sum-base``, took setup from -0.590 to -0.209 ns
 with no routing or antenna violation left, but the nets it changed were
 sized without wire, and 23 SRAM input pins ended over their slew limit
 where 2 had been (run record "Routed ECO stage on the MAC-sum layout"). It
-also took two hours on three threads. The stage is therefore built only
-by ``make eco``, and fill reads the routing stage's database. Fill cells
-follow in a stage of their own.
+also took two hours on three threads. Since then the stage runs in
+every build, in two rounds, and fill reads the second round's database.
+Fill cells follow in a stage of their own.
+
+The first round also delays the clock of a register whose setup its
+repair leaves missed, by delay cells on the register's clock pin, where the
+paths that the register starts have room and the delay takes the hold at
+its inputs no more than 0.1 ns below zero, which the hold repair that
+follows mends (each cell counts as 0.12 ns at the fast corner).
+An input whose setup slack exceeds 1 ns is left out of that hold bound,
+since a hold buffer there costs nothing that matters: the scan input's
+shift path from the previous flop of a chain is such an input. Without
+this, the shrink with spares of run ``spares-middle-build`` kept 0.200 ns
+of hold at the scan input of ``u_chol.h_int[316]`` (7.16 ns of setup
+slack) against the bound of 0.26 ns for three cells, and ended 0.513 ns
+short; with it, run ``release-1.1`` delayed 45 registers of the solver
+in the first round and the shrink met setup (run record "Release 1.1").
+The second round only delays clocks, by one delay cell or one small
+buffer, where the hold keeps 0.05 ns with no repair after it.
 
 11.6  Shrink revision
 ---------------------

@@ -59,4 +59,6 @@ spares-middle, base           placement     +0.006   0           +0.090    n/a  
 spares-middle, shrink         placement     -0.545   -35.80      +0.091    n/a       n/a    2,308,540
 spares-middle-build, base     routed ECO    +0.031   0           +0.050    0         n/a    n/a
 spares-middle-build, shrink   routed ECO    -0.513   -13.55      +0.047    0         n/a    n/a
+release-1.1, base             sign-off      +0.031   0           +0.033    0         0      2,482,171
+release-1.1, shrink           sign-off      +0.026   0           +0.039    0         0      2,483,377
 ============================  ============  =======  ==========  ========  ========  =====  ============

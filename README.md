@@ -12,10 +12,65 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 
 ![Routed base revision](runs/base_route.png)
 
-The picture shows the routed base revision of release 1.0 (signal wires on
-Metal2 to Metal5, SRAMs in light green), drawn from run `closure-base`,
-whose layout run `release-1.0` repeats bit for bit. `runs/shrink_route.png`
-shows the shrink revision of run `release-1.0`.
+The picture shows the routed base revision of release 1.1 (signal wires on
+Metal2 to Metal5, SRAMs in light green), drawn from run `release-1.1`.
+`runs/shrink_route.png` shows the shrink revision of the same run.
+
+## Release 1.1
+
+Release 1.1 adds spare cells to both revisions for metal-only changes: 96
+groups of 25 small cells (flops with reset, NAND2, NOR2, inverters, XNOR2,
+MUX2, AOI21, OAI21 and buffers) and 8 ties each, on a grid of 12 by 8 over
+the core, placed after global placement in a stage of their own
+(specification, section 11.7; integration notes, section 12). The RTL,
+the constraints and the function are release 1.0's.
+
+In run `release-1.1` (run record "Release 1.1") both revisions passed
+every check of the sign-off command under the release bars, DRC and LVS
+included, at commit cf4b9ff:
+
+```
+SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
+SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
+```
+
+That `make signoff SIGNOFF_FLAGS=--release` ran in a checkout whose build
+folder held the stages of run `spares-middle-build` (each stage is stamped
+by its inputs' content, so only the changed ECO rounds, fill, GDS, views
+and checks ran again) and took 1,413 s. The views of both revisions and
+their figures in `runs/signoff.csv` were replaced from that build, each
+figure by a `--record` run of its own. A clean build of the same commit
+from an empty build folder is described in section "Clean build of
+release 1.1" below.
+
+The shrink had missed setup by 0.513 ns in run `spares-middle-build`,
+because the routed ECO's clock-delay rule was bounded by the hold at a
+register's scan input, whose shift path has over 7 ns of setup slack.
+Commit 109394a leaves such inputs to the hold repair that follows, and
+the shrink's first ECO round then delayed the clocks of 45 solver
+registers.
+
+What the spares cost, against run `release-1.0`:
+
+| Figure | Base 1.0 | Base 1.1 | Shrink 1.0 | Shrink 1.1 |
+|---|---|---|---|---|
+| Standard cells, fill left out | 85,830 | 89,038 | 86,146 | 89,417 |
+| Cell area | 1,405,440 um2 | 1,452,780 um2 (+3.4%) | 1,404,960 um2 | 1,453,990 um2 (+3.5%) |
+| Routed utilization | 49.6% | 50.5% | 55.4% | 56.5% |
+| Setup, slow corner | +0.023 ns | +0.031 ns | +0.005 ns | +0.026 ns |
+| Hold, all corners | +0.019 ns | +0.033 ns | +0.029 ns | +0.039 ns |
+| ECO clock-delay cells | 13 | 7 | 166 | 159 |
+| Hold delay cells | 1,094 | 1,164 | 1,016 | 1,092 |
+| Wire length | 5,308,682 um | 5,338,790 um | 5,716,198 um | 5,815,840 um |
+| Power, sustained workload | 39.61 mW | 39.61 mW | 39.88 mW | 40.42 mW |
+
+Cells are counted in the final DEFs by `scripts/cell_kinds.py`; the other
+figures are the sign-off command's and the routed floorplan check's. The
+die areas are unchanged.
+
+### Clean build of release 1.1
+
+Not yet complete in this record.
 
 ## Release 1.0
 
@@ -37,120 +92,69 @@ as one command, at commit 1e3da4e on the same build, passed both again in
 Closed in this release:
 
 - Both revisions meet every limit and goal of the sign-off, with no row
-  in `signoff/pending` at commit b05c353 (its rows now are those of the
-  spare-cell build, below). The cell estimate of the plan is exceeded (table
+  in `signoff/pending` at commit b05c353. The cell estimate of the plan is exceeded (table
   below).
 - The shrink is an ECO on the base's scan database, with its netlist and
-  signal pins frozen, and its views and the base's are committed under
-  `views/` and held equal to the built ones.
+  signal pins frozen, and its views and the base's were committed under
+  `views/` and held equal to the built ones (release 1.1's replace them).
 - The two mutants and the control mutant that survived the bench have
   proofs of equivalence in `make prove-mutants`, one of them under an
   assumption and one joined from three proofs by hand (section Status).
 
-Still open, and listed in section Status: the cell count, 2.3 times the
+Left open by release 1.0 (section Status has the current list): the cell count, 2.3 times the
 planned estimate; thin timing margins (setup +0.023 ns and +0.005 ns, hold
 +0.019 ns and +0.029 ns); the port registers' 0.447 ns against 0.5 ns in the
 base; the clock-delay cells that the routed ECO adds (13 in the base, 166
 in the shrink) in place of a tree that balances the gated branches; and
 the verification weaknesses.
 
-## Spare cells, release 1.1 in progress
-
-Release 1.1 is to add spare cells to both revisions for metal-only
-changes. The flow at the head of main places 96 groups of 25 small cells
-and 8 ties on a grid of 12 by 8 over the core, after global placement, in
-a stage of its own (specification, section 11.7; integration notes,
-section 12). The floorplan check counts them, checks their tied flops and
-holds every free site within 240 um of a group, and its fault case drops
-one group. CI builds the stage and runs both.
-
-Release 1.1 is not built, and release 1.0 at commit b05c353 stays the
-signed-off design, with its views in `views/`. Run `spares-middle-build`
-built both revisions with spares at the head of main (commit 497e6f7 for
-the routed ECO, run record "Spare cells: first builds and trials") and
-judged them with the sign-off command:
-
-| Revision | Setup, slow corner | Hold | Failed checks | Run |
-|---|---|---|---|---|
-| Base | +0.031 ns | +0.033 ns | `rebuilt`, `record` (views and record are release 1.0's) | `spares-middle-build`, 497e6f7 |
-| Shrink | -0.513 ns, 32 endpoints (`u_chol.f_shift[1]` to `u_chol.h_int[316]`) | +0.040 ns | `slack`, `rebuilt`, `record` (the record also holds release 1.0's setup) | `spares-middle-build`, 497e6f7 |
-
-- Base: slack, electrical (slew and capacitance) and clocks (port
-  registers and clock-pin slew) now pass, so their pending rows are
-  gone. The spare groups stand in the channels' blocked middles, off the
-  SRAM pin bands, and in trial `spares-middle` every tie of the SRAMs'
-  tied pins stood where it did in release 1.0 after placement (not
-  counted again on this run's placement). `rebuilt` and `record` stay open
-  on purpose: the views and the record are to be replaced together for
-  both revisions when both sign off.
-- Shrink: routed with no congestion (the east channel mouth's overflow of
-  runs `spares-head` and `spares-route` is gone) and passing every check
-  but `slack`, `rebuilt` and `record`. Its tree stage had strung rebuffer chains
-  (-2.436 ns); commit 0dc27d5 removes them (-1.082 ns), but the shrink
-  still lands 0.5 ns short after the two ECO rounds, against +0.005 ns in
-  release 1.0.
-- DRC (3,662 s and 3,534 s) and LVS passed in both revisions, as did IR
-  drop, power (39.6 mW and 40.4 mW), routing and the function checks.
-  The verdicts were `SIGNOFF FAIL` for both, the base's only on its
-  emptied pending rows and the two held open. Setup and hold above are
-  the sign-off command's figures.
-
-Next: close the shrink's setup (its placement and tree stages end
-0.3 to 0.9 ns behind release 1.0's shrink), then replace the views and
-the record of both revisions and release.
-
 ## Targets
 
 The table compares the specification's targets with the figures of the
-release run. Each figure names the run and the commit that made it. The
-base layout of run `release-1.0` is that of run `closure-base`: its scan,
-tree, routing and ECO databases and its final DEF have the same checksums.
+release run. Each figure names the run and the commit that made it. Run
+`release-1.1` signed off at commit cf4b9ff the layouts that the flow of
+commit 109394a built (the two commits differ in views, record and docs
+only).
 
 | Target | Required | Base | Shrink | Run, commit |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.023 ns | +0.005 ns | `release-1.0`, b05c353 |
-| Hold, all corners, both modes | >= 0 | +0.019 ns | +0.029 ns | `release-1.0`, b05c353 |
-| Clock-pin slew, typical corner | <= 150 ps | 80.6 ps | 82.4 ps | `release-1.0`, b05c353 |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.447 ns (slow corner) | 0.231 ns (slow corner) | `release-1.0`, b05c353 |
-| Ring clock | 40 ns, 16 ns port budgets | met | met | `release-1.0`, b05c353 |
-| Utilization, routed | 50% and 56%, within one point | 49.6% | 55.4% | `release-1.0`, b05c353 |
-| Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.0`, b05c353 |
-| Static IR drop | <= 3% per rail | 0.134% (1.61 mV) on VSS | 0.146% (1.76 mV) on VSS | `release-1.0`, b05c353 |
-| Power, sustained workload | | 39.6 mW | 39.9 mW | `release-1.0`, b05c353 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | same RTL | `release-1.0` bench, b05c353 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | same RTL | `release-1.0` bench; least over the runs at 2027f0b |
-| Placed WNS, slow corner, func | >= -0.42 ns | 0.000 ns, TNS 0 | 0.000 ns, TNS 0 | `release-1.0`, b05c353 |
-| Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops | same netlist | `closure-base`, 1de52b0 RTL |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.0` bench, b05c353 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.031 ns | +0.026 ns | `release-1.1`, cf4b9ff |
+| Hold, all corners, both modes | >= 0 | +0.033 ns | +0.039 ns | `release-1.1`, cf4b9ff |
+| Clock-pin slew, typical corner | <= 150 ps | 76.1 ps | 71.0 ps | `release-1.1`, cf4b9ff |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.465 ns (slow corner) | 0.496 ns (slow corner) | `release-1.1`, cf4b9ff |
+| Ring clock | 40 ns, 16 ns port budgets | met | met | `release-1.1`, cf4b9ff |
+| Utilization, routed | 50% and 56%, within one point | 50.5% | 56.5% | `release-1.1`, cf4b9ff |
+| Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.1`, cf4b9ff |
+| Static IR drop | <= 3% per rail | 0.133% (1.60 mV) on VSS | 0.182% (2.19 mV) on VSS | `release-1.1`, cf4b9ff |
+| Power, sustained workload | | 39.6 mW | 40.4 mW | `release-1.1`, cf4b9ff |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | same RTL | `release-1.1` bench, cf4b9ff |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | same RTL | `release-1.1` bench; least over the runs at 2027f0b |
+| Placed WNS, slow corner, func | >= -0.42 ns | +0.006 ns, TNS 0 | -0.324 ns | `spares-middle-build` placement, 188f6fe |
+| Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops; 3,168 spare cells and ties added in placement | same netlist | `closure-base`, 1de52b0 RTL; `release-1.1` |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.1`, cf4b9ff |
 
 ## Status
 
 Both revisions are built by the same stage scripts, which find their
-objects by query. The base closed in run `closure-base` (run record
-"Routed ECO in two rounds, with clock delay for the last misses"), and the
-release run repeats its layout exactly. The routed ECO runs twice. Its
-first round repairs on the extraction, buffers each driver still over the
-slew limit, delays the clock of a register whose setup its repair leaves
-missed where that register's own paths and hold leave room, and delays the
-clock gate of the sample input registers, which the tree had clocked ahead
-of the port registers' mean. Its second round only delays clocks, judged
-on its own extraction. The base takes 13 clock-delay cells in all and four
-slew buffers.
+objects by query, and both carry the spare groups of release 1.1. The
+routed ECO runs twice. Its first round repairs on the extraction, buffers
+each driver still over the slew limit, delays the clock of a register
+whose setup its repair leaves missed where that register's own paths and
+its hold leave room (an input with over 1 ns of setup slack, such as a
+scan input, is left to the hold repair that follows), and delays the clock
+gate of the sample input registers, which the tree clocks ahead of the
+port registers' mean. Its second round only delays clocks, judged on its
+own extraction. In run `release-1.1` the base took 7 clock-delay cells
+(one of them on the sample input gate, where the launched paths had room
+for one of the two wanted).
 
 The shrink is an ECO on the base's scan database (section 11.6 of the
 specification): the outline cut to 2,820.00 x 1,583.82 um, the netlist and
-signal pins kept, and macros, placement, the tree and routing done again.
-Its solver register file (`u_chol.g_file[*].stored_mant`, written from
-`u_chol.wide_value`) is the tightest logic in the smaller outline, and the
-ECO delays the clocks of 165 registers, most of them in that file, with 166
-cells (101 in the first round, 65 in the second). In run `closure-shrink`
-the second round passed over 26 of them, whose scan inputs keep only 0.14
-to 0.17 ns of hold from the previous flop of their chain, and setup missed
-by 0.039 ns.
-The second round now gives such a register one `sg13g2_buf_1` on its clock
-pin (about 0.085 ns at the slow corner and 0.04 ns at the fast one) where
-it misses by under 0.05 ns; run record "Release 1.0" shows the trial on
-that run's first-round database and the release figures.
+signal pins kept, and macros, placement, spares, the tree and routing done
+again. The solver is the tightest logic in the smaller outline: in run
+`release-1.1` the first ECO round delayed the clocks of 45 solver
+registers (`s_int`, `h_int`, `f_int`) with 150 cells, and the second round
+nine more registers with one cell each, 159 in all (166 in release 1.0).
 
 The RTL of commit 1de52b0 (the MAC array's carry-save sum across the lanes
 and the registered coefficient index) is the one released. The bench is
@@ -158,19 +162,31 @@ bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
 
 Open weaknesses:
 
-- The spare cells of release 1.1 are not signed off: the shrink with
-  spares misses setup by 0.513 ns, and both revisions' views and record
-  are still release 1.0's (section "Spare cells, release 1.1 in
-  progress"). `make signoff` at the head of main has not passed.
+- The clean build of release 1.1 from an empty build folder is described
+  in section "Clean build of release 1.1"; the signed-off layouts of run
+  `release-1.1` were built stage by stage in several checkouts of the
+  same stage inputs.
 - The cell count is 2.3 times the planned estimate (Waialeale-IRC
   Specification, section 6.2).
-- Margins are thin: setup +0.023 ns and hold +0.019 ns in the base, setup
-  +0.005 ns in the shrink, and 0.447 ns of the 0.5 ns allowed between a
-  port register's clock and its clock's mean in the base. The clock-delay
-  cells stand in for a tree that balances the gated branches: the MAC
-  operand gate's branch arrives 0.47 ns after the ungated product
-  registers, and the forward metrics in the east column's lowest pocket
-  are held.
+- Margins are thin: setup +0.031 ns and hold +0.033 ns in the base, setup
+  +0.026 ns and hold +0.039 ns in the shrink, and of the 0.5 ns allowed
+  between a port register's clock and its clock's mean, 0.465 ns in the
+  base and 0.496 ns in the shrink (`u_out.llr_data[30]`; the ECO's own
+  measure of the port registers found no gate to delay there). The
+  clock-delay cells stand in for a tree that balances the gated branches:
+  the MAC operand gate's branch arrives 0.47 ns after the ungated product
+  registers, and the solver's headroom registers were clocked 0.39 ns
+  after the `h_int` registers that their paths end at (run
+  `spares-middle-build`).
+- Spare cells (integration notes, section 12): a used spare flop needs a
+  clock leaf and a reset buffer with a load free, and the flow keeps none
+  free for it; the reach figure (221.1 um against the plan's 240 um) is
+  measured straight, across SRAMs, where a fix net must go round them.
+- The flow repeats itself in places that every stage's rebuild would
+  have to follow: two `proc summary` (routing and ECO stages), four sites
+  that remove rebuffer chains and repair again with their own options, and
+  the SRAM tie reconnect in both the global placement and the SRAM-edge
+  scripts.
 - Two mutants and one control mutant survived the bench on the RTL of
   commit e464e39, and `make prove-mutants` proves each of them equivalent
   to the RTL by k-induction (Waialeale-IRC Specification, section 14). The
