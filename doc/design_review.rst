@@ -706,3 +706,56 @@ the legalizer beside a cut blockage. The faults found are below.
        integration notes say that a channel group serves the channel's
        own pin logic best. The check is not changed; this stays open.
      - open
+
+11  Review of the routed ECO's clock-delay rule
+===============================================
+
+The first ECO round's clock delay no longer counts the hold of an input
+whose setup slack exceeds 1 ns (specification, section 11.5). The changed
+section and the stage script were reviewed against the requirements alone.
+Small netlists of the kit's cells, timed and repaired in OpenROAD at the
+slow and fast corners, worked these cases: a scan input whose driver also
+feeds functional logic, a register whose data input has little hold, shift
+mode, and reset and excepted inputs. In each the hold repair buffered only
+the failing pin, and no path lost slack that it needed. The faults found
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A register on a port path is delayed like any other. With the scan
+       input no longer bounding it, a register that misses by 0.5 ns with
+       0.57 ns of hold at its data input gets three cells, about 0.6 ns at
+       the slow corner, which takes it past the 0.5 ns allowed between a
+       port register's clock and its clock's mean. The port-clock balance
+       that follows then counts it as not ahead and leaves its clock gate
+       alone. In run ``release-1.1`` the sign-off found every port
+       register within the bound (0.465 ns and 0.496 ns at worst).
+     - moderate
+     - Leave port registers out of the clock delay. Not made: any edit of
+       the stage script runs every ECO again, so it waits for the next
+       rebuild; this stays open.
+     - sign-off ``clocks``
+   * - The bound takes each cell as 0.12 ns of hold, its delay at the fast
+       corner. At the slow corner a cell costs about 0.19 to 0.23 ns, so an
+       input with 0.30 ns of hold at the fast corner and 0.33 ns at the
+       slow one, given three cells, ends about 0.25 ns below zero at the
+       slow corner, where the text said at most 0.1 ns.
+     - minor
+     - The specification now says that the bound counts the fast corner's
+       delay and that the hold repair mends the rest at either corner.
+     - sign-off ``slack``
+   * - Nothing in the stage fails when the hold repair leaves a miss, and
+       the later repairs of the round and the second round do not repair
+       hold. The rule now relies on that repair for any depth of miss at a
+       free input.
+     - minor
+     - The round's summary reports the hold misses left. A stop on any
+       miss after the hold repair waits for the next rebuild; this stays
+       open.
+     - sign-off ``slack``, ``eco_repaired`` report

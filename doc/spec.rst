@@ -1254,7 +1254,10 @@ The first round also delays the clock of a register whose setup its
 repair leaves missed, by delay cells on the register's clock pin, where the
 paths that the register starts have room and the delay takes the hold at
 its inputs no more than 0.1 ns below zero, which the hold repair that
-follows mends (each cell counts as 0.12 ns at the fast corner).
+follows mends. The bound counts each cell as 0.12 ns, its delay at the
+fast corner. A cell delays the clock by about 0.2 ns at the slow corner,
+where the miss can therefore be deeper, and the hold repair mends it there
+too.
 An input whose setup slack exceeds 1 ns is left out of that hold bound,
 since a hold buffer there costs nothing that matters: the scan input's
 shift path from the previous flop of a chain is such an input. Without
