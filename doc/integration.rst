@@ -510,7 +510,25 @@ to a leaf of the clock tree near it, and its ``RESET_B`` to the domain's
 reset. The tree's leaf buffers drive up to eight sinks, Liberty's fanout
 limit, and the flow keeps no load free on them for spares, so the change must find a leaf
 with fewer than eight sinks or split one. The same holds for the reset
-buffers. A group in the middle of an SRAM channel reaches the logic
+buffers. ``scripts/spare_clock_leaves.py`` reads a routed DEF and measures,
+for each group, the Manhattan distance from its flops to the nearest leaf
+of the ungated ``clk`` register tree and to the nearest core reset buffer
+that has a load free. On the layouts of run ``release-1.1`` it read the
+figures below.
+
+=======================================  ===============  ===============
+Figure                                   Base             Shrink
+=======================================  ===============  ===============
+``clk`` leaves, with a load free         246, 150         247, 156
+Core reset buffers, with a load free     242, 116         250, 146
+Clock leaf distance, median / maximum    181 / 986 um     210 / 1,128 um
+Reset buffer distance, median / maximum  292 / 1,590 um   319 / 1,157 um
+=======================================  ===============  ===============
+
+The farthest groups stand in the west column's upper rows. The worst,
+``spare_c00_r07``, is 986 um from the nearest leaf of the ungated tree in
+the base, whether that leaf is full or not. A used spare flop there needs a long clock wire or a spare
+buffer on the way, and its timing must be checked as a new clock branch. A group in the middle of an SRAM channel reaches the logic
 outside the column only through the channel's mouth, so it serves changes
 to the channel's own pin logic best. It is then outside the scan chains, which the test program must
 allow for. The gates and ties are marked untouchable in the database, and
