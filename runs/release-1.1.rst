@@ -11,8 +11,9 @@ one checkout whose build folder held the stages of run
 content, so only the stages whose inputs changed ran again: the two ECO
 rounds, fill and GDS of each revision, then the views and the sign-off. A
 clean checkout of the release commit then built both revisions from an
-empty build folder with one ``make signoff SIGNOFF_FLAGS=--release``
-(section "Clean build").
+empty build folder with one ``make signoff SIGNOFF_FLAGS=--release``,
+which passed both revisions again with the same layouts (section "Clean
+build").
 
 The shrink's miss
 -----------------
@@ -156,7 +157,44 @@ fill cells                        194,186  190,840  157,866  154,224
 Clean build
 -----------
 
-Not yet run to its end in this record.
+A clean checkout of commit cf4b9ff then ran ``make signoff
+SIGNOFF_FLAGS=--release`` as one command from an empty build folder, on
+this machine's 15 cores. Make built the base to its scan database, and
+then the two revisions side by side on eight threads each. For its first
+40 minutes the release sign-off above and, later, one run of ``.ci/run``
+shared the machine with it. It ended after 8,951 s (2 h 29 min) with the
+same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
+
+Every stage's database written on the way matched the build above: the
+global placements, spare, placement and scan DEFs, the chain file and the
+tree database had the same checksums, the routing stage's extraction
+differed only in its date line, and both revisions' ECO and final DEFs
+had the same checksums. The GDS files differ in bytes and were not
+compared further; the sign-off's DRC, LVS and GDS checks passed on both. The stages took the times below, in seconds.
+
+=================  =====  ======
+Stage              Base   Shrink
+=================  =====  ======
+Synthesis          130    (base)
+Floorplan to grid  11     12
+Global placement   251    283
+Spares             4      4
+Placement          209    865
+Scan               110    98
+Tree               286    490
+Routing            3,319  3,812
+ECO, first round   1,011  985
+ECO, second round  502    537
+Fill and GDS       82     92
+=================  =====  ======
+
+Release 1.0's clean build and sign-off, run the same way from a clean
+checkout of commit 83ba98b, took 11,976 s.
 
 Open after this run
 -------------------

@@ -34,14 +34,15 @@ SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
 SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
 ```
 
-That `make signoff SIGNOFF_FLAGS=--release` ran in a checkout whose build
-folder held the stages of run `spares-middle-build` (each stage is stamped
-by its inputs' content, so only the changed ECO rounds, fill, GDS, views
-and checks ran again) and took 1,413 s. The views of both revisions and
-their figures in `runs/signoff.csv` were replaced from that build, each
-figure by a `--record` run of its own. A clean build of the same commit
-from an empty build folder is described in section "Clean build of
-release 1.1" below.
+From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release`
+as one command built both revisions from an empty build folder and gave
+these verdicts in 8,951 s (2 h 29 min) on this machine's 15 cores, against
+11,976 s for release 1.0. Its final DEFs have the same checksums as those
+of the build that the views and the record come from. That build reused
+the stages of run `spares-middle-build` (each stage is stamped by its
+inputs' content), ran the changed ECO rounds, fill and GDS, and then the
+views, the two `--record` runs that wrote `runs/signoff.csv`, and the same
+release sign-off (1,413 s).
 
 The shrink had missed setup by 0.513 ns in run `spares-middle-build`,
 because the routed ECO's clock-delay rule was bounded by the hold at a
@@ -67,10 +68,6 @@ What the spares cost, against run `release-1.0`:
 Cells are counted in the final DEFs by `scripts/cell_kinds.py`; the other
 figures are the sign-off command's and the routed floorplan check's. The
 die areas are unchanged.
-
-### Clean build of release 1.1
-
-Not yet complete in this record.
 
 ## Release 1.0
 
@@ -162,10 +159,6 @@ bit-exact at 10,382 cycles, and 28 of 30 and 20 of 20 mutants are caught.
 
 Open weaknesses:
 
-- The clean build of release 1.1 from an empty build folder is described
-  in section "Clean build of release 1.1"; the signed-off layouts of run
-  `release-1.1` were built stage by stage in several checkouts of the
-  same stage inputs.
 - The cell count is 2.3 times the planned estimate (Waialeale-IRC
   Specification, section 6.2).
 - Margins are thin: setup +0.031 ns and hold +0.033 ns in the base, setup
@@ -180,8 +173,17 @@ Open weaknesses:
   `spares-middle-build`).
 - Spare cells (integration notes, section 12): a used spare flop needs a
   clock leaf and a reset buffer with a load free, and the flow keeps none
-  free for it; the reach figure (221.1 um against the plan's 240 um) is
-  measured straight, across SRAMs, where a fix net must go round them.
+  free for it. `scripts/spare_clock_leaves.py` finds the nearest leaf of
+  the ungated tree with a load free at a median of 181 um (base) and
+  210 um (shrink) from a group, and about 1 mm from the worst group, in the
+  west column's top row. The reach figure (221.1 um against the plan's
+  240 um) is measured straight, across SRAMs, where a fix net must go
+  round them.
+- The routed ECO's clock delay does not leave out port registers, so a
+  deep miss at one could take it past the 0.5 ns allowed from its clock's
+  mean, and the stage does not stop when its hold repair leaves a miss
+  (design review, section 11). Neither happened in run `release-1.1`;
+  both wait for the next rebuild of the stages.
 - The flow repeats itself in places that every stage's rebuild would
   have to follow: two `proc summary` (routing and ECO stages), four sites
   that remove rebuffer chains and repair again with their own options, and
