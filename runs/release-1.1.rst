@@ -205,8 +205,13 @@ Open after this run
   the gated branches; in run ``spares-middle-build`` the solver's headroom
   registers were clocked 0.39 ns after the ``h_int`` registers that their
   paths end at.
-- The flow's duplications listed in the integration notes' review remain:
-  two ``proc summary`` (routing and ECO), four sites that remove rebuffer
-  chains and repair again, and the tie reconnect in both the global
-  placement and the SRAM-edge scripts. Each edit to a stage script makes
+- The routed ECO's clock delay does not leave out port registers, and the
+  stage does not stop on a hold miss left by its hold repair (design
+  review, section 11).
+- A spare group's flops are at a median of 181 um (base) and 210 um
+  (shrink) from the nearest ungated clock leaf with a load free, and the
+  worst group about 1 mm (integration notes, section 12).
+- The flow's duplications remain: two ``proc summary`` (routing and ECO),
+  four sites that remove rebuffer chains and repair again, and the tie
+  reconnect in both the global placement and the SRAM-edge scripts. Each edit to a stage script makes
   every later stage run again, so they wait for the next rebuild.

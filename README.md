@@ -126,7 +126,7 @@ only).
 | Power, sustained workload | | 39.6 mW | 40.4 mW | `release-1.1`, cf4b9ff |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,382 | same RTL | `release-1.1` bench, cf4b9ff |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 318 in the bench's figure; 175 least over the runs, at a strobe 443 cycles late | same RTL | `release-1.1` bench; least over the runs at 2027f0b |
-| Placed WNS, slow corner, func | >= -0.42 ns | +0.006 ns, TNS 0 | -0.324 ns | `spares-middle-build` placement, 188f6fe |
+| Placed WNS, slow corner, func | >= -0.42 ns | +0.006 ns, TNS 0 | -0.324 ns, TNS -21.2 ns | `release-1.1` clean build, placement stage, cf4b9ff |
 | Cells | about 33,000 (estimate) | 77,618 at the floorplan (ties before sharing), 9,561 flops; 3,168 spare cells and ties added in placement | same netlist | `closure-base`, 1de52b0 RTL; `release-1.1` |
 | Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.1`, cf4b9ff |
 
