@@ -168,35 +168,34 @@ def summary(path):
                     output_net[name] = net
                 else:
                     input_nets[net].append((name, pin))
-    resets = {}
     roots = [name for name in components if name.startswith(RESET_SYNC)]
-    if len(roots) == 1 and roots[0] in output_net:
-        pending = [output_net[roots[0]]]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for name, pin in input_nets[net]:
-                master = components[name][0]
-                buffer = master.startswith("sg13g2_buf") and pin == "A"
-                # The test-mode bypass mux takes the synchronized reset on A0.
-                bypass = master.startswith("sg13g2_mux2") and pin == "A0"
-                if (buffer or bypass) and name in output_net:
-                    pending.append(output_net[name])
-                    if buffer:
-                        resets[name] = sinks(nets[output_net[name]], name)
-        pins = sum(1 for net in seen for name, pin in input_nets[net] if pin == "RESET_B")
-        if pins == 0:
-            resets = {}
+    if len(roots) != 1 or roots[0] not in output_net:
+        fail(path, f"{len(roots)} components named {RESET_SYNC}, one driving a net expected")
+    resets = {}
+    pending = [output_net[roots[0]]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in input_nets[net]:
+            master = components[name][0]
+            buffer = master.startswith("sg13g2_buf") and pin == "A"
+            # The test-mode bypass mux takes the synchronized reset on A0.
+            bypass = master.startswith("sg13g2_mux2") and pin == "A0"
+            if (buffer or bypass) and name in output_net:
+                pending.append(output_net[name])
+                if buffer:
+                    resets[name] = sinks(nets[output_net[name]], name)
+    pins = sum(1 for net in seen for name, pin in input_nets[net] if pin == "RESET_B")
+    if not resets or pins == 0:
+        fail(path, f"core reset tree from {RESET_SYNC} reaches {len(resets)} buffers and {pins} RESET_B pins")
 
     # Distances
-    result = {"groups": len(groups), "leaves": leaves, "distance": {}, "resets": resets}
-    taps = {"clk": [components[name][1] for name, count in leaves["clk"].items() if count < FANOUT_LIMIT]}
-    if resets:
-        result["reset pins"] = pins
-        taps["reset"] = [components[name][1] for name, count in resets.items() if count < FANOUT_LIMIT]
+    result = {"groups": len(groups), "leaves": leaves, "distance": {}, "resets": resets, "reset pins": pins}
+    taps = {"clk": [components[name][1] for name, count in leaves["clk"].items() if count < FANOUT_LIMIT],
+            "reset": [components[name][1] for name, count in resets.items() if count < FANOUT_LIMIT]}
     for kind, origins in taps.items():
         if not origins:
             fail(path, f"no {kind} driver with a free load")
@@ -245,12 +244,10 @@ def main():
         rows.append([f"``{clock}`` leaf buffers (``{tree}``)"] + [str(len(result["leaves"][clock])) for result in results])
         rows.append([f"``{clock}`` leaves with a free load"]
                     + [str(sum(1 for count in result["leaves"][clock].values() if count < FANOUT_LIMIT)) for result in results])
-    rows.append(["Core reset buffers"] + [str(len(result["resets"])) if result["resets"] else "not identified"
-                                          for result in results])
+    rows.append(["Core reset buffers"] + [str(len(result["resets"])) for result in results])
     rows.append(["Core reset buffers with a free load"]
-                + [str(sum(1 for count in result["resets"].values() if count < FANOUT_LIMIT)) if result["resets"] else "-"
-                   for result in results])
-    rows.append(["``RESET_B`` pins on the core reset tree"] + [str(result.get("reset pins", "-")) for result in results])
+                + [str(sum(1 for count in result["resets"].values() if count < FANOUT_LIMIT)) for result in results])
+    rows.append(["``RESET_B`` pins on the core reset tree"] + [str(result["reset pins"]) for result in results])
     print("The taps of each layout are counted below.")
     print()
     print(table(header, rows))
@@ -259,10 +256,6 @@ def main():
     # Distances
     names = ["minimum (um)", "median (um)", "90th percentile (um)", "maximum (um)", "worst group"]
     for kind, title in (("clk", "``clk`` leaf"), ("reset", "core reset buffer")):
-        if not all(kind in result["distance"] for result in results):
-            print("The core reset tree could not be identified in every layout, so no reset")
-            print("distance is given.")
-            continue
         columns = [spread(result["distance"][kind]) for result in results]
         rows = [[name] + [column[i] for column in columns] for i, name in enumerate(names)]
         print("The Manhattan distance from each group's mean flop origin to the origin of the")
