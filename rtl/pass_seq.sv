@@ -15,6 +15,7 @@ module pass_seq
   output logic        lock_valid,
   output logic        lock_half,
   input  logic        burst_refused,
+  input  logic        burst_start,
   input  logic        burst_complete,
   input  logic [2:0]  burst_carrier,
   input  logic        burst_half,
@@ -71,16 +72,22 @@ module pass_seq
   } state_t;
 
   // ------------------------------------------------------------ strobe --
+  logic strobe_pin;
   logic strobe;
   logic busy;
   logic strobe_accept;
   logic strobe_ignore;
 
+  // The sample buffer decides each beat in the cycle after its transfer, so
+  // the strobe acts one cycle after its port register as well. The beats
+  // then meet P, the lock and the snapshot in the order of the ports.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe <= 1'b0;
+      strobe_pin <= 1'b0;
+      strobe     <= 1'b0;
     end else begin
-      strobe <= ts_strobe;
+      strobe_pin <= ts_strobe;
+      strobe     <= strobe_pin;
     end
   end
 
@@ -90,9 +97,11 @@ module pass_seq
   // -------------------------------------------------------- slot timer --
   logic [16:0] slot_timer;
 
+  // The timer wraps to 0 at the first edge after reset, where the beats
+  // still see it as it stood in the reset's last cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_timer   <= 17'd0;
+      slot_timer   <= 17'(SLOT_CYCLES - 1);
       write_parity <= 1'b0;
     end else begin
       if (strobe_accept || (slot_timer == 17'(SLOT_CYCLES - 1))) begin
@@ -170,17 +179,21 @@ module pass_seq
   // ----------------------------------------------------- present flags --
   logic [1:0][5:0] present;
   logic [1:0][5:0] present_set;
+  logic [1:0][5:0] present_clear;
+  logic [1:0][5:0] present_next;
   logic [5:0]      snapshot;
   logic            lock_next;
 
-  for (genvar h = 0; h < 2; h++) begin : g_present_set
-    assign present_set[h] = (burst_complete && (burst_half == 1'(h))) ? 6'(1 << burst_carrier) : 6'd0;
+  for (genvar h = 0; h < 2; h++) begin : g_present_next
+    assign present_set[h]   = (burst_complete && (burst_half == 1'(h))) ? 6'(1 << burst_carrier) : 6'd0;
+    assign present_clear[h] = (burst_start && (burst_half == 1'(h))) ? 6'(1 << burst_carrier) : 6'd0;
+    assign present_next[h]  = (present[h] & ~present_clear[h]) | present_set[h];
   end
 
   // The half that every carrier has left is the one not named by P. Every
   // strobe empties it, an ignored one drops that timeslot.
   assign lock_next = !write_parity;
-  assign snapshot  = (present[lock_next] | present_set[lock_next]) & carrier_en;
+  assign snapshot  = present_next[lock_next] & carrier_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +203,7 @@ module pass_seq
         if (strobe && (lock_next == 1'(h))) begin
           present[h] <= 6'd0;
         end else begin
-          present[h] <= present[h] | present_set[h];
+          present[h] <= present_next[h];
         end
       end
     end

@@ -222,11 +222,13 @@ module ring_node (
   assign launch_want = load_low || launch_pending;
   assign launch      = launch_want && may_act;
 
+  // A request whose D0 beat meets a core reset waits until the crossing
+  // unblocks, since its H beat has already left without ERR.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       launch_pending <= 1'b0;
     end else begin
-      launch_pending <= launch_want && !may_act && !ring_blocked;
+      launch_pending <= launch_want && !may_act;
     end
   end
 

@@ -23,6 +23,7 @@ module smp_buffer
 
   // Events to the sequencer
   output logic        burst_refused,
+  output logic        burst_start,
   output logic        burst_complete,
   output logic [2:0]  burst_carrier,
   output logic        burst_half,
@@ -185,21 +186,25 @@ module smp_buffer
     if (!rst_n) begin
       wr_enable      <= 4'd0;
       burst_refused  <= 1'b0;
-      burst_complete <= 1'b0;
       sample_dropped <= 1'b0;
     end else begin
       wr_enable      <= beat_write ? 4'(1 << write_word[10:9]) : 4'd0;
       burst_refused  <= start_refuse;
-      burst_complete <= beat_last;
       sample_dropped <= in_valid && !beat_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_row        <= write_word[8:0];
-    burst_carrier <= in_carrier;
-    burst_half    <= next_half;
+    wr_row <= write_word[8:0];
   end
+
+  // Starts and completed bursts reach the present flags in the cycle of
+  // their decision, which the sequencer's strobe register matches, so that
+  // a strobe includes a burst whose sample 151 comes in the strobe's cycle.
+  assign burst_start    = start_accept;
+  assign burst_complete = beat_last;
+  assign burst_carrier  = in_carrier;
+  assign burst_half     = next_half;
 
   clock_gate u_wr_data_gate (
     .clk         (clk),

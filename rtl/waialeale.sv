@@ -80,6 +80,7 @@ module waialeale #(
   logic        lock_valid;
   logic        lock_half;
   logic        burst_refused;
+  logic        burst_start;
   logic        burst_complete;
   logic [2:0]  burst_carrier;
   logic        burst_half;
@@ -102,6 +103,7 @@ module waialeale #(
     .lock_valid     (lock_valid),
     .lock_half      (lock_half),
     .burst_refused  (burst_refused),
+    .burst_start    (burst_start),
     .burst_complete (burst_complete),
     .burst_carrier  (burst_carrier),
     .burst_half     (burst_half),
@@ -256,6 +258,7 @@ module waialeale #(
     .lock_valid      (lock_valid),
     .lock_half       (lock_half),
     .burst_refused   (burst_refused),
+    .burst_start     (burst_start),
     .burst_complete  (burst_complete),
     .burst_carrier   (burst_carrier),
     .burst_half      (burst_half),
