@@ -214,7 +214,7 @@ Either domain can be reset alone while the other runs, with the same
 minimum length. A core reset cuts a burst that is being sent on the east
 stream, and the decoder must discard a burst that ends without ``llr_last``.
 While the core is in reset, the ring node forwards frames and refuses those
-for this node with ERR, and it may still refuse a frame up to 120 ns after
+for this node with ERR, and it may still refuse a frame up to 145 ns after
 ``rst_n`` rises. The ring controller must not send frames while any node is
 in ring reset.
 

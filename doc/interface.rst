@@ -212,12 +212,13 @@ strobe, with the carriers in increasing order.
 3.2  Write parity and slot timer
 --------------------------------
 
-The block keeps a write parity P (one bit) and a slot timer T (0 to 69,230),
-both 0 after reset. T advances each cycle and wraps from 69,230 to 0. P
-toggles in the cycle in which T is 34,615. An accepted strobe sets T to 0, so
-the toggle comes 34,615 cycles after it, midway between strobes. In the cycle
-of an accepted strobe P does not toggle, even when T is 34,615. An ignored
-strobe leaves T alone.
+The block keeps a write parity P (one bit) and a slot timer T (0 to 69,230).
+P and T are both 0 in the last cycle of the core's reset, so T is 1 in the
+first cycle in which ``smp_ready`` is 1. T advances each cycle and wraps from
+69,230 to 0. P toggles in the cycle in which T is 34,615. An accepted strobe
+sets T to 0 in the next cycle, so the toggle comes 34,616 cycles after the
+strobe, midway between strobes. In the cycle of an accepted strobe P does not
+toggle, even when T is 34,615. An ignored strobe leaves T alone.
 
 3.3  Bursts
 -----------
@@ -245,24 +246,23 @@ increments SAMPLES_DROPPED.
 3.4  Strobe
 -----------
 
-``ts_strobe`` is registered at the port, so the strobe takes effect in the
-cycle after the one in which the pin is 1, and the cycles named in this
-section count from that cycle. Each cycle in which ``ts_strobe`` is 1 counts
-as one strobe. If the
-sequencer is idle, the strobe is accepted, and in that cycle:
+The strobe takes effect in the cycle after the one in which ``ts_strobe`` is
+1, and the cycles named in this section count from that cycle. Each cycle in
+which ``ts_strobe`` is 1 counts as one strobe. If the sequencer is idle, the
+strobe is accepted, and in that cycle:
 
-* L is set to not P and T to 0.
+* L is set to not P, and T restarts (section 3.2).
 * The snapshot S is set to the present flags of half L, masked by
   CARRIER_EN, and the present flags of half L are cleared.
 * TSC_A, TSC_B and SCALE are copied to the sequencer's shadow, which holds
   them until the next accepted strobe.
 
 The carriers c with S[c] set are then processed in increasing c. The
-sequencer is idle again once the last of them has had its ``llr_last``
-accepted, or in the next cycle when S is 0. A strobe that arrives while the
-sequencer is busy is ignored and increments STROBES_IGNORED. It also clears
-the present flags of half not P, because the timeslot in that half will not be
-processed. A strobe during
+sequencer is idle again from the cycle after the one in which the last of
+them has its ``llr_last`` transferred, or in the next cycle when S is 0. A
+strobe that arrives while the sequencer is busy is ignored and increments
+STROBES_IGNORED. It also clears the present flags of half not P, because the
+timeslot in that half will not be processed. A strobe during
 the core's reset is ignored and not counted.
 
 4  East stream
@@ -311,8 +311,8 @@ always 1:
 
 * ``burst_cycles`` is the largest interval, over the processed carriers of a
   timeslot, between consecutive ``llr_last`` acceptances. For the first
-  carrier of a timeslot it is counted from the accepted strobe. It must not
-  exceed 11,000.
+  carrier of a timeslot it is counted from the ``ts_strobe`` pulse of the
+  accepted strobe. It must not exceed 11,000.
 * ``deadline_slack_cycles`` is the least, over carriers c and timeslots, of
   (c + 1) x 11,000 minus the cycles from the timeslot's final sample to the
   acceptance of carrier c's ``llr_last``. It must not be negative.
@@ -346,6 +346,9 @@ D1    [7:0]   Data bits [15:8]
 D0    [7:0]   Data bits [7:0]
 ====  ======  ==================================================
 
+``ring_clk`` may stop between frames, from 8 cycles after the last D0 beat,
+while neither reset is asserted.
+
 5.2  Addressing
 ---------------
 
@@ -365,9 +368,9 @@ DONE   HOP     Action
 
 A served frame leaves with DONE set to 1. ERR is set to 1 when the request
 is refused and to 0 otherwise. The request is refused when the ring side
-sees the core in reset, or when the node's previous request is still in the
-crossing. A refused frame has no other effect, and its A, D1 and D0 beats
-pass unchanged.
+sees the core in reset, when the node's previous request is still in the
+crossing, or when the frame breaks the spacing given below. A refused frame
+has no other effect, and its A, D1 and D0 beats pass unchanged.
 
 A write that is not refused sets register A to {D1, D0} through the
 crossing, and D1 and D0 pass unchanged. A read that is not refused leaves
@@ -381,9 +384,8 @@ A request is launched on its D0 beat and completes within 8 ``ring_clk``
 cycles of that beat. The H beat of the next frame that this node serves must
 come at least 8 ``ring_clk`` cycles after the D0 beat of the previous one, so
 that frames for one node start at least 11 cycles apart. A frame that comes
-sooner is refused if the previous request has not completed. The spacing
-counts from the D0 beat of any complete frame that this node served, refused
-ones included.
+sooner is refused. The spacing counts from the D0 beat of any complete frame
+that this node served, refused ones included.
 
 6  Registers
 ============
@@ -491,7 +493,7 @@ clears is given in the Waialeale-IRC Specification, section 9.
      - Frames are forwarded, frames for this node are refused with ERR
      - ``ring_out_valid`` and ``ring_out`` are 0 and input beats are dropped
 
-After ``rst_n`` rises, the ring side sees the release within 120 ns and then
+After ``rst_n`` rises, the ring side sees the release within 145 ns and then
 serves frames again. A frame whose H beat comes earlier may still be refused.
 The ring node leaves reset two or three ``ring_clk`` edges after
 ``ring_rst_n`` rises, and takes the first valid beat after that as an H beat.
@@ -522,8 +524,9 @@ counter named is incremented once per event.
      - The burst takes P as it was before the toggle.
      -
    * - A strobe in the cycle in which T is 34,615
-     - If accepted, T is set to 0 and P does not toggle in that cycle. The
-       next toggle comes 34,615 cycles later, as after any accepted strobe.
+     - If accepted, P does not toggle in that cycle, and T is 0 in the next.
+       The next toggle comes 34,616 cycles later, as after any accepted
+       strobe.
      -
    * - A strobe while the sequencer is busy
      - Ignored, T unchanged. The timeslot in half not P is not processed,
@@ -594,17 +597,17 @@ counter named is incremented once per event.
      - Nothing is lost. The LLRs leave later by up to the stall.
      -
    * - An east stall beyond that budget
-     - The next strobe finds the sequencer busy and is ignored, and that
-       timeslot is lost. A burst start of the following timeslot that comes
-       while processing still runs is refused. No LLR is overwritten or sent
-       under another carrier.
+     - The next strobe can find the sequencer busy and is then ignored, and
+       that timeslot is lost. A burst start of the following timeslot that
+       comes while processing still runs is refused. No LLR is overwritten or
+       sent under another carrier.
      - STROBES_IGNORED, BURSTS_DROPPED, SAMPLES_DROPPED
    * - The first timeslot after a core reset
-     - P and T start at 0 when the reset ends. If the timeslot's
-       ``smp_start`` beats all come less than 34,615 cycles after that and
-       its strobe comes later than 34,615 cycles after it, the timeslot is
-       processed normally. Otherwise it can be lost, or bursts of it are
-       processed from incomplete samples. Its strobe aligns T, and all
+     - T is 1 in the first cycle in which ``smp_ready`` is 1. If the
+       timeslot's ``smp_start`` beats all come less than 34,615 cycles after
+       that cycle and its strobe comes later than 34,615 cycles after it, the
+       timeslot is processed normally. Otherwise it can be lost, or bursts of
+       it are processed from incomplete samples. Its strobe aligns T, and all
        later timeslots are handled.
      -
    * - A ring frame during the ring reset
@@ -616,9 +619,10 @@ counter named is incremented once per event.
    * - A request in the crossing when ``rst_n`` is asserted
      - A request already launched is lost. A write then leaves no trace,
        because the register is reset anyway, and a read either loads RDATA
-       or leaves it unchanged. A frame whose H beat was served before the
-       ring side saw the reset, and whose D0 beat comes after, is launched
-       once the core runs again. Its frame carries no ERR in either case.
+       with the value read before the reset or leaves it unchanged. A frame
+       whose H beat was served before the ring side saw the reset, and whose
+       D0 beat comes after, is launched when the crossing unblocks after the
+       reset. Its frame carries no ERR in either case.
      -
    * - A request in the crossing when ``ring_rst_n`` is asserted
      - A write either takes effect or does not. RDATA is cleared to 0.
@@ -634,8 +638,7 @@ counter named is incremented once per event.
      - Returns the value before the increment.
      -
    * - Two frames for this node closer than section 5.3 allows
-     - The second is refused with ERR if the first request has not
-       completed, and is served otherwise. The ERR bit tells which.
+     - The second is refused with ERR.
      -
    * - A frame cut short before its D0 beat
      - Its beats are forwarded as for a full frame. A served H beat has

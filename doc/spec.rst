@@ -557,12 +557,17 @@ Pass                   1,736       2,841
 =====================  ==========  ===============
 
 One burst, from the carrier's first step to the end of its pass 3, takes
-1,736 + 3 x 2,841 = 10,259 cycles. Processing starts 4 cycles after the
-accepted strobe, so the first sample read follows every beat accepted up to
-the strobe's cycle. The packer then sends the burst in 120 cycles, and carrier
-0's ``llr_last`` is accepted 10,383 cycles after the strobe when the east
-stream is ready. The counts change whenever a unit's pipeline changes, and
-the command then gives the current schedule.
+1,736 + 3 x 2,841 = 10,259 cycles. The ``ts_strobe`` pulse passes the pin
+register and the strobe register, and the sequencer selects carrier 0 in the
+cycle after it takes the strobe. The first step thus begins 3 cycles after
+the pulse, and MAC phase 1 starts 5 cycles after the pulse, after the write
+of every beat accepted up to the strobe's cycle. The packer starts in the
+cycle after pass 3 ends and sends the burst in 120 cycles, so carrier 0's
+``llr_last`` is accepted 3 + 10,259 + 1 + 120 = 10,383 cycles after the pulse
+when the east stream is ready. The sequencer selects the next carrier in the
+cycle in which the packer starts, which puts the later ``llr_last`` beats
+10,260 cycles apart. The counts change whenever a unit's pipeline changes,
+and the command then gives the current schedule.
 
 6.2  Lane count
 ---------------
@@ -584,8 +589,8 @@ LANES  Pass 0   Passes 1 to 3  Burst   Margin to       Within
 The lane count is the value within the budget whose cell count comes nearest
 the estimate of 33,000 cells. Every lane adds cells, which makes it the
 smallest count within the budget, and LANES is 7. In the testbench's ``workload`` run
-at 7 lanes, ``burst_cycles`` was 10,382, and in its ``late_strobe`` run
-``deadline_slack_cycles`` was 175, against 10,383 and 174 from the model.
+at 7 lanes, ``burst_cycles`` was 10,383, and in its ``late_strobe`` run
+``deadline_slack_cycles`` was 174, the figures of the model.
 
 The first synthesis, at LANES = 8, found the estimate far too low. The scan
 netlists at 8 and 7 lanes, counted by the floorplan stage before any repair,
@@ -639,7 +644,8 @@ from the items below.
 Item                                        Cycles
 ==========================================  ======
 Strobe after the final sample, at most      443
-Strobe to the first step                    4
+Strobe to the first step                    3
+End of pass 3 to the packer's start         1
 Packing of 116 LLRs into 29 beats           120
 Deadline of carrier 0                       11,000
 Left for one burst                          10,433
@@ -647,9 +653,10 @@ Planned burst length, at most               10,400
 Burst length at LANES = 7                   10,259
 ==========================================  ======
 
-Carrier c finishes at 443 + 4 + (c + 1) B + 120 cycles for a burst length
-B. Carrier 0 keeps 174 cycles at 7 lanes, and the slack of each later
-carrier grows by 11,000 - B.
+Carrier c finishes at most 443 + 3 + (c + 1) B + c + 1 + 120 cycles after
+the final sample for a burst length B, since the sequencer spends a cycle
+selecting each later carrier. Carrier 0 keeps 174 cycles at 7 lanes, and the
+slack of each later carrier grows by 10,999 - B.
 
 6.4  East stream stall
 ----------------------
@@ -657,34 +664,37 @@ carrier grows by 11,000 - B.
 Carrier c + 1 runs pass 0 and the first five steps of pass 1 while the
 packer sends carrier c. The sequencer holds it before the trellis of pass 1,
 its first write to LLR SRAM 1, until carrier c's ``llr_last`` is accepted.
-The stall that costs nothing follows from the schedule at LANES = 7 as
-below.
+The next carrier's first step begins in the cycle in which the packer
+starts. The stall that costs nothing, and the delay that a timeslot absorbs,
+follow from the schedule at LANES = 7 as below, where the pulse is the
+timeslot's ``ts_strobe`` pulse.
 
 ================================================  ======
 Item                                              Cycles
 ================================================  ======
-Next carrier's start to its pass 1 trellis        4,259
+Next carrier's start to its pass 1 trellis        4,265
 Packing of one burst without stall                120
-Free stall after each of carriers 0 to 4          4,139
-Next strobe after this strobe, at least           68,787
-Six bursts and the last packing, from the strobe  61,606
-Processing delay that a timeslot absorbs          7,181
+Free stall after each of carriers 0 to 4          4,145
+Last ``llr_last`` after the pulse, at most        68,787
+Six bursts and the last packing, from the pulse   61,683
+Processing delay that a timeslot absorbs          7,104
 ================================================  ======
 
-An east stall of up to about 4,100 cycles while carrier c's beats are sent,
-for c from 0 to 4, delays no processing. Any stall beyond that, and every
-stall of carrier 5, delays the rest of the timeslot's processing by its
-length.
+An east stall of up to 4,145 cycles while carrier c's beats are sent, for c
+from 0 to 4, delays no processing. Any stall beyond that, and every stall of
+carrier 5, delays the rest of the timeslot's processing by its length.
 
 A timeslot is handled in full when its processing ends before the next
 strobe and before the first burst start of the timeslot after that. Strobes
 are 69,230 or 69,231 cycles apart, and the lag after the final sample can
-vary from 0 to 443 cycles, so both events come at least 68,787 cycles after
-the strobe. Six bursts take 61,606 cycles from the strobe to the last
-``llr_last``, and the delays of one timeslot may therefore add up to about
-7,180 cycles. At the budget of 10,400 cycles per burst that margin would be
-6,263 cycles. What is lost beyond it is given in the Waialeale-IRC
-Interface, section 8.
+vary from 0 to 443 cycles, so that burst start can come 68,788 cycles after
+the pulse, ahead of the next strobe. The sequencer is idle from the cycle
+after the last ``llr_last`` (Waialeale-IRC Interface, section 3.4), which
+may therefore come at most 68,787 cycles after the pulse. Six bursts take
+3 + 6 x 10,259 + 5 + 1 + 120 = 61,683 cycles from the pulse to the last
+``llr_last``, and the delays of one timeslot may add up to 7,104 cycles. At
+the budget of 10,400 cycles per burst that margin would be 6,258 cycles.
+What is lost beyond it is given in the Waialeale-IRC Interface, section 8.
 
 7  Memories
 ===========
@@ -883,15 +893,18 @@ crossing in this order, with Y the other domain:
 3. The blocked flag returns to X through a second ``sync_2ff``, and X then
    clears its toggles in its own clock.
 4. When X's reset is released, both sides hold equal toggles and no request
-   is pending. Y unblocks when its synchronizer sees the release.
+   is in the crossing. Y unblocks when its synchronizer sees the release. A
+   request whose D0 beat came while the ring side was blocked by a core
+   reset is launched then.
 
 The release order is fixed by the clock rates. A two-flop synchronizer
 passes a change after two or three edges of its clock. The core leaves
 reset at most 25 ns after ``rst_n`` rises, while the ring side sees the
-release no earlier than 40 ns after it. After ``ring_rst_n`` rises, the core
-unblocks within 25 ns, before the ring node leaves reset. Requests thus
-cannot reach a core in reset, and the core sees no toggle from a ring node
-in reset. A request that is in the crossing when either reset is
+release no earlier than 40 ns after it. After ``ring_rst_n`` rises, both
+sides unblock within three ``ring_clk`` cycles after the ring node leaves
+reset, before the D0 beat of the first frame that it can serve. Requests
+thus cannot reach a core in reset, and the core sees no toggle from a ring
+node in reset. A request that is in the crossing when either reset is
 asserted either completes or is lost (Waialeale-IRC Interface, section 8).
 
 9.3  Minimum length
@@ -1846,7 +1859,7 @@ Proof                 Depth, steps  Time, s     Limit, s  Registers held equal  
 ====================  ============  ==========  ========  ====================  ================
 ``soft_out``          20            6.4         300       29 of 29              PASS
 ``chol_solver``       8             532.7       1,800     252 of 259            PASS
-``pass_seq``          8             1.6         120       48 of 49              PASS
+``pass_seq``          8             1.6         120       49 of 50              PASS
 ``mac_array``         8             56.7        600       201 of 201            PASS
 ``trellis``           2             589.9       1,800     121 of 121            PASS
 Packer fault          20            6.2         300       29 of 29              FAIL, step 19
