@@ -737,9 +737,10 @@ are below.
        alone. In run ``release-1.1`` the sign-off found every port
        register within the bound (0.465 ns and 0.496 ns at worst).
      - moderate
-     - Leave port registers out of the clock delay. Not made: any edit of
-       the stage script runs every ECO again, so it waits for the next
-       rebuild; this stays open.
+     - Both rounds leave out every register that the budgeted ports
+       reach through logic or that reaches them (145 in the synthesized
+       netlist of the release-1.2 RTL, against the 69 that the port-clock
+       balance measures).
      - sign-off ``clocks``
    * - The bound takes each cell as 0.12 ns of hold, its delay at the fast
        corner. At the slow corner a cell costs about 0.19 to 0.23 ns, so an
@@ -755,7 +756,9 @@ are below.
        hold. The rule now relies on that repair for any depth of miss at a
        free input.
      - minor
-     - The round's summary reports the hold misses left. A stop on any
-       miss after the hold repair waits for the next rebuild; this stays
-       open.
+     - The round's summary reports the hold misses left. No stop was
+       added: the stage times the repair on its own estimate, and the
+       sign-off's hold check on the extracted layout judges every corner,
+       so a stop would end the build before the reports that show the
+       miss. This stays open.
      - sign-off ``slack``, ``eco_repaired`` report

@@ -1280,7 +1280,10 @@ slack) against the bound of 0.26 ns for three cells, and ended 0.513 ns
 short; with it, run ``release-1.1`` delayed 45 registers of the solver
 in the first round and the shrink met setup (run record "Release 1.1").
 The second round only delays clocks, by one delay cell or one small
-buffer, where the hold keeps 0.05 ns with no repair after it.
+buffer, where the hold keeps 0.05 ns with no repair after it. Neither
+round delays a register on a port path (one that a west, east, strobe,
+ring or scan port reaches through logic, or that reaches one), because
+the port budgets count from the mean clock arrival of those registers.
 
 11.6  Shrink revision
 ---------------------

@@ -133,6 +133,24 @@ proc input_hold_slack {inst clock {free_setup ""}} {
   return $worst
 }
 
+# Registers that the named ports reach, or that reach them, through logic
+# alone, as a dictionary of instance names
+proc port_path_registers {patterns} {
+  set registers {}
+  set inputs  [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to $outputs -startpoints_only -flat]]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  utl::info FLW 117 "[dict size $registers] registers on port paths"
+  return $registers
+}
+
 # A register whose setup the repair could not meet gets its clock later by
 # delay cells on its clock pin, where its own paths leave room: the MAC
 # lanes' product registers missed by 0.17 ns in run closure-base behind a
@@ -154,9 +172,13 @@ proc input_hold_slack {inst clock {free_setup ""}} {
 # hold at D, and got no delay for the 0.200 ns of hold at its scan input,
 # whose setup slack was 7.16 ns. The second round repairs no hold and
 # passes no free_setup.
+#
+# Registers on port paths keep their clocks, because the sign-off holds
+# them within 0.5 ns of their clock's mean arrival.
 # Returns the count of cells.
 proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""} {free_setup ""}} {
   set count 0
+  set port_registers [port_path_registers $::clock_report_ports]
   # The paths go stale once the timer runs again, so their ends are read
   # first.
   set ends {}
@@ -171,6 +193,10 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""} {free
     set inst  [get_cells -of_objects $pin]
     set clock [get_pins -quiet [get_full_name $inst]/CLK]
     if {![llength $clock] || [llength [get_pins -quiet [get_full_name $inst]/GCLK]]} {
+      continue
+    }
+    if {[dict exists $port_registers [get_full_name $inst]]} {
+      utl::info FLW 116 "[get_full_name $pin]: slack $slack ns, on a port path, no clock delay"
       continue
     }
     set hold     [input_hold_slack $inst $clock $free_setup]
