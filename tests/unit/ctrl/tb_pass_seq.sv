@@ -26,6 +26,7 @@ module tb_pass_seq;
   logic        lock_valid;
   logic        lock_half;
   logic        burst_refused = 1'b0;
+  logic        burst_start = 1'b0;
   logic        burst_complete = 1'b0;
   logic [2:0]  burst_carrier = '0;
   logic        burst_half = 1'b0;
@@ -63,8 +64,8 @@ module tb_pass_seq;
   pass_seq dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .ts_strobe(ts_strobe),
     .write_parity(write_parity), .lock_valid(lock_valid), .lock_half(lock_half),
-    .burst_refused(burst_refused), .burst_complete(burst_complete), .burst_carrier(burst_carrier),
-    .burst_half(burst_half), .sample_dropped(sample_dropped),
+    .burst_refused(burst_refused), .burst_start(burst_start), .burst_complete(burst_complete),
+    .burst_carrier(burst_carrier), .burst_half(burst_half), .sample_dropped(sample_dropped),
     .proc_carrier(proc_carrier), .proc_tsc(proc_tsc), .pass_first(pass_first),
     .mac_start(mac_start), .mac_phase(mac_phase), .mac_done(mac_done),
     .chol_start(chol_start), .chol_job(chol_job), .chan_load_shift(chan_load_shift),
@@ -147,6 +148,7 @@ module tb_pass_seq;
   logic [9:0]  expected_scale;
   int      holds_seen = 0;
   int      jobs_checked = 0;
+  logic [5:0]  carriers_packed = '0;
 
   task automatic expect_timeslot(input logic [5:0] set);
     for (int c = 0; c < 6; c++) begin
@@ -173,6 +175,7 @@ module tb_pass_seq;
         jobs_checked++;
         check(kind == job.kind, $sformatf("job kind %0d expected %0d", kind, job.kind));
         if (kind == 6) begin
+          carriers_packed[pack_carrier] = 1'b1;
           check(pack_carrier == 3'(job.carrier), "pack carrier");
         end else begin
           check(proc_carrier == 3'(job.carrier), "processed carrier");
@@ -229,13 +232,33 @@ module tb_pass_seq;
   endtask
 
   // ---------------------------------------------------------- stimulus --
-  // Returns once the strobe has reached the sequencer
+  // A pin at 1 in cycle p makes the strobe act in cycle p + 2 at this unit,
+  // where beat events of the same cycle meet it. Returns in cycle p + 3,
+  // when the effect of the strobe is visible.
   task automatic strobe();
     @(negedge clk);
     ts_strobe = 1'b1;
     @(negedge clk);
     ts_strobe = 1'b0;
     @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Strobe with a start (kind 0) or a completed burst (kind 1) in the
+  // cycle in which the strobe acts
+  task automatic strobe_with_event(input int kind, input int carrier, input bit half);
+    @(negedge clk);
+    ts_strobe = 1'b1;
+    @(negedge clk);
+    ts_strobe = 1'b0;
+    @(negedge clk);
+    burst_start = kind == 0;
+    burst_complete = kind == 1;
+    burst_carrier = 3'(carrier);
+    burst_half = half;
+    @(negedge clk);
+    burst_start = 1'b0;
+    burst_complete = 1'b0;
   endtask
 
   task automatic start_burst(input int carrier, input bit half, input bit refused);
@@ -247,6 +270,15 @@ module tb_pass_seq;
     @(negedge clk);
     burst_complete = 1'b0;
     burst_refused = 1'b0;
+  endtask
+
+  task automatic restart_burst(input int carrier, input bit half);
+    @(negedge clk);
+    burst_start = 1'b1;
+    burst_carrier = 3'(carrier);
+    burst_half = half;
+    @(negedge clk);
+    burst_start = 1'b0;
   endtask
 
   task automatic wait_idle(input int limit);
@@ -267,11 +299,15 @@ module tb_pass_seq;
     logic [15:0] data;
     int toggle_cycle;
     int strobe_cycle;
+    int pin_cycle;
+    int release_cycle;
+    bit half;
 
     // Reset is low from the start, without a falling edge
     repeat (5) @(negedge clk);
     check(!lock_valid && !mac_start && !pack_start && core_blocked, "reset state");
     rst_n = 1'b1;
+    release_cycle = cycle;
     repeat (5) @(negedge clk);
     ring_blocked = 1'b0;
     ring_running = 1'b1;
@@ -307,39 +343,51 @@ module tb_pass_seq;
     reg_write(8'h05, 16'hFFFF);
     reg_expect(8'h05, 16'h0000, "unused address ignores writes");
 
-    // Slot timer: a strobe accepted in cycle s gives T = 0 in cycle s + 1,
-    // and P changes at the end of the cycle in which T = 34,615
+    // P and T are 0 in the last cycle of reset at the block's pins, which is
+    // the cycle after the release here. P first changes after T = 34,615.
+    @(negedge clk iff write_parity);
+    check(cycle - release_cycle == 34617,
+          $sformatf("first toggle after reset: P changed %0d cycles after the release", cycle - release_cycle));
+
+    // Slot timer: a pin in cycle p gives an accepted strobe in cycle p + 2
+    // and T = 0 in cycle p + 3. P toggles in the cycle in which T = 34,615,
+    // so its new value shows from cycle p + 34,619.
     reg_write(8'h01, 16'h0000);
     // (cycle counts the rising edges so far, sampled at falling edges)
-    fork
-      strobe();
-      begin
-        @(negedge clk iff dut.strobe_accept);
-        strobe_cycle = cycle + 1;
-      end
-    join
-    check(!lock_valid, "empty snapshot leaves the sequencer idle");
+    @(negedge clk);
+    pin_cycle = cycle;
     data = {15'd0, write_parity};
-    @(negedge clk iff write_parity != data[0]);
-    toggle_cycle = cycle;
-    check(toggle_cycle - strobe_cycle == 34616,
-          $sformatf("P changed %0d edges after the accepting edge", toggle_cycle - strobe_cycle));
-    @(posedge clk iff write_parity == data[0]);
-    check(cycle - toggle_cycle == 69231, $sformatf("P period %0d", cycle - toggle_cycle));
-
-    // A strobe accepted in the cycle of T = 34,615 keeps P
-    @(negedge clk iff dut.slot_timer == 17'd34614);
-    data[0] = write_parity;
     ts_strobe = 1'b1;
     @(negedge clk);
     ts_strobe = 1'b0;
+    repeat (4) @(negedge clk);
+    check(!lock_valid, "empty snapshot leaves the sequencer idle");
+    @(negedge clk iff write_parity != data[0]);
+    toggle_cycle = cycle;
+    check(toggle_cycle - pin_cycle == 34619,
+          $sformatf("P changed %0d cycles after the strobe pin", toggle_cycle - pin_cycle));
+    @(negedge clk iff write_parity == data[0]);
+    check(cycle - toggle_cycle == 69231, $sformatf("P period %0d", cycle - toggle_cycle));
+    toggle_cycle = cycle;
+
+    // A strobe accepted in the cycle of T = 34,615 keeps P. T was 34,615 in
+    // the cycle before P changed, and is again 69,231 cycles later.
+    strobe_cycle = toggle_cycle - 1 + 69231;
+    data[0] = write_parity;
+    while (cycle != strobe_cycle - 2) begin
+      @(negedge clk);
+    end
+    ts_strobe = 1'b1;
+    @(negedge clk);
+    ts_strobe = 1'b0;
+    @(negedge clk);
     check(dut.slot_timer == 17'd34615 && dut.strobe_accept, "strobe accepted while T = 34,615");
     @(negedge clk);
     check(dut.slot_timer == 17'd0, "strobe restarted the timer");
     check(write_parity == data[0], "no toggle in the cycle of an accepted strobe");
-    @(negedge clk iff dut.slot_timer == 17'd34615);
-    @(negedge clk);
-    check(write_parity != data[0], "toggle 34,615 cycles later");
+    @(negedge clk iff write_parity != data[0]);
+    check(cycle - strobe_cycle == 34617,
+          $sformatf("toggle 34,615 cycles later: P changed %0d cycles after the strobe", cycle - strobe_cycle));
 
     // Six carriers, short packer
     carrier_en_value = 6'h3F;
@@ -402,6 +450,43 @@ module tb_pass_seq;
     strobe();
     wait_idle(200000);
     check(expected_jobs.size() == 0, "carrier of the other half ran");
+
+    // A start clears its carrier's present flag in its own half only
+    reg_write(8'h01, 16'h003F);
+    half = !write_parity;
+    start_burst(2, half, 1'b0);
+    restart_burst(2, !half);
+    check(dut.present[half][2], "start in the other half keeps the flag");
+    restart_burst(2, half);
+    check(!dut.present[half][2], "start clears the flag in its half");
+    start_burst(2, half, 1'b0);
+    check(dut.present[half][2], "restarted burst present again");
+
+    // Events in the cycle in which the strobe acts reach its snapshot
+    start_burst(1, half, 1'b0);
+    start_burst(3, half, 1'b0);
+    expect_timeslot(6'h0C);
+    carriers_packed = '0;
+    strobe_with_event(0, 1, half);
+    wait_idle(200000);
+    check(expected_jobs.size() == 0 && carriers_packed == 6'h0C,
+          $sformatf("start in the cycle of the strobe cleared the snapshot: carriers %b", carriers_packed));
+    half = !write_parity;
+    start_burst(3, half, 1'b0);
+    expect_timeslot(6'h18);
+    carriers_packed = '0;
+    strobe_with_event(1, 4, half);
+    wait_idle(200000);
+    check(expected_jobs.size() == 0 && carriers_packed == 6'h18,
+          $sformatf("sample 151 in the cycle of the strobe included: carriers %b", carriers_packed));
+    half = !write_parity;
+    start_burst(5, half, 1'b0);
+    expect_timeslot(6'h20);
+    carriers_packed = '0;
+    strobe_with_event(0, 5, !half);
+    wait_idle(200000);
+    check(expected_jobs.size() == 0 && carriers_packed == 6'h20,
+          $sformatf("start in the other half kept the snapshot: carriers %b", carriers_packed));
 
     // Counters clear on any write, and the write wins over an increment
     reg_write(8'h0B, 16'h0000);

@@ -205,7 +205,13 @@ module tb_ring_crossing;
   // Minimum length: six ring_clk periods
   localparam real RESET_NS = 240.0;
 
+  // Time for a core reset to reach the ring side, three ring_clk periods
+  localparam real CORE_RESET_SEEN_NS = 120.0;
+
+  real reset_start;
+
   task automatic pulse_core_reset(input real length);
+    reset_start = $realtime;
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;
@@ -223,6 +229,10 @@ module tb_ring_crossing;
     logic        error;
     logic [15:0] data;
     int          writes_before;
+    int          refused;
+    int          served_early;
+    int          served_between;
+    int          served_late;
 
     // Both resets together from the random start state
     #3;
@@ -374,11 +384,23 @@ module tb_ring_crossing;
     expect_reg(8'h02, 16'h0000, "TSC_A back to its default");
     write_ok(8'h02, 16'h0777);
 
-    // Resets in every core cycle across a transfer, at the minimum length
+    // Resets in every core cycle across a transfer, at the minimum length.
+    // After a core reset alone, a write refused with ERR has no effect, and a
+    // served one whose D0 beat came after the ring side saw the reset is
+    // launched once the core runs again. One launched before the reset is
+    // lost or reset, and in between either can happen. That sweep starts
+    // three ring cycles before the header to meet refused frames too.
+    refused = 0;
+    served_early = 0;
+    served_between = 0;
+    served_late = 0;
     for (int which = 0; which < 3; which++) begin
-      for (int offset = 0; offset < 100; offset++) begin
+      for (int offset = 0; offset < (which == 0 ? 129 : 100); offset++) begin
         logic [15:0] previous;
+        logic [15:0] value;
+        real         low_time;
         previous = 16'h0100 + 16'(offset);
+        value = 16'h0A00 + 16'(offset);
         if (offset[1]) begin
           read_ok(8'h00, data);
         end
@@ -387,12 +409,19 @@ module tb_ring_crossing;
         end
         write_ok(8'h02, previous);
         writes_before = core_writes;
+        out_beats.delete();
         fork
           begin
+            if (which == 0) begin
+              repeat (3) @(posedge ring_clk);
+            end
             drive(1'b1, WRITE);
             drive(1'b1, 8'h02);
-            drive(1'b1, 8'h0A);
-            drive(1'b1, 8'(offset));
+            drive(1'b1, value[15:8]);
+            drive(1'b1, value[7:0]);
+            fork
+              @(posedge ring_clk) low_time = $realtime;
+            join_none
             repeat (4) drive(1'b0, 8'h00);
           end
           begin
@@ -415,17 +444,39 @@ module tb_ring_crossing;
         check(!u_ring.launch_pending && (u_ring.req_tgl == u_ring.ack_seen), "crossing idle after the reset");
         outstanding = 1'b0;
         check(core_writes - writes_before <= 1, "no replayed write");
-        if (which == 1) begin
+        if (which == 0) begin
+          check(out_beats.size() == 4 && out_beats[0][7:6] == 2'b11 && out_beats[0][4:0] == 5'd0,
+                "frame served during a core reset");
+          error = out_beats.size() > 0 ? out_beats[0][5] : 1'b1;
           read_ok(8'h02, data);
-          check(data == previous || data == 16'h0A00 + 16'(offset), "ring reset keeps or completes the write");
+          if (error) begin
+            refused++;
+            check(data == 16'h0000, $sformatf("core reset clears the refused write read %h expected 0000", data));
+          end else if (low_time < reset_start) begin
+            served_early++;
+            check(data == 16'h0000, $sformatf("core reset clears the launched write read %h expected 0000", data));
+          end else if (low_time > reset_start + CORE_RESET_SEEN_NS) begin
+            served_late++;
+            check(data == value, $sformatf("served write launched after the core reset read %h expected %h",
+                                           data, value));
+          end else begin
+            served_between++;
+            check(data == 16'h0000 || data == value, "write launched as the core reset arrives");
+          end
+        end else if (which == 1) begin
+          read_ok(8'h02, data);
+          check(data == previous || data == value, "ring reset keeps or completes the write");
         end else begin
-          expect_reg(8'h02, 16'h0000, "core reset clears the write");
+          expect_reg(8'h02, 16'h0000, "core and ring reset clear the write");
         end
         write_ok(8'h02, 16'h0F0F);
         settle();
         expect_reg(8'h02, 16'h0F0F, "no late replay");
       end
     end
+    check(refused > 0 && served_early > 0 && served_late > 0, "core reset outcomes exercised");
+    $display("core reset: refused %0d, launched before %0d, between %0d, after %0d",
+             refused, served_early, served_between, served_late);
 
     if (errors == 0) begin
       $display("TEST PASS tb_ring_crossing");

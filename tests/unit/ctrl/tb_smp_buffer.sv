@@ -30,6 +30,7 @@ module tb_smp_buffer;
   logic        lock_valid = 1'b0;
   logic        lock_half = 1'b0;
   logic        burst_refused;
+  logic        burst_start;
   logic        burst_complete;
   logic [2:0]  burst_carrier;
   logic        burst_half;
@@ -45,8 +46,8 @@ module tb_smp_buffer;
     .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_data(smp_data),
     .smp_carrier(smp_carrier), .smp_start(smp_start),
     .write_parity(write_parity), .lock_valid(lock_valid), .lock_half(lock_half),
-    .burst_refused(burst_refused), .burst_complete(burst_complete), .burst_carrier(burst_carrier),
-    .burst_half(burst_half), .sample_dropped(sample_dropped),
+    .burst_refused(burst_refused), .burst_start(burst_start), .burst_complete(burst_complete),
+    .burst_carrier(burst_carrier), .burst_half(burst_half), .sample_dropped(sample_dropped),
     .rd_en(rd_en), .rd_half(rd_half), .rd_carrier(rd_carrier), .rd_n(rd_n), .rd_data(rd_data)
   );
 
@@ -60,17 +61,27 @@ module tb_smp_buffer;
   int          seen_drops = 0;
   int          expected_refusals = 0;
   int          seen_refusals = 0;
+  int          pending_refusals = 0;
+  int          seen_starts = 0;
   int          seen_completions = 0;
   int          writes = 0;
-  logic [6:0]  expected_events [$];
 
-  // Beat as seen at the pins one edge earlier
+  // Beat as seen at the pins one edge earlier. It is decided in the cycle
+  // that ends at this edge, where burst_start and burst_complete with their
+  // carrier and half show the decision. A refusal is only counted by the
+  // sequencer, so burst_refused is checked by count.
   logic        pin_valid = 1'b0;
   logic [47:0] pin_data;
   logic [2:0]  pin_carrier;
   logic        pin_start;
 
   always @(posedge clk) begin
+    bit   start_expected;
+    bit   complete_expected;
+    logic half_expected;
+    start_expected = 1'b0;
+    complete_expected = 1'b0;
+    half_expected = 1'b0;
     if (rst_n && pin_valid) begin
       int c;
       c = pin_carrier;
@@ -80,8 +91,8 @@ module tb_smp_buffer;
         if (lock_valid && lock_half == write_parity) begin
           model_active[c] = 1'b0;
           expected_refusals++;
+          pending_refusals++;
           expected_drops++;
-          expected_events.push_back({1'b1, 1'b1, write_parity, 1'b0, pin_carrier});
         end else begin
           int w;
           model_active[c] = 1'b1;
@@ -91,6 +102,8 @@ module tb_smp_buffer;
           model_mem[w] = pin_data;
           model_written[w] = 1'b1;
           writes++;
+          start_expected = 1'b1;
+          half_expected = write_parity;
         end
       end else if (!model_active[c] || model_count[c] == 160
                    || (lock_valid && lock_half == model_half[c])) begin
@@ -101,41 +114,43 @@ module tb_smp_buffer;
         model_mem[w] = pin_data;
         model_written[w] = 1'b1;
         if (model_count[c] == 151) begin
-          expected_events.push_back({1'b1, 1'b0, model_half[c], 1'b0, pin_carrier});
+          complete_expected = 1'b1;
+          half_expected = model_half[c];
         end
         model_count[c]++;
         writes++;
       end
     end
-    pin_valid   <= smp_valid && smp_ready;
-    pin_data    <= smp_data;
-    pin_carrier <= smp_carrier;
-    pin_start   <= smp_start;
-  end
 
-  // Events from the unit
-  always @(posedge clk) begin
+    // Events from the unit
     if (rst_n) begin
       if (sample_dropped) begin
         seen_drops++;
       end
-      check(!(burst_refused && burst_complete), "one event at a time");
-      if (burst_refused || burst_complete) begin
-        logic [6:0] expected;
-        if (burst_refused) begin
-          seen_refusals++;
-        end else begin
-          seen_completions++;
-        end
-        if (expected_events.size() == 0) begin
-          check(1'b0, "unexpected burst event");
-        end else begin
-          expected = expected_events.pop_front();
-          check(expected[5] == burst_refused && expected[4] == burst_half
-                && expected[2:0] == burst_carrier, "burst event fields");
-        end
+      if (burst_start) begin
+        seen_starts++;
+      end
+      if (burst_complete) begin
+        seen_completions++;
+      end
+      check(burst_start == start_expected, "burst_start on accepted starts only");
+      check(burst_complete == complete_expected, "burst_complete on sample 151 only");
+      if (start_expected || complete_expected) begin
+        check(burst_carrier == pin_carrier && burst_half == half_expected,
+              $sformatf("burst event fields: carrier %0d half %0d expected %0d %0d",
+                        burst_carrier, burst_half, pin_carrier, half_expected));
+      end
+      if (burst_refused) begin
+        seen_refusals++;
+        check(pending_refusals > 0, "burst_refused without a refused start");
+        pending_refusals--;
       end
     end
+
+    pin_valid   <= smp_valid && smp_ready;
+    pin_data    <= smp_data;
+    pin_carrier <= smp_carrier;
+    pin_start   <= smp_start;
   end
 
   // -------------------------------------------------------- read check --
@@ -215,11 +230,15 @@ module tb_smp_buffer;
     rd_en = 1'b0;
   endtask
 
-  // Whole bursts: a start for every carrier, then beats round robin
-  task automatic drive_bursts(input int beats);
+  // Whole bursts: a start for every carrier, then beats round robin. P
+  // toggles before beat toggle_at, as it does midway through a timeslot.
+  task automatic drive_bursts(input int beats, input int toggle_at);
     for (int n = 0; n < beats; n++) begin
       for (int c = 0; c < 6; c++) begin
         @(negedge clk);
+        if (n == toggle_at && c == 0) begin
+          write_parity = !write_parity;
+        end
         while ($urandom_range(0, 3) == 0) begin
           smp_valid = 1'b0;
           @(negedge clk);
@@ -274,9 +293,10 @@ module tb_smp_buffer;
     // Beats before any start are dropped
     drive_beats(40, 0, 1'b0);
 
-    // Bursts into half 0, all carriers running past 160 words
+    // Bursts into half 0, completed after P has toggled, all carriers
+    // running past 160 words
     drive_beats(3000, 1, 1'b0);
-    drive_bursts(170);
+    drive_bursts(170, 100);
     drive_beats(1500, 0, 1'b0);
 
     // Half 0 locked and read while half 1 fills
@@ -284,7 +304,7 @@ module tb_smp_buffer;
     lock_valid = 1'b1;
     lock_half = 1'b0;
     drive_beats(3000, 2, 1'b1);
-    drive_bursts(155);
+    drive_bursts(155, -1);
 
     // Half 1 locked while P still names it: starts are refused
     lock_half = 1'b1;
@@ -300,14 +320,14 @@ module tb_smp_buffer;
     read_all(1'b0);
     read_all(1'b1);
 
-    check(expected_events.size() == 0, "all start events seen");
     check(seen_drops == expected_drops, $sformatf("drops %0d expected %0d", seen_drops, expected_drops));
     check(seen_refusals == expected_refusals, "refusal count");
     check(expected_refusals > 10, "refusals exercised");
+    check(seen_starts > 50, "accepted starts exercised");
     check(seen_completions >= 12, "completed bursts exercised");
     check(reads_checked > 3000, $sformatf("reads checked %0d", reads_checked));
-    $display("writes %0d drops %0d refusals %0d completions %0d reads %0d",
-             writes, seen_drops, seen_refusals, seen_completions, reads_checked);
+    $display("writes %0d drops %0d starts %0d refusals %0d completions %0d reads %0d",
+             writes, seen_drops, seen_starts, seen_refusals, seen_completions, reads_checked);
 
     // Mid-traffic reset clears every carrier's state
     fork
@@ -318,10 +338,10 @@ module tb_smp_buffer;
         for (int c = 0; c < 6; c++) begin
           model_active[c] = 1'b0;
         end
-        expected_events.delete();
+        pending_refusals = 0;
         repeat (3) @(negedge clk);
         check(smp_ready == 1'b0, "ready low in mid-traffic reset");
-        check(!burst_refused && !burst_complete && !sample_dropped, "no events in reset");
+        check(!burst_refused && !burst_start && !burst_complete && !sample_dropped, "no events in reset");
         rst_n = 1'b1;
       end
     join
