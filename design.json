@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dense +seed=2",
-      "+test=late_strobe +seed=3",
+      "+test=late_strobe,slot_edges +seed=3",
       "+test=errors +seed=4",
       "+test=zeros_sat +seed=5",
       "+test=extremes +seed=12",

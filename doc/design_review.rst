@@ -211,13 +211,14 @@ and those found while the model was written from it, are listed below.
      - minor
      - The present flag is set when sample 151 is written and cleared by
        every accepted ``smp_start`` of the carrier in that half.
-     - ``errors``
+     - ``errors``; ``slot_edges`` (a restart over a complete burst)
    * - A strobe accepted in the cycle in which T is 34,615 toggled P as well,
        so the half it locked became the write half and the next timeslot
        was lost.
      - minor
      - An accepted strobe suppresses the toggle of its own cycle.
-     - model self-test of the slot timer; no bench run places a strobe on that cycle
+     - model self-test of the slot timer; control-unit bench
+       ``tb_pass_seq``; no top-level bench run places a strobe on that cycle
    * - At LLR_SHIFT = 2 the soft symbols were too weak, so the re-estimated
        covariance took in the wanted signal and passes 1 to 3 raised the
        error rate (2.8% to 5.5% at C/I of 3 dB).
@@ -239,7 +240,7 @@ and those found while the model was written from it, are listed below.
        after the next carrier starts.
      - minor
      - The figure is derived again from the measured schedule in section 6.4
-       (about 4,140 cycles for each carrier).
+       (4,145 cycles for each carrier).
      - ``stalls``
    * - A beat accepted in the strobe's cycle is written a cycle or two later,
        and could meet the first processing read on the same single-port
@@ -247,7 +248,8 @@ and those found while the model was written from it, are listed below.
      - minor
      - Processing reads the buffer no earlier than 4 cycles after the
        strobe.
-     - ``late_strobe``; no case places a final beat on the strobe's cycle
+     - ``late_strobe``; ``slot_edges`` (sample 151 and a beat into the
+       locked half in the strobe's cycle)
    * - The specification stated that the kit's SRAM Liberty files carry no
        internal power and took the SRAM power from the datasheets. The slow
        Liberty files give 55.9, 42.1 and 11.9 pJ per read on A_CLK for the

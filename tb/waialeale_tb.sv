@@ -305,16 +305,14 @@ module waialeale_tb;
   int      ready_delay_max    = 0;
   int      ready_delay_last   = 0;
 
-  always @(posedge rst_n) begin
-    core_rise_time = $realtime;
-  end
-
   // --------------------------------------------------- timeslot bookkeeping --
   // The slot timer, write parity, present flags and locked half, kept from
   // the traffic by the rules of the Waialeale-IRC Interface, section 3. They
   // give each burst its timeslot for the deadlines, and the expected STATUS.
   int          slot_timer       = 0;
   bit          write_parity     = 1'b0;
+  bit          strobe_acting    = 1'b0;
+  bit          strobe_taken     = 1'b0;
   bit          sequencer_busy   = 1'b0;
   bit          locked_half      = 1'b0;
   logic [5:0]  present [2]      = '{6'd0, 6'd0};
@@ -353,9 +351,18 @@ module waialeale_tb;
   bit          held_pending     = 1'b0;
   logic [35:0] held_beat        = '0;
 
+  // Tests of arbitrary samples count the east beats of each burst and keep
+  // the carriers in the order they finished
+  bit          east_tally       = 1'b0;
+  int          tally_beats      = 0;
+  int          tally_carrier    = 0;
+  int          tallied [$];
+
   function automatic void tracker_clear();
     slot_timer        = 0;
     write_parity      = 1'b0;
+    strobe_acting     = 1'b0;
+    strobe_taken      = 1'b0;
     sequencer_busy    = 1'b0;
     locked_half       = 1'b0;
     present[0]        = '0;
@@ -421,14 +428,18 @@ module waialeale_tb;
     end
   endfunction
 
+  // The strobe acts in the cycle after its pin, after that cycle's beat;
+  // the timeslot records keep the pin's cycle
   function automatic void tracker_strobe();
     logic [5:0] selected;
     bit         half;
+    longint     pin_cycle;
+    pin_cycle = cycle - 1;
     if (sequencer_busy) begin
       strobes_ignored++;
       present[!write_parity] = '0;
       foreach (timeslot_strobe[t]) begin
-        if (timeslot_strobe[t] == cycle - core_up_cycle) begin
+        if (timeslot_strobe[t] == pin_cycle - core_up_cycle) begin
           timeslot_lost[t] = 1'b1;
           lost_timeslots++;
           $display("[%t] the strobe of timeslot %0d found the sequencer busy; its bursts are not expected", $realtime, t);
@@ -440,17 +451,17 @@ module waialeale_tb;
     half     = !write_parity;
     selected = present[half] & carrier_enable;
     present[half] = '0;
-    slot_timer    = -1;
+    strobe_taken  = 1'b1;
     busy_changed  = cycle;
     if (selected == 0) begin
       return;
     end
     slot_final_cycle  = (last_final_cycle > last_accept_cycle) ? last_final_cycle : -1;
-    last_accept_cycle = cycle;
-    previous_last     = cycle;
+    last_accept_cycle = pin_cycle;
+    previous_last     = pin_cycle;
     locked_half       = half;
     sequencer_busy    = 1'b1;
-    slot_strobes.push_back(cycle - core_up_cycle);
+    slot_strobes.push_back(pin_cycle - core_up_cycle);
     slot_finals.push_back(slot_final_cycle < 0 ? -1 : slot_final_cycle - core_up_cycle);
     slot_carriers.push_back(int'(selected));
     for (int c = 0; c < CARRIERS; c++) begin
@@ -518,14 +529,16 @@ module waialeale_tb;
       end
       tracker_clear();
       held_pending = 1'b0;
+      tally_beats  = 0;
     end else begin
       core_reset_edges = 0;
       core_release_edges++;
       if (!core_up) begin
         if (smp_ready === 1'b1) begin
+          // T advanced out of 0 at the core reset's last edge
           core_up       = 1'b1;
           core_up_cycle = cycle;
-          slot_timer    = 0;
+          slot_timer    = 1;
           ready_delay_last = core_release_edges;
           if (core_release_edges > ready_delay_max) begin
             ready_delay_max = core_release_edges;
@@ -555,7 +568,8 @@ module waialeale_tb;
           last_final_cycle = cycle;
         end
       end
-      if (ts_strobe) begin
+      strobe_taken = 1'b0;
+      if (strobe_acting) begin
         tracker_strobe();
       end
 
@@ -572,7 +586,20 @@ module waialeale_tb;
       // east beats against the case
       if (llr_valid && llr_ready) begin
         beats_accepted++;
-        if (!scoreboard_on || expected_index >= expected_count) begin
+        if (east_tally) begin
+          if (tally_beats > 0 && int'(llr_carrier) != tally_carrier) begin
+            fail($sformatf("east beat %0d of a burst of carrier %0d carries carrier %0d", tally_beats, tally_carrier, llr_carrier));
+          end
+          tally_carrier = int'(llr_carrier);
+          tally_beats++;
+          if (llr_last != (tally_beats == BEATS_PER_BURST)) begin
+            fail($sformatf("carrier %0d: llr_last is %0d on east beat %0d of the burst", llr_carrier, llr_last, tally_beats - 1));
+          end
+          if (llr_last || tally_beats == BEATS_PER_BURST) begin
+            tallied.push_back(tally_carrier);
+            tally_beats = 0;
+          end
+        end else if (!scoreboard_on || expected_index >= expected_count) begin
           fail($sformatf("unexpected east beat: carrier %0d last %0d data %08h", llr_carrier, llr_last, llr_data));
         end else begin
           want = expected[expected_index];
@@ -591,11 +618,16 @@ module waialeale_tb;
       end
 
       // slot timer and write parity
-      if (slot_timer == SLOT_TOGGLE_AT) begin
+      if (slot_timer == SLOT_TOGGLE_AT && !strobe_taken) begin
         write_parity   = !write_parity;
         parity_changed = cycle;
       end
-      slot_timer = (slot_timer >= SLOT_CYCLES - 1) ? 0 : slot_timer + 1;
+      if (strobe_taken) begin
+        slot_timer = 0;
+      end else begin
+        slot_timer = (slot_timer >= SLOT_CYCLES - 1) ? 0 : slot_timer + 1;
+      end
+      strobe_acting = ts_strobe;
     end
   end
 
@@ -630,18 +662,21 @@ module waialeale_tb;
   // --------------------------------------------------------------- resets --
   realtime release_time = 0;
 
-  task automatic reset_pulse(input bit core, input bit ring);
+  task automatic reset_pulse(input bit core, input bit ring, input real length_ns = RESET_NS);
     reset_applied = 1'b1;
-    release_time = $realtime + RESET_NS;
+    release_time = $realtime + length_ns;
     if (core) begin
       rst_n = 1'b0;
     end
     if (ring) begin
       ring_rst_n = 1'b0;
     end
-    #(RESET_NS);
+    #(length_ns);
+
+    // set with the pin, so that a clock edge at the same instant sees both
     if (core) begin
-      rst_n = 1'b1;
+      core_rise_time = $realtime;
+      rst_n          = 1'b1;
     end
     if (ring) begin
       ring_rst_n = 1'b1;
@@ -878,10 +913,11 @@ module waialeale_tb;
   bit     long_stall_done   = 1'b0;
   bit     valid_while_stalled = 1'b0;
 
+  // ready_mode 3 leaves llr_ready to the test
   always @(posedge clk) begin
     if (ready_mode == 0) begin
       llr_ready <= 1'b1;
-    end else begin
+    end else if (ready_mode != 3) begin
       // one long stall, early in the output of the case's last timeslot
       if (!long_stall_done && long_stall_cycles > 0 && slot_strobes.size() >= long_stall_slot
           && llr_valid && llr_ready && beat_in_burst == 2) begin
@@ -1561,6 +1597,8 @@ module waialeale_tb;
     while (slot_strobes.size() == 0 && !replay_done) begin
       @(posedge clk);
     end
+    // the case ends on the strobe's pin, which acts at the edge just passed
+    #(DRIVE_NS);
     if (slot_strobes.size() == 0) begin
       fail($sformatf("case %s: no strobe was accepted before the reset", name));
     end
@@ -1704,7 +1742,10 @@ module waialeale_tb;
     bit          served;
     bit          refused;
     bit          at_release;
+    bit          served_h;
     bit          held;
+    bit          may_hold;
+    bit          pending;
     logic [31:0] frame;
     logic [63:0] reply;
     logic [63:0] swept_reply;
@@ -1750,13 +1791,19 @@ module waialeale_tb;
     join
 
     // A request whose H was served before the ring side saw the core reset,
-    // and whose D0 came after, is launched once the core runs again
-    held = core && !ring && reply_valid[7] && swept_reply[63:61] == {frame[31], 2'b10}
-           && offset_ns < RING_PERIOD_NS * 3.0;
+    // and whose D0 came after, is launched once the core runs again. The
+    // ring side sees the reset at the second or third ring edge after rst_n
+    // falls, so D0, three edges after H, comes later when rst_n falls before
+    // H's edge, and may come on either side when it falls in the ring cycle
+    // after. A later fall finds the request launched, and it is lost.
+    served_h = core && !ring && reply_valid[7] && swept_reply[63:61] == {frame[31], 2'b10};
+    held     = served_h && offset_ns < 0.0;
+    may_hold = served_h && offset_ns >= 0.0 && offset_ns < RING_PERIOD_NS;
+    pending  = held || may_hold;
 
     // with nothing in the crossing, a request is served from 120 ns after
     // rst_n rises
-    if (core && !at_release && !held) begin
+    if (core && !at_release && !pending) begin
       @(posedge ring_clk);
       while ($realtime + RING_PERIOD_NS < core_rise_time + RING_SEES_CORE_NS) begin
         @(posedge ring_clk);
@@ -1767,14 +1814,15 @@ module waialeale_tb;
         wait_core_up();
       end
       wait_ring_up();
-      while (held && $realtime < core_rise_time + RING_SEES_CORE_NS + real'(REQUEST_CYCLES + 2) * RING_PERIOD_NS) begin
+      while (pending && $realtime < core_rise_time + RING_SEES_CORE_NS + real'(REQUEST_CYCLES + 2) * RING_PERIOD_NS) begin
         @(posedge ring_clk);
       end
     end
 
-    // the first read returns RDATA as the reset left it
+    // the first read returns RDATA as the reset left it, or as a held read
+    // loaded it
     rdata_known = 1'b0;
-    if (core && !at_release && !held) begin
+    if (core && !at_release && !pending) begin
       logic [63:0] early_reply;
       ring_send_now({8'h00, ADDR_TSC_B, 16'h0000, 32'h0}, 4, 1'b1, early_reply, reply_valid, h_edge);
       answered    = reply_valid == 8'hF0;
@@ -1789,7 +1837,10 @@ module waialeale_tb;
     if (ring && first_rdata != 16'h0000) begin
       fail($sformatf("sweep step %0d: the first read after ring reset returned %04h, expected 0", step, first_rdata));
     end
-    if (!ring && first_rdata != old_rdata && (write || first_rdata != ID_VALUE)) begin
+    if (held && !write && first_rdata != ID_VALUE) begin
+      fail($sformatf("sweep step %0d: the first read after a read of the ID held over core reset returned %04h, expected %04h",
+                     step, first_rdata, ID_VALUE));
+    end else if (!ring && first_rdata != old_rdata && (write || first_rdata != ID_VALUE)) begin
       fail($sformatf("sweep step %0d: the first read after core reset returned %04h, expected %04h%s",
                      step, first_rdata, old_rdata, write ? "" : " or the ID"));
     end
@@ -1810,12 +1861,14 @@ module waialeale_tb;
       fail($sformatf("sweep step %0d: read refused after the reset", step));
     end
 
-    // a write cut by a core reset leaves no trace, one cut by a ring reset
-    // lands whole or not at all
+    // a held write lands after a core reset, one that was launched leaves no
+    // trace, and one cut by a ring reset lands whole or not at all
     if (core) begin
-      if (value != 16'h0000 && !(held && write && value == new_tsc_a)) begin
+      if (held && write && value != new_tsc_a) begin
+        fail($sformatf("sweep step %0d: TSC_A reads %04h after a write held over core reset, expected %04h", step, value, new_tsc_a));
+      end else if (!(held && write) && value != 16'h0000 && !(may_hold && write && value == new_tsc_a)) begin
         fail($sformatf("sweep step %0d: TSC_A reads %04h after core reset, expected 0%s", step, value,
-                       held && write ? $sformatf(" or %04h", new_tsc_a) : ""));
+                       may_hold && write ? $sformatf(" or %04h", new_tsc_a) : ""));
       end
       mirror[ADDR_TSC_A] = value;
     end else if (write) begin
@@ -1856,6 +1909,434 @@ module waialeale_tb;
     check_static_registers();
   endtask
 
+  // ------------------------------------------------------- planned traffic --
+  // West beats and strobe pins by cycle, numbered from the end of the last
+  // core reset: cycle 0 is the first in which smp_ready is 1
+  logic [3:0] planned_beat [longint];
+  bit         planned_strobe [longint];
+  longint     plan_first = 0;
+
+  function automatic void plan_clear();
+    planned_beat.delete();
+    planned_strobe.delete();
+    plan_first = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void plan_beat(input longint at, input int carrier, input bit start);
+    if (planned_beat.exists(at)) begin
+      fail($sformatf("bench: two west beats planned for cycle %0d", at));
+    end
+    planned_beat[at] = {start, 3'(carrier)};
+    if (at < plan_first) begin
+      plan_first = at;
+    end
+  endfunction
+
+  // Samples 'first' to 'last' of a burst, 'spacing' cycles apart from cycle 'at'
+  function automatic void plan_burst(input int carrier, input longint at, input int spacing, input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      plan_beat(at + longint'(spacing) * longint'(n - first), carrier, n == 0);
+    end
+  endfunction
+
+  function automatic void plan_strobe(input longint at);
+    planned_strobe[at] = 1'b1;
+    if (at < plan_first) begin
+      plan_first = at;
+    end
+  endfunction
+
+  // The cycle whose edge comes next, read between edges
+  function automatic longint next_cycle();
+    return cycle - core_up_cycle;
+  endfunction
+
+  // Drives the plan through cycle 'last_cycle' and returns just after its edge
+  task automatic play_plan(input longint last_cycle);
+    longint next;
+    @(posedge clk);
+    next = cycle + 1 - core_up_cycle;
+    if (plan_first < next) begin
+      fail($sformatf("bench: the plan starts in cycle %0d, the drive in cycle %0d", plan_first, next));
+    end
+    // idle cycles leave the inputs alone, which keeps the simulation fast
+    while (next <= last_cycle) begin
+      if (smp_valid || ts_strobe || planned_beat.exists(next) || planned_strobe.exists(next)) begin
+        #(DRIVE_NS);
+        smp_valid = planned_beat.exists(next);
+        smp_start = 1'b0;
+        if (smp_valid) begin
+          {smp_start, smp_carrier} = planned_beat[next];
+          smp_data = {random_word()[15:0], random_word()};
+        end
+        ts_strobe = planned_strobe.exists(next);
+      end
+      @(posedge clk);
+      next++;
+    end
+    #(DRIVE_NS);
+    smp_valid = 1'b0;
+    smp_start = 1'b0;
+    ts_strobe = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------- slot edges --
+  // The tests start from a core reset, one of them from the strobe of the
+  // test before, and time their beats and strobes by the slot timer's
+  // documented course: T is 1 in cycle 0, and after a strobe that acts in
+  // cycle a, T is 0 in cycle a + 1, so P toggles in cycle 34,614 after the
+  // reset and in cycle a + 34,616 after a strobe.
+  // The samples are random, so a processed burst is judged by its beat
+  // count, llr_last, carrier and order and by BURSTS_DONE, or by STATUS
+  // naming its carrier in process.
+  localparam longint RESET_TOGGLE  = 34614;
+  localparam longint STROBE_TOGGLE = 34616;
+
+  task automatic slot_reset();
+    ring_acquire();
+    @(posedge clk);
+    #(DRIVE_NS);
+    reset_pulse(1'b1, 1'b0);
+    ring_release();
+    mirror_defaults();
+    plan_clear();
+    tallied.delete();
+    ready_mode  = 0;
+    east_tally  = 1'b1;
+    wait_both_up();
+    #(DRIVE_NS);
+  endtask
+
+  function automatic string carrier_list();
+    string text;
+    text = "";
+    foreach (tallied[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", tallied[i])};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // Waits for the bursts of 'want' for up to 'limit' cycles, and 'settle'
+  // cycles more for any other; then the sequencer must be idle and
+  // BURSTS_DONE must count them
+  task automatic expect_processed(input string label, input logic [5:0] want, input int limit, input int settle);
+    logic [5:0]  seen;
+    logic [15:0] value;
+    longint      deadline;
+    bit          ordered;
+    deadline = cycle + limit;
+    while (tallied.size() < $countones(want) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    repeat (settle) begin
+      @(posedge clk);
+    end
+    seen    = '0;
+    ordered = 1'b1;
+    foreach (tallied[i]) begin
+      if (tallied[i] < CARRIERS) begin
+        seen[tallied[i]] = 1'b1;
+      end
+      if (i > 0 && tallied[i] <= tallied[i - 1]) begin
+        ordered = 1'b0;
+      end
+    end
+    if (seen != want || tallied.size() != $countones(want) || !ordered) begin
+      fail($sformatf("%s: carriers %s processed, expected mask %02h", label, carrier_list(), want));
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value[0]) begin
+      fail($sformatf("%s: STATUS reads %04h, the sequencer is busy with carrier %0d", label, value, value[4:2]));
+    end
+    reg_read(ADDR_BURSTS_DONE, value);
+    if (int'(value) != tallied.size()) begin
+      fail($sformatf("%s: BURSTS_DONE reads %0d, %0d bursts came out", label, value, tallied.size()));
+    end
+    $display("[%t] %s: carriers %s processed", $realtime, label, carrier_list());
+  endtask
+
+  // Holds llr_ready at 0 from the last beat of the next burst; 'seen' tells
+  // whether that beat arrived within 'limit' cycles
+  task automatic hold_last_beat(input int limit, output bit seen);
+    longint deadline;
+    ready_mode = 3;
+    llr_ready  = 1'b1;
+    deadline   = cycle + limit;
+    seen       = 1'b0;
+    while (!seen && cycle < deadline) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      if (tally_beats == BEATS_PER_BURST - 1) begin
+        llr_ready = 1'b0;
+      end
+      seen = !llr_ready && llr_valid === 1'b1 && llr_last === 1'b1;
+    end
+  endtask
+
+  // Takes the held beat in cycle 'at', with a strobe pin in cycle 'pin'
+  task automatic take_last_beat(input longint at, input longint pin);
+    longint next;
+    @(posedge clk);
+    next = cycle + 1 - core_up_cycle;
+    if (pin < next || at < next) begin
+      fail($sformatf("bench: cycle %0d and pin %0d lie before cycle %0d", at, pin, next));
+    end
+    while (next <= at || next <= pin) begin
+      #(DRIVE_NS);
+      llr_ready = (next >= at);
+      ts_strobe = (next == pin);
+      @(posedge clk);
+      next++;
+    end
+    #(DRIVE_NS);
+    ts_strobe = 1'b0;
+    llr_ready = 1'b1;
+  endtask
+
+  // A restart into the half of a complete burst clears its present flag, so
+  // the strobe finds nothing present; 'pin' returns its pin's cycle
+  task automatic repeated_start_test(output longint pin);
+    int samples;
+    slot_reset();
+    samples = 1 + random_below(140);
+    pin     = RESET_TOGGLE + 102;
+    plan_burst(2, 100, 5, 0, 151);
+    plan_burst(2, 2855, 5, 0, samples - 1);
+    plan_strobe(pin);
+    play_plan(pin);
+    $display("[%t] repeated start: carrier 2 restarts with %0d samples, strobe pin in cycle %0d", $realtime, samples, pin);
+    expect_processed("repeated start", 6'h00, 0, BURST_BUDGET + 500);
+  endtask
+
+  // Sample 151 in the strobe pin's cycle, or in the cycle in which the strobe
+  // acts, is written first and its burst is processed; one cycle later it
+  // falls into the locked half and is discarded
+  task automatic final_sample_test();
+    longint      pin;
+    logic [15:0] value;
+    slot_reset();
+    pin = 35000;
+    plan_burst(0, pin - 151 * 7, 7, 0, 151);
+    plan_burst(1, pin + 1 - 151 * 7, 7, 0, 151);
+    plan_burst(2, pin + 2 - 151 * 7, 7, 0, 151);
+    plan_strobe(pin);
+    play_plan(pin + 2);
+    expect_processed("sample 151 in cycles p, p+1, p+2 of carriers 0, 1, 2", 6'h03, 2 * BURST_BUDGET + 1000, 200);
+    reg_read(ADDR_SAMPLES_DROPPED, value);
+    if (value != 16'd1) begin
+      fail($sformatf("sample 151 in cycles p, p+1, p+2: SAMPLES_DROPPED reads %0d, expected 1", value));
+    end
+  endtask
+
+  // A start in the cycle in which P toggles takes P from before the toggle,
+  // and one a cycle later takes the new P. Carriers go in increasing order,
+  // so STATUS naming carrier 1 in process shows that carrier 1, started in
+  // the toggle's cycle, is selected and carrier 0, started a cycle later, is
+  // not. The toggle is the one after an accepted strobe whose pin came in
+  // cycle 'strobe_pin', or with a negative 'strobe_pin' the first after a
+  // fresh core reset.
+  task automatic toggle_start_test(input longint strobe_pin);
+    longint      toggle;
+    longint      pin;
+    string       label;
+    logic [15:0] value;
+    if (strobe_pin >= 0) begin
+      plan_clear();
+      toggle = strobe_pin + 1 + STROBE_TOGGLE;
+      pin    = toggle + 2000;
+      label  = "start in the toggle after a strobe";
+    end else begin
+      slot_reset();
+      toggle = RESET_TOGGLE;
+      pin    = toggle + 151 * 7 + 10 + random_below(401);
+      label  = "start in the first toggle after reset";
+    end
+    plan_burst(1, toggle, 7, 0, 151);
+    plan_burst(0, toggle + 1, 7, 0, 151);
+    plan_strobe(pin);
+    play_plan(pin + 20);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] != 1'b1 || value[4:2] != 3'd1) begin
+      fail($sformatf("%s: STATUS reads %04h (busy %0d, carrier %0d), expected carrier 1 in process", label, value, value[0], value[4:2]));
+    end
+    $display("[%t] %s: STATUS reads %04h", $realtime, label, value);
+  endtask
+
+  // A strobe that acts in the cycle after the last llr_last is accepted, and
+  // one that acts in the cycle of the last llr_last is ignored. The first
+  // strobe also finds carrier 5 with a beat in the cycle in which it acts,
+  // which is written into the half that it locks, and one in the next
+  // cycle, which is discarded.
+  task automatic strobe_at_last_test();
+    int          sample;
+    longint      acting;
+    longint      taken;
+    bit          seen;
+    logic [15:0] value;
+    slot_reset();
+    acting = RESET_TOGGLE + 87;
+
+    // carrier 5 starts before the toggle, so its burst is in half 0 too
+    sample = 13 + random_below(137);
+    plan_burst(0, 100, 7, 0, 151);
+    plan_burst(5, acting - 7 * sample, 7, 0, sample);
+    plan_beat(acting + 1, 5, 1'b0);
+    plan_strobe(acting - 1);
+    plan_burst(1, acting + 300, 7, 0, 151);
+    fork
+      play_plan(acting + 300 + 151 * 7);
+      begin
+        while (next_cycle() < acting + 20) begin
+          @(posedge clk);
+        end
+        reg_read(ADDR_STATUS, value);
+        if (value[0] != 1'b1 || value[4:2] != 3'd0) begin
+          fail($sformatf("lock edge: STATUS reads %04h, expected carrier 0 in process", value));
+        end
+        reg_read(ADDR_SAMPLES_DROPPED, value);
+        if (value != 16'd1) begin
+          fail($sformatf("lock edge: carrier 5 samples %0d and %0d in cycles a and a+1, SAMPLES_DROPPED reads %0d, expected 1",
+                         sample, sample + 1, value));
+        end
+      end
+    join
+
+    // carrier 0's last beat waits until P is back at 0
+    hold_last_beat(BURST_BUDGET + 1000, seen);
+    if (!seen) begin
+      fail("strobe at the last llr_last: carrier 0 was not processed");
+      return;
+    end
+    taken = acting + STROBE_TOGGLE + 100;
+    if (taken < next_cycle() + 2) begin
+      taken = next_cycle() + 2;
+    end
+    take_last_beat(taken, taken);
+    reg_read(ADDR_STROBES_IGNORED, value);
+    if (value != 16'd0) begin
+      fail($sformatf("strobe pin in the cycle of the last llr_last: STROBES_IGNORED reads %0d, expected 0", value));
+    end
+
+    // carrier 1's last beat taken in the cycle in which a strobe acts
+    hold_last_beat(BURST_BUDGET + 1000, seen);
+    if (!seen) begin
+      fail($sformatf("strobe pin in the cycle of the last llr_last: carriers %s processed, carrier 1 never came", carrier_list()));
+      return;
+    end
+    taken = next_cycle() + 2;
+    take_last_beat(taken, taken - 1);
+    ready_mode = 0;
+    reg_read(ADDR_STROBES_IGNORED, value);
+    if (value != 16'd1) begin
+      fail($sformatf("strobe pin a cycle before the last llr_last: STROBES_IGNORED reads %0d, expected 1", value));
+    end
+    expect_processed("strobe at the last llr_last", 6'h03, 0, 200);
+  endtask
+
+  task automatic slot_edges_test();
+    longint pin;
+    repeated_start_test(pin);
+    toggle_start_test(pin);
+    final_sample_test();
+    toggle_start_test(-1);
+    strobe_at_last_test();
+    east_tally = 1'b0;
+  endtask
+
+  // ------------------------------------------------------- held requests --
+  // A frame whose H beat is served just before the ring side sees a core
+  // reset, and whose D0 beat comes after it, is launched once the core runs
+  task automatic held_request_test();
+    logic [31:0] frame;
+    logic [63:0] reply;
+    logic [7:0]  reply_valid;
+    longint      h_edge;
+    logic [15:0] value;
+    bit          answered;
+    bit          error;
+    wait_both_up();
+    for (int write = 1; write >= 0; write--) begin
+      frame = write ? {8'h80, ADDR_SCALE, 16'h0911} : {8'h00, ADDR_ID, 16'h0000};
+      ring_acquire();
+      fork
+        ring_send({frame, 32'h0}, 4, 1'b1, SPACING, reply, reply_valid, h_edge);
+        begin
+          wait (ring_in_valid == 1'b1);
+          #(RING_PERIOD_NS - DRIVE_NS - 10.0);
+          reset_pulse(1'b1, 1'b0, 400.0);
+        end
+      join
+      ring_release();
+      if (reply_valid != 8'hF0 || reply[63:48] != {frame[31], 7'b1000000, frame[23:16]}
+          || (write && reply[47:32] != frame[15:0])) begin
+        fail($sformatf("held %s: frame %08h came back as %08h (valid %b)", write ? "write" : "read", frame, reply[63:32], reply_valid));
+      end
+      mirror_defaults();
+      wait_core_up();
+      repeat (300) begin
+        @(posedge clk);
+      end
+      ring_acquire();
+      if (write) begin
+        mirror[ADDR_SCALE] = 16'h0911;
+        request_ok(1'b0, ADDR_SCALE, 16'h0000);
+        rdata_known = 1'b0;
+        ring_request(1'b0, ADDR_SCALE, 16'h0000, SPACING, answered, error, value);
+        if (!answered || error || value != 16'h0911) begin
+          fail($sformatf("SCALE reads %04h after a write of 0911 held over a core reset (answered %0d, ERR %0d)", value, answered, error));
+        end
+        mirror[ADDR_SCALE] = value;
+        rdata_value        = value;
+      end else begin
+        rdata_known = 1'b0;
+        ring_request(1'b0, ADDR_TSC_B, 16'h0000, SPACING, answered, error, value);
+        if (!answered || error || value != ID_VALUE) begin
+          fail($sformatf("RDATA reads %04h after a read of the ID held over a core reset, expected %04h (answered %0d, ERR %0d)",
+                         value, ID_VALUE, answered, error));
+        end
+      end
+      ring_release();
+    end
+    check_static_registers();
+  endtask
+
+  // The watchdog counts from the test's start, and figures are the test's own
+  task automatic run_test(input string name);
+    burst_cycles_max  = 0;
+    slack_min         = 1 << 30;
+    deadlines_checked = 0;
+    east_always_ready = 1'b1;
+    case (name)
+      "workload":    begin watchdog_ns = $realtime + 2.5e6; case_test("workload", 0, 1'b1, 1'b1); end
+      "dense":       begin watchdog_ns = $realtime + 1.5e6; case_test("dense", 0, 1'b1); end
+      "late_strobe": begin watchdog_ns = $realtime + 2.5e6; case_test("late_strobe", 0, 1'b0); end
+      "errors":      begin watchdog_ns = $realtime + 2.0e6; case_test("errors", 0, 1'b1); end
+      "zeros_sat":   begin watchdog_ns = $realtime + 1.5e6; case_test("zeros_sat", 0, 1'b0); end
+      "extremes":    begin watchdog_ns = $realtime + 1.0e6; case_test("extremes", 0, 1'b0); end
+      "pair":        begin watchdog_ns = $realtime + 1.0e6; case_test("pair", 0, 1'b0); end
+      "stalls":      begin watchdog_ns = $realtime + 2.0e6; case_test("dense", 1, 1'b0); end
+      "overrun":     begin watchdog_ns = $realtime + 2.5e6; case_test("workload", 2, 1'b1); end
+      "registers":   begin watchdog_ns = $realtime + 1.5e6; register_test(); end
+      "core_reset":  begin
+        watchdog_ns = $realtime + 4.5e6;
+        core_reset_test("late_strobe", "pair");
+        processing_reset_test("weak");
+        test_mode_reset_test();
+      end
+      "ring_reset":  begin watchdog_ns = $realtime + 1.2e6; ring_reset_test("pair"); end
+      "reset_sweep": begin
+        watchdog_ns = $realtime + 2.2e6;
+        held_request_test();
+        reset_sweep_test(68);
+      end
+      "slot_edges":  begin watchdog_ns = $realtime + 3.5e6; slot_edges_test(); end
+      default: begin
+        fail($sformatf("unknown test %s", name));
+      end
+    endcase
+    print_figures();
+  endtask
+
   // ------------------------------------------------------------------ main --
   initial begin
     $timeformat(-9, 0, " ns", 12);
@@ -1878,30 +2359,17 @@ module waialeale_tb;
     #(3.0 * RING_PERIOD_NS);
     reset_pulse(1'b1, 1'b1);
 
-    case (test_name)
-      "workload":    begin watchdog_ns = 2.5e6; case_test("workload", 0, 1'b1, 1'b1); end
-      "dense":       begin watchdog_ns = 1.5e6; case_test("dense", 0, 1'b1); end
-      "late_strobe": begin watchdog_ns = 2.5e6; case_test("late_strobe", 0, 1'b0); end
-      "errors":      begin watchdog_ns = 2.0e6; case_test("errors", 0, 1'b1); end
-      "zeros_sat":   begin watchdog_ns = 1.5e6; case_test("zeros_sat", 0, 1'b0); end
-      "extremes":    begin watchdog_ns = 1.0e6; case_test("extremes", 0, 1'b0); end
-      "pair":        begin watchdog_ns = 1.0e6; case_test("pair", 0, 1'b0); end
-      "stalls":      begin watchdog_ns = 2.0e6; case_test("dense", 1, 1'b0); end
-      "overrun":     begin watchdog_ns = 2.5e6; case_test("workload", 2, 1'b1); end
-      "registers":   begin watchdog_ns = 1.5e6; register_test(); end
-      "core_reset":  begin
-        watchdog_ns = 4.5e6;
-        core_reset_test("late_strobe", "pair");
-        processing_reset_test("weak");
-        test_mode_reset_test();
+    // tests named in a comma-separated list run one after the other
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
       end
-      "ring_reset":  begin watchdog_ns = 1.2e6; ring_reset_test("pair"); end
-      "reset_sweep": begin watchdog_ns = 2.0e6; reset_sweep_test(68); end
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-      end
-    endcase
-    print_figures();
+    end
     $display("[%t] %0d core cycles, smp_ready rose %0d cycles after rst_n", $realtime, cycle, ready_delay_max);
     finish_run();
   end
@@ -1912,7 +2380,7 @@ module waialeale_tb;
     while ($realtime < watchdog_ns) begin
       #(10000.0);
     end
-    fail($sformatf("watchdog: test %s did not finish within %.0f us", test_name, watchdog_ns / 1000.0));
+    fail($sformatf("watchdog: test %s did not finish by %.0f us", test_name, watchdog_ns / 1000.0));
     finish_run();
   end
 
