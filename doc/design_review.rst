@@ -764,3 +764,84 @@ are below.
        so a stop would end the build before the reports that show the
        miss. This stays open.
      - sign-off ``slack``, ``eco_repaired`` report
+
+12  Review of the timeslot and crossing mends
+=============================================
+
+The RTL of release 1.2 clears a carrier's present flag at every accepted
+``smp_start``, decides each beat against P, the lock and the strobe as
+they stand in the cycle of its transfer, and launches a ring request whose
+D0 beat met a core reset once the crossing unblocks. The changed sections
+of the Waialeale-IRC Interface (3, 5, 7 and 8) and of this specification
+(6.1 to 6.4 and 9), with the sample buffer, sequencer and ring node, were
+reviewed against the requirements alone. Cases were simulated cycle by
+cycle on the top level in Verilator, also with synchronizers that resolve
+in two or three edges at random. These showed no fault: the first beats and
+starts after a core reset; starts from 3 cycles before to 3 after each
+toggle of P; sample 151 and starts around accepted and ignored strobes;
+strobes held 1 to 4 cycles; a strobe in the cycle in which T is 34,615;
+repeated starts in the same and in the other half; strobes around the last
+``llr_last``; the schedule and the east stall budget of section 6.4 (a
+stall of 7,104 cycles keeps the next timeslot's first start, one of 7,105
+loses it); ring writes and reads cut by a core reset from 380 ns before to
+320 ns after the H beat in 3 ns steps, and by a ring reset; frames 7 and 8
+cycles apart. Not simulated: gate-level netlists, an extra strobe while
+idle, several ignored strobes in a row, rings of more than one node, and
+scan. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A write frame whose H beat comes 80 ns after ``rst_n`` falls is
+       served without ERR and takes effect after the reset, where the
+       Interface said that frames for this node are refused during the
+       core reset. The ring side learns of the reset only through its
+       synchronizer, so up to 128.3 ns pass before it refuses.
+     - moderate
+     - The Interface (sections 7 and 8) and the integration notes give
+       the 128.3 ns, and an earlier frame is handled as one cut by the
+       reset.
+     - ``reset_sweep``
+   * - A request held over a core reset launches only once the crossing
+       unblocks. With ``ring_clk`` stopped 8 cycles after its D0 beat, as
+       section 5.1 allowed, the write waited for the clock's return, and
+       frames were refused up to 300 ns after ``rst_n`` rose, past the
+       145 ns then given.
+     - moderate
+     - The Interface gives the bound (launch within 2 ``ring_clk`` cycles
+       after the ring side sees the release, completion within 8 more),
+       requires ``ring_clk`` to run until then, and says that frames are
+       refused meanwhile.
+     - ``reset_sweep`` and ``tb_ring_crossing`` (the launch); no run
+       stops ``ring_clk``
+   * - A ``ts_strobe`` pin at 1 in the last cycle of the core's reset, one
+       cycle before ``smp_ready`` rises, is accepted and moves the first
+       toggle of P by two cycles, where the Interface said that a strobe
+       during the reset is ignored.
+     - minor
+     - The Interface (sections 3.4 and 7) states that a pin in the reset's
+       last cycle acts in the first cycle out of reset. The design's
+       timeline starts in that cycle, in which T is 0.
+     - not run
+   * - The release times counted from the reset synchronizers, not from
+       the pins. The path from each reset pin may take 8.333 ns (section 1
+       of the Interface), so the core leaves reset up to 33.3 ns after
+       ``rst_n`` rises, the ring side sees it within 153.3 ns, and the
+       crossing's sequence takes 201.7 ns.
+     - minor
+     - Section 9.2 and 9.3, the Interface and the integration notes count
+       the pin's path. The 240 ns minimum keeps 38.3 ns of margin.
+     - ``reset_sweep`` (without the pin's path)
+   * - A strobe ignored before the toggle of P, such as the second cycle
+       of a held strobe, clears the present flags of the half in process.
+       The text said that the timeslot in that half is not processed, but
+       it is, from its snapshot.
+     - minor
+     - The Interface (section 3.4 and the row on a busy strobe) says that
+       the timeslot in half not P is lost only after the toggle.
+     - not run

@@ -203,8 +203,8 @@ The power-up sequence is as follows:
    ``scan_en`` and ``test_mode`` at 0.
 2. Keep both resets low for at least 240 ns (six ``ring_clk`` periods, 29
    core cycles). The reset of one domain clears the crossing in the other
-   domain through two synchronizers, which takes 193.3 ns at worst.
-3. Release the resets. The core leaves reset at most 25 ns after ``rst_n``
+   domain through two synchronizers, which takes 201.7 ns at worst.
+3. Release the resets. The core leaves reset at most 33.3 ns after ``rst_n``
    rises, and the ring node two or three ``ring_clk`` edges after
    ``ring_rst_n`` rises.
 4. Send the first ring frame after the ring node has left reset. The node
@@ -214,8 +214,9 @@ Either domain can be reset alone while the other runs, with the same
 minimum length. A core reset cuts a burst that is being sent on the east
 stream, and the decoder must discard a burst that ends without ``llr_last``.
 While the core is in reset, the ring node forwards frames and refuses those
-for this node with ERR, and it may still refuse a frame up to 145 ns after
-``rst_n`` rises. The ring controller must not send frames while any node is
+for this node with ERR, from at most 128.3 ns after ``rst_n`` falls. It may
+still refuse a frame up to 153.3 ns after ``rst_n`` rises, and while a
+request held over the reset completes (Waialeale-IRC Interface, section 8). The ring controller must not send frames while any node is
 in ring reset.
 
 6  Register ring

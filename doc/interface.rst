@@ -261,9 +261,11 @@ The carriers c with S[c] set are then processed in increasing c. The
 sequencer is idle again from the cycle after the one in which the last of
 them has its ``llr_last`` transferred, or in the next cycle when S is 0. A
 strobe that arrives while the sequencer is busy is ignored and increments
-STROBES_IGNORED. It also clears the present flags of half not P, because the
-timeslot in that half will not be processed. A strobe during
-the core's reset is ignored and not counted.
+STROBES_IGNORED. It also clears the present flags of half not P. After the
+toggle of P that half holds a timeslot that is then lost. Before the toggle
+it is the half in process, which goes on from its snapshot. A strobe whose
+pin is 1 during the core's reset is ignored and not counted, except in the
+reset's last cycle, from which it acts in the first cycle out of reset.
 
 4  East stream
 ==============
@@ -347,7 +349,8 @@ D0    [7:0]   Data bits [7:0]
 ====  ======  ==================================================
 
 ``ring_clk`` may stop between frames, from 8 cycles after the last D0 beat,
-while neither reset is asserted.
+while neither reset is asserted and no request is held over a core reset
+(section 8).
 
 5.2  Addressing
 ---------------
@@ -484,17 +487,21 @@ clears is given in the Waialeale-IRC Specification, section 9.
      - ``smp_ready`` is 0
      - Unaffected
    * - ``ts_strobe``
-     - Ignored, not counted
+     - Ignored, not counted, except in the last cycle (section 3.4)
      - Unaffected
    * - East stream
      - ``llr_valid`` is 0, a burst being sent is cut
      - Unaffected
    * - Ring
-     - Frames are forwarded, frames for this node are refused with ERR
+     - Frames are forwarded. Frames for this node are refused with ERR
+       from at most 128.3 ns after ``rst_n`` falls (section 8)
      - ``ring_out_valid`` and ``ring_out`` are 0 and input beats are dropped
 
-After ``rst_n`` rises, the ring side sees the release within 145 ns and then
-serves frames again. A frame whose H beat comes earlier may still be refused.
+After ``rst_n`` rises, the ring side sees the release within 153.3 ns
+(8.333 ns to the core's reset synchronizer, 25 ns to leave reset and three
+``ring_clk`` edges) and then serves frames again. A frame whose H beat comes
+earlier may still be refused, and so may one that comes while a request
+held over the reset is still in the crossing (section 8).
 The ring node leaves reset two or three ``ring_clk`` edges after
 ``ring_rst_n`` rises, and takes the first valid beat after that as an H beat.
 The ring controller must therefore not send frames while a node is in ring
@@ -529,9 +536,10 @@ counter named is incremented once per event.
        strobe.
      -
    * - A strobe while the sequencer is busy
-     - Ignored, T unchanged. The timeslot in half not P is not processed,
-       and its present flags are cleared, so an older burst is never
-       processed in a later timeslot.
+     - Ignored, T unchanged. The present flags of half not P are cleared.
+       After the toggle of P the timeslot in that half is lost, so an older
+       burst is never processed in a later timeslot. Before the toggle that
+       half is the one in process, which goes on from its snapshot.
      - STROBES_IGNORED
    * - A strobe held high for several cycles
      - Each cycle is a strobe. The first is accepted. The others are
@@ -614,15 +622,20 @@ counter named is incremented once per event.
      - Its beats are dropped, and frames passing the node are cut.
      -
    * - A ring frame for this node during the core reset
-     - Refused with ERR.
+     - Refused with ERR from at most 128.3 ns after ``rst_n`` falls
+       (8.333 ns to the core's reset synchronizer and three ``ring_clk``
+       edges). A frame whose H beat comes earlier is served, as in the next
+       row.
      -
    * - A request in the crossing when ``rst_n`` is asserted
      - A request already launched is lost. A write then leaves no trace,
        because the register is reset anyway, and a read either loads RDATA
        with the value read before the reset or leaves it unchanged. A frame
        whose H beat was served before the ring side saw the reset, and whose
-       D0 beat comes after, is launched when the crossing unblocks after the
-       reset. Its frame carries no ERR in either case.
+       D0 beat comes after, is launched within 2 ``ring_clk`` cycles after
+       the ring side sees the release, and completes within 8 more. Until
+       then ``ring_clk`` must run, and frames for this node are refused. Its
+       frame carries no ERR in either case.
      -
    * - A request in the crossing when ``ring_rst_n`` is asserted
      - A write either takes effect or does not. RDATA is cleared to 0.

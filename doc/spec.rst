@@ -898,9 +898,10 @@ crossing in this order, with Y the other domain:
    reset is launched then.
 
 The release order is fixed by the clock rates. A two-flop synchronizer
-passes a change after two or three edges of its clock. The core leaves
-reset at most 25 ns after ``rst_n`` rises, while the ring side sees the
-release no earlier than 40 ns after it. After ``ring_rst_n`` rises, both
+passes a change after two or three edges of its clock, and each reset pin
+reaches its synchronizer within 8.333 ns. The core leaves reset at most
+33.3 ns after ``rst_n`` rises, while the ring side sees the release no
+earlier than 40 ns after it. After ``ring_rst_n`` rises, both
 sides unblock within three ``ring_clk`` cycles after the ring node leaves
 reset, before the D0 beat of the first frame that it can serve. Requests
 thus cannot reach a core in reset, and the core sees no toggle from a ring
@@ -916,15 +917,16 @@ Its steps, at worst case, take the times below.
 ====================================================  ==========  ==========
 Step                                                  rst_n       ring_rst_n
 ====================================================  ==========  ==========
+Pin to the reset domain's synchronizer                8.3 ns      8.3 ns
 Reset reaches the other domain (3 of its periods)     120.0 ns    25.0 ns
 Other side clears and raises blocked (1 period)       40.0 ns     8.3 ns
 Blocked returns (3 periods of the reset domain)       25.0 ns     120.0 ns
 Synchronous clear of the reset domain (1 period)      8.3 ns      40.0 ns
-Total                                                 193.3 ns    193.3 ns
+Total                                                 201.7 ns    201.7 ns
 ====================================================  ==========  ==========
 
 Each reset, alone or with the other, must be held for at least 240 ns (six
-``ring_clk`` periods, 29 core cycles), which leaves 46.7 ns of margin. After
+``ring_clk`` periods, 29 core cycles), which leaves 38.3 ns of margin. After
 the port rises, the release synchronizer of the reset domain keeps its
 internal reset for two to three more edges. That adds to the margin but is
 not counted.
