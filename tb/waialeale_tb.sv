@@ -16,10 +16,10 @@ module waialeale_tb;
   localparam real    RING_PERIOD_NS  = 40.0;
   localparam real    RESET_NS        = 240.0;
   localparam real    CORE_RELEASE_NS = 25.0;
-  localparam real    RING_SEES_CORE_NS = 120.0;
+  localparam real    RING_SEES_CORE_NS = 153.3;
   localparam int     RING_RELEASE    = 4;
   localparam int     REQUEST_CYCLES  = 8;
-  localparam int     SPACING         = 11;
+  localparam int     SPACING         = 8;
   localparam int     STIM_DEPTH      = 65536;
   localparam int     LLR_DEPTH       = 16384;
   localparam real    DRIVE_NS        = 1.0;
@@ -708,7 +708,7 @@ module waialeale_tb;
 
   // ------------------------------------------------------------ ring master --
   longint      last_valid_edge = -100;
-  longint      last_served_h   = -100;
+  longint      last_served_d0  = -100;
   bit          ring_owner      = 1'b0;
   logic [15:0] mirror [256];
   logic [15:0] mirror_mask [256];
@@ -771,17 +771,18 @@ module waialeale_tb;
       end
     end
     last_valid_edge = h_edge + beats - 1;
-    if (for_node) begin
-      last_served_h = h_edge;
+    if (for_node && beats >= 4) begin
+      last_served_d0 = h_edge + 3;
     end
   endtask
 
   // The same, after the idle cycle between frames and, for a frame that this
-  // node serves, 'spacing' ring cycles after the last one began
+  // node serves, with its H beat 'spacing' ring cycles after the D0 beat of
+  // the last complete frame that the node served
   task automatic ring_send(input logic [63:0] frame, input int beats, input bit for_node, input int spacing,
                            output logic [63:0] reply, output logic [7:0] reply_valid, output longint h_edge);
     @(posedge ring_clk);
-    while ((ring_cycle + 1 < last_valid_edge + 2) || (for_node && ring_cycle + 1 - last_served_h < spacing)) begin
+    while ((ring_cycle + 1 < last_valid_edge + 2) || (for_node && ring_cycle + 1 - last_served_d0 < spacing)) begin
       @(posedge ring_clk);
     end
     ring_send_now(frame, beats, for_node, reply, reply_valid, h_edge);
@@ -1387,24 +1388,35 @@ module waialeale_tb;
     ring_release();
     check_static_registers();
 
-    // too close: at D0 + 2 the request cannot have crossed both synchronizers
-    // and back, so it is refused; later ones are refused or served, and the
-    // ERR bit says which
-    for (int spacing = 5; spacing <= SPACING; spacing++) begin
+    // spacing, counted from the last served D0 beat to the next H beat
+    for (int gap = 2; gap <= SPACING + 1; gap++) begin
       ring_acquire();
-      request_ok(1'b1, ADDR_TSC_A, 16'h0100 + 16'(spacing));
-      ring_request(1'b1, ADDR_TSC_A, 16'h0200 + 16'(spacing), spacing, answered, error, returned);
-      ring_release();
-      if (!answered || (spacing == 5 && !error) || (spacing == SPACING && error)) begin
-        fail($sformatf("ring: a write %0d ring cycles after the last request came back with ERR %0d (answered %0d)", spacing, error, answered));
+      request_ok(1'b1, ADDR_TSC_A, 16'h0100 + 16'(gap));
+      ring_request(1'b1, ADDR_TSC_A, 16'h0200 + 16'(gap), gap, answered, error, returned);
+      if (!answered || error != (gap < SPACING)) begin
+        fail($sformatf("ring: a write %0d ring cycles after the last D0 beat came back with ERR %0d (answered %0d), expected ERR %0d",
+                       gap, error, answered, gap < SPACING));
       end
+
+      // a refused frame restarts the count
+      if (answered && error) begin
+        ring_request(1'b1, ADDR_TSC_A, 16'h0300 + 16'(gap), gap, answered, error, returned);
+        if (!answered || !error) begin
+          fail($sformatf("ring: a write %0d ring cycles after a refused frame's D0 beat came back with ERR %0d (answered %0d), expected ERR 1",
+                         gap, error, answered));
+        end
+      end
+      ring_release();
       reg_read(ADDR_TSC_A, value);
     end
+
+    // a refused read leaves RDATA as the read before it loaded it
     ring_acquire();
     request_ok(1'b0, ADDR_SCALE, 16'h0000);
-    ring_request(1'b0, ADDR_ID, 16'h0000, 5, answered, error, returned);
+    ring_request(1'b0, ADDR_ID, 16'h0000, SPACING - 1, answered, error, returned);
     if (!answered || !error) begin
-      fail($sformatf("ring: a read 5 ring cycles after the last request came back with ERR %0d (answered %0d)", error, answered));
+      fail($sformatf("ring: a read %0d ring cycles after the last D0 beat came back with ERR %0d (answered %0d), expected ERR 1",
+                     SPACING - 1, error, answered));
     end
     request_ok(1'b0, ADDR_TSC_B, 16'h0000);
     ring_release();
@@ -1801,14 +1813,13 @@ module waialeale_tb;
     may_hold = served_h && offset_ns >= 0.0 && offset_ns < RING_PERIOD_NS;
     pending  = held || may_hold;
 
-    // with nothing in the crossing, a request is served from 120 ns after
-    // rst_n rises
+    // with nothing in the crossing, a request is served from 153.3 ns after
+    // rst_n rises, once the spacing allows
     if (core && !at_release && !pending) begin
       @(posedge ring_clk);
-      while ($realtime + RING_PERIOD_NS < core_rise_time + RING_SEES_CORE_NS) begin
+      while ($realtime + RING_PERIOD_NS < core_rise_time + RING_SEES_CORE_NS || ring_cycle + 1 - last_served_d0 < SPACING) begin
         @(posedge ring_clk);
       end
-      last_served_h = -100;
     end else begin
       if (core) begin
         wait_core_up();
