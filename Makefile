@@ -78,11 +78,15 @@ cts_INPUT       = $(BUILD)/scan.odb scripts/clock_report.tcl flow/pockets.tcl
 route_INPUT     = $(BUILD)/cts.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl
 eco_INPUT       = $(BUILD)/route.odb flow/pockets.tcl flow/routed.tcl flow/extract.tcl scripts/clock_report.tcl
 eco2_INPUT      = $(BUILD)/eco.odb $(filter-out $(BUILD)/route.odb,$(eco_INPUT))
-fill_INPUT      = $(BUILD)/eco2.odb
+eco3_INPUT      = $(BUILD)/eco2.odb $(filter-out $(BUILD)/route.odb,$(eco_INPUT))
+fill_INPUT      = $(BUILD)/eco3.odb
 
-# The second ECO round runs the first's script on its result.
+# The later ECO rounds run the first's script on the previous result, the
+# third with gate resizing.
 eco2_SCRIPT = flow/eco.tcl
 eco2_ENV    = ECO_SOURCE=eco ECO_NAME=eco2
+eco3_SCRIPT = flow/eco.tcl
+eco3_ENV    = ECO_SOURCE=eco2 ECO_NAME=eco3 ECO_RESIZE=1
 
 # ----------------------------------------------------------------- shrink --
 # The shrink is an ECO on the base's scan database. Its floorplan stage cuts
@@ -136,7 +140,8 @@ $(BUILD)/cts.stamp: | $(BUILD)/scan.odb
 $(BUILD)/route.stamp: | $(BUILD)/cts.odb $(BUILD)/reports/cts_clock_slew_typ.txt
 $(BUILD)/eco.stamp: | $(BUILD)/route.odb
 $(BUILD)/eco2.stamp: | $(BUILD)/eco.odb
-$(BUILD)/fill.stamp: | $(BUILD)/eco2.odb
+$(BUILD)/eco3.stamp: | $(BUILD)/eco2.odb
+$(BUILD)/fill.stamp: | $(BUILD)/eco3.odb
 
 
 # The fill stage writes the final database and its DEF.
@@ -150,9 +155,9 @@ gplace: $(BUILD)/gplace.odb
 spares: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
 
-# The routed ECO repairs the extracted layout in two rounds, and fill reads
-# the second's database.
-eco: $(BUILD)/eco2.odb
+# The routed ECO repairs the extracted layout in three rounds, and fill
+# reads the third's database.
+eco: $(BUILD)/eco3.odb
 
 # ------------------------------------------------------------------- GDS --
 # KLayout streams the final DEF with the kit's cells and SRAMs, as ORFS

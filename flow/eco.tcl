@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/open.tcl
 # first's result on its own extraction.
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set eco_resize [expr {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE)}]
 
 set ::clock_tree_built 1
 open_stage $::env(STAGE_DIR)/$eco_source.odb
@@ -399,6 +400,16 @@ if {$eco_source eq "route"} {
   # miss get their clock delayed where their hold keeps 0.05 ns without a
   # hold repair. The port registers were balanced by the first round.
   buffer_slow_drivers sg13g2_buf_4
+
+  # The third round first resizes gates on the paths still missed, where
+  # the hold at the register bars a clock delay: in the base of run
+  # release-1.2 six LLR pair registers missed by 0.253 ns with 0.17 to
+  # 0.20 ns of hold. No buffer is added or removed, so every net keeps its
+  # extracted wire.
+  if {$eco_resize} {
+    repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal
+  }
   skew_late_endpoints sg13g2_dlygate4sd1_1 0.03 0.05 sg13g2_buf_1
 }
 summary ${eco_name}_repaired.txt

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 set ::clock_tree_built 1
-open_stage $::env(STAGE_DIR)/eco2.odb
+open_stage $::env(STAGE_DIR)/eco3.odb
 
 # The kit's fill cells carry only the rails, and its decap cells are left
 # out, because they break Metal1 spacing beside routed wires.
