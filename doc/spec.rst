@@ -1262,7 +1262,7 @@ with no routing or antenna violation left, but the nets it changed were
 sized without wire, and 23 SRAM input pins ended over their slew limit
 where 2 had been (run record "Routed ECO stage on the MAC-sum layout"). It
 also took two hours on three threads. Since then the stage runs in
-every build, in two rounds, and fill reads the second round's database.
+every build, in three rounds.
 Fill cells follow in a stage of their own.
 
 The first round also delays the clock of a register whose setup its
@@ -1282,7 +1282,11 @@ slack) against the bound of 0.26 ns for three cells, and ended 0.513 ns
 short; with it, run ``release-1.1`` delayed 45 registers of the solver
 in the first round and the shrink met setup (run record "Release 1.1").
 The second round only delays clocks, by one delay cell or one small
-buffer, where the hold keeps 0.05 ns with no repair after it. Neither
+buffer, where the hold keeps 0.05 ns with no repair after it. The third
+round first resizes gates on the paths still missed, on the second
+round's extraction and with no buffer added or removed, so that every net
+keeps its extracted wire, and then delays clocks as the second does. Fill
+reads the third round's database. No
 round delays a register on a port path (one that a west, east, strobe,
 ring or scan port reaches through logic, or that reaches one), because
 the port budgets count from the mean clock arrival of those registers.
