@@ -61,4 +61,6 @@ spares-middle-build, base     routed ECO    +0.031   0           +0.050    0    
 spares-middle-build, shrink   routed ECO    -0.513   -13.55      +0.047    0         n/a    n/a
 release-1.1, base             sign-off      +0.031   0           +0.033    0         0      2,482,171
 release-1.1, shrink           sign-off      +0.026   0           +0.039    0         0      2,483,377
+release-1.2, base             sign-off      +0.004   0           +0.015    0         0      2,482,886
+release-1.2, shrink           routed ECO    -0.053   -0.079      +0.066    0         n/a    2,489,548
 ============================  ============  =======  ==========  ========  ========  =====  ============
