@@ -141,11 +141,12 @@ build/signoff/shrink``), gave:
            fail setup/func/slow_1p08V_125C: -0.05297 ns (at least 0), u_trellis.stage_backward[4]$_DFF_PN0_/Q to u_trellis.metric[1][57]$_DFF_P_/D; 3 of 19846 endpoints miss, by 0.07901 ns in all
            fail setup/shift/slow_1p08V_125C: -0.42741 ns (at least 0), rst_n to u_smp.g_carrier[1].u_gate.u_cell/GATE; 3 of 19848 endpoints miss, by 0.9338 ns in all
 
-When this was written the run had passed 23 checks (lock, rebuilt, design,
+When this was written the run had passed 26 checks (lock, rebuilt, design,
 placement, structure, size, bench, equiv, crossings, grid, parasitics,
 electrical, corners, antenna, coverage, frozen, exceptions, constrained,
-clocks, sdc, macros, power, routing) and was still running gatesim,
-mutants, IR drop, DRC and LVS, whose verdicts are not known here.
+clocks, sdc, macros, power, routing, and then gatesim, IR drop and LVS)
+and was still running the mutants and DRC, whose verdicts are not known
+here.
 
 The functional miss ends at the trellis's path metrics
 (``u_trellis.stage_backward[4]`` to ``u_trellis.metric[1][57]``), where the

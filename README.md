@@ -61,11 +61,12 @@ FAIL  slack        37 of 39 items passed, 367 s
         fail setup/shift/slow_1p08V_125C: -0.42741 ns (at least 0), rst_n to u_smp.g_carrier[1].u_gate.u_cell/GATE; 3 of 19848 endpoints miss, by 0.9338 ns in all
 ```
 
-When this was written the run had passed 23 checks (lock, rebuilt, design,
+When this was written the run had passed 26 checks (lock, rebuilt, design,
 placement, structure, size, bench, equiv, crossings, grid, parasitics,
 electrical, corners, antenna, coverage, frozen, exceptions, constrained,
-clocks, sdc, macros, power, routing) and was still running gatesim,
-mutants, IR drop, DRC and LVS, whose verdicts are not known here.
+clocks, sdc, macros, power, routing, and then gatesim, IR drop and LVS)
+and was still running the mutants and DRC, whose verdicts are not known
+here.
 
 The miss stands in `signoff/pending`. Release 1.2 is therefore not
 released: the views of the shrink in `views/` and its row in
@@ -180,7 +181,7 @@ both revisions are in its run record.
 | Ring clock | 40 ns, 16 ns port budgets | met | within the setup rows | `release-1.2`, 3039737 |
 | Utilization, routed | 50% and 56%, within one point | 50.5% | within the window (routed floorplan check) | `release-1.2`, 3039737 |
 | Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.2`, 3039737 |
-| Static IR drop | <= 3% per rail | met (`ir` check) | not yet judged | `release-1.2`, 3039737 |
+| Static IR drop | <= 3% per rail | met (`ir` check) | met (`ir` check) | `release-1.2`, 3039737 |
 | Power, sustained workload | | 39.2 mW | | `release-1.2`, 3039737 |
 | Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,383 | same RTL | `release-1.2` bench, 3039737 |
 | Deadline slack (`deadline_slack_cycles`) | >= 0 | 317 in the bench's figure; 174 least over the runs | same RTL | `release-1.2` bench, 3039737 |
