@@ -13,6 +13,16 @@ set eco_resize [expr {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE)}]
 set ::clock_tree_built 1
 open_stage $::env(STAGE_DIR)/$eco_source.odb
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The reset synchronizers' bypass is timed too. In shift mode rst_n reaches
+# the flops and the clock gates' enables through it, under the one-period
+# bound from the port, which leaves it about 4.8 ns after the clock's mean
+# arrival. The functional constraints hold test_mode at 0, so no stage had
+# timed that path: the shrink of run release-1.2 missed the bound by
+# 0.427 ns at the sample clock gate u_smp.g_carrier[1].u_gate, behind a
+# reset tree of single-strength buffers. With test_mode free, the repair
+# sees both the synchronized and the bypassed reset.
+unset_case_analysis [get_ports test_mode]
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/pockets.tcl
 source $::env(FLOW_DIR)/routed.tcl
@@ -184,6 +194,12 @@ proc skew_late_endpoints {master {margin 0} {hold_reserve -0.1} {small ""} {free
   # first.
   set ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    # A path from an input port gains nothing from a later clock at its
+    # end: the port budgets count from the clock's mean arrival, and the
+    # resets' bound ignores clock latency.
+    if {[get_property [get_property $path startpoint] is_port]} {
+      continue
+    }
     lappend ends [list [get_property $path endpoint] [get_property $path slack]]
   }
   foreach end $ends {
@@ -404,11 +420,14 @@ if {$eco_source eq "route"} {
   # The third round first resizes gates on the paths still missed, where
   # the hold at the register bars a clock delay: in the base of run
   # release-1.2 six LLR pair registers missed by 0.253 ns with 0.17 to
-  # 0.20 ns of hold. No buffer is added or removed, so every net keeps its
-  # extracted wire.
+  # 0.20 ns of hold. No buffer is added or removed, so a net keeps its
+  # extracted wire unless the legalizer moves a resized gate on it; those
+  # nets are routed again. In the shrink of that run such moves cost
+  # 0.075 ns (+0.022 ns repaired, -0.053 ns routed), so the repair aims
+  # 0.1 ns past each endpoint's requirement.
   if {$eco_resize} {
-    repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering \
-      -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   skew_late_endpoints sg13g2_dlygate4sd1_1 0.03 0.05 sg13g2_buf_1
 }
