@@ -10,19 +10,23 @@ set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "ro
 set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 set eco_resize [expr {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE)}]
 
-set ::clock_tree_built 1
-open_stage $::env(STAGE_DIR)/$eco_source.odb
-set_dont_use $::env(DONT_USE_CELLS)
+# As open_stage, but the constraints are read once the extraction is,
+# below.
+proc open_unconstrained {odb} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb
+  source_rc {slow 1.12 fast 0.88}
+}
 
-# The reset synchronizers' bypass is timed too. In shift mode rst_n reaches
-# the flops and the clock gates' enables through it, under the one-period
-# bound from the port, which leaves it about 4.8 ns after the clock's mean
-# arrival. The functional constraints hold test_mode at 0, so no stage had
-# timed that path: the shrink of run release-1.2 missed the bound by
-# 0.427 ns at the sample clock gate u_smp.g_carrier[1].u_gate, behind a
-# reset tree of single-strength buffers. With test_mode free, the repair
-# sees both the synchronized and the bypassed reset.
-unset_case_analysis [get_ports test_mode]
+set ::clock_tree_built 1
+open_unconstrained $::env(STAGE_DIR)/$eco_source.odb
+set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/pockets.tcl
 source $::env(FLOW_DIR)/routed.tcl
@@ -376,6 +380,26 @@ if {$eco_source eq "route"} {
   estimate_parasitics -global_routing
 }
 read_extracted $::env(STAGE_DIR)/$eco_source.odb ${eco_name}_before
+
+# The port budgets count from the register nearest the clock's mean
+# arrival, and the constraints choose it when they are read. Read after
+# the extraction, as the sign-off reads them, they choose it on the routed
+# clock wires rather than on none.
+read_constraints $::env(SDC_FILE)
+
+# The reset synchronizers' bypass is timed too. In shift mode rst_n reaches
+# the flops and the clock gates' enables through it, under the one-period
+# bound from the port, which leaves it about 4.8 ns after the clock's mean
+# arrival. The functional constraints hold test_mode at 0, so no stage had
+# timed that path: the shrink of run release-1.2 missed the bound by
+# 0.427 ns at the sample clock gate u_smp.g_carrier[1].u_gate, behind a
+# reset tree of single-strength buffers. With test_mode free, the repair
+# sees both the synchronized and the bypassed reset. test_mode itself is
+# held in every mode of the sign-off, so a path from it is not timed: left
+# in, its 3.3 ns input budget read the whole reset tree as missed by up to
+# 1.8 ns.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 summary ${eco_name}_before.txt
 if {$eco_source eq "route"} {
   set unannotated [unannotated_drivers]
