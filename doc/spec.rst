@@ -1247,7 +1247,14 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, the
 scaling of the sign-off command's own parasitics.
 
 The routed ECO is a stage of its own between routing and fill. It
-extracts the routing stage's database in the same way, then repairs slew
+extracts the routing stage's database in the same way and reads the
+functional constraints only then, so that the register nearest each
+clock's mean arrival, from which the port budgets count, is chosen on the
+routed clock wires, as in the sign-off. It frees
+``test_mode`` and makes paths from it false, so that the reset
+synchronizers' bypass, which the sign-off times in shift mode under the
+one-period bound from ``rst_n`` and ``ring_rst_n``, is repaired with the
+functional paths; no earlier stage times that bypass. It then repairs slew
 and capacitance with a fifth of each limit in reserve, setup, and hold with a
 0.05 ns margin, again removing no buffers. Nets that the repair changes
 are timed without wire until they are routed (EST-0027), and the reserve
@@ -1284,12 +1291,14 @@ in the first round and the shrink met setup (run record "Release 1.1").
 The second round only delays clocks, by one delay cell or one small
 buffer, where the hold keeps 0.05 ns with no repair after it. The third
 round first resizes gates on the paths still missed, on the second
-round's extraction and with no buffer added or removed, so that every net
-keeps its extracted wire, and then delays clocks as the second does. Fill
-reads the third round's database. No
+round's extraction and with no buffer added or removed, aiming 0.1 ns past
+each requirement, and then delays clocks as the second does. A net keeps
+its extracted wire unless the legalizer moves a resized gate on it, and
+those nets are routed again. Fill reads the third round's database. No
 round delays a register on a port path (one that a west, east, strobe,
 ring or scan port reaches through logic, or that reaches one), because
-the port budgets count from the mean clock arrival of those registers.
+the port budgets count from the mean clock arrival of those registers,
+nor delays the end of a path that starts at an input port.
 
 11.6  Shrink revision
 ---------------------

@@ -113,6 +113,46 @@ proc buffer_slow_drivers {master} {
   return $count
 }
 
+# A gate with no stronger size that drives a long wire on a path near a
+# miss is left to it by the resize: in the shrink of run eco-bypass an
+# xnor2_1 in the trellis's LLR unit drove 0.16 pF at a 2.05 ns slew, under
+# the 2.51 ns limit, taking 1.68 ns of a path that the third round left
+# 0.060 ns short. Each such driver, a gate rather than a buffer or an
+# inverter, whose slew exceeds the given one on a path within the margin
+# of a miss, gets a buffer beside it, which then drives the whole net and
+# its extracted wire. Returns the count.
+proc buffer_weak_drivers {master margin slew} {
+  # The paths go stale once a buffer is inserted, so their pins are read
+  # first.
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set lib [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+      if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $slew} {
+        dict set pins [get_full_name $pin] [get_property $pin slew_max]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name value} $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $name]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name "weak_[incr count]"]
+    utl::info FLW 118 "$name: slew [format %.3f $value] ns, [get_full_name $buffer] drives its net"
+  }
+  return $count
+}
+
 # Worst setup slack of the paths that the instances start, or INF
 proc launched_slack {insts} {
   set worst "INF"
@@ -441,7 +481,15 @@ if {$eco_source eq "route"} {
   # hold repair. The port registers were balanced by the first round.
   buffer_slow_drivers sg13g2_buf_4
 
-  # The third round first resizes gates on the paths still missed, where
+  # The third round first buffers weak drivers on paths within 0.1 ns of
+  # a miss, where a slew over 1 ns marks a long wire: in the shrink of run
+  # eco-bypass eight drivers on such paths had 1.06 to 1.88 ns, four of
+  # them buffers that the resize can mend.
+  if {$eco_resize} {
+    buffer_weak_drivers sg13g2_buf_4 0.1 1.0
+  }
+
+  # The third round then resizes gates on the paths still missed, where
   # the hold at the register bars a clock delay: in the base of run
   # release-1.2 six LLR pair registers missed by 0.253 ns with 0.17 to
   # 0.20 ns of hold. No buffer is added or removed, so a net keeps its
