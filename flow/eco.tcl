@@ -119,8 +119,11 @@ proc buffer_slow_drivers {master} {
 # the 2.51 ns limit, taking 1.68 ns of a path that the third round left
 # 0.060 ns short. Each such driver, a gate rather than a buffer or an
 # inverter, whose slew exceeds the given one on a path within the margin
-# of a miss, gets a buffer beside it, which then drives the whole net and
-# its extracted wire. Returns the count.
+# of a miss, gets a buffer beside it, which drives the net's loads once it
+# is routed again. Until the layout is extracted again the timer keeps the
+# extracted wire on the gate's output and adds the buffer after it, so
+# the path reads slower than before (-0.769 ns against -0.727 ns for that
+# xnor2_1). Returns the count.
 proc buffer_weak_drivers {master margin slew} {
   # The paths go stale once a buffer is inserted, so their pins are read
   # first.
@@ -470,7 +473,8 @@ if {$eco_source eq "route"} {
     utl::error FLW 105 "the repair timed changed nets without parasitics (EST-0027)"
   }
 } else {
-  # A later round only delays clocks, judged on the extraction alone. The
+  # A later round buffers weak drivers and delays clocks, judged on the
+  # extraction alone. The
   # global routes read from the first round's wires miss pins that it moved
   # or gave diodes (EST-0026), and estimating from them stopped the timer
   # (RSZ-0074). Estimating from the placement instead re-estimated every
@@ -481,18 +485,17 @@ if {$eco_source eq "route"} {
   # hold repair. The port registers were balanced by the first round.
   buffer_slow_drivers sg13g2_buf_4
 
-  # The third round first buffers weak drivers on paths within 0.1 ns of
-  # a miss, where a slew over 1 ns marks a long wire: in the shrink of run
-  # eco-bypass eight drivers on such paths had 1.06 to 1.88 ns, four of
-  # them buffers that the resize can mend.
-  if {$eco_resize} {
-    buffer_weak_drivers sg13g2_buf_4 0.1 1.0
-  }
+  # Weak drivers on paths within 0.1 ns of a miss get a buffer, where a
+  # slew over 1 ns marks a long wire: in the shrink of run eco-bypass
+  # eight drivers on such paths had 1.06 to 1.88 ns, four of them buffers
+  # that the resize can mend. The second round's are extracted before the
+  # third round's resize judges their paths.
+  buffer_weak_drivers sg13g2_buf_4 0.1 1.0
 
   # The third round then resizes gates on the paths still missed, where
   # the hold at the register bars a clock delay: in the base of run
   # release-1.2 six LLR pair registers missed by 0.253 ns with 0.17 to
-  # 0.20 ns of hold. No buffer is added or removed, so a net keeps its
+  # 0.20 ns of hold. The resize adds and removes no buffer, so a net keeps its
   # extracted wire unless the legalizer moves a resized gate on it; those
   # nets are routed again. In the shrink of that run such moves cost
   # 0.075 ns (+0.022 ns repaired, -0.053 ns routed), so the repair aims
