@@ -1288,11 +1288,16 @@ of hold at the scan input of ``u_chol.h_int[316]`` (7.16 ns of setup
 slack) against the bound of 0.26 ns for three cells, and ended 0.513 ns
 short; with it, run ``release-1.1`` delayed 45 registers of the solver
 in the first round and the shrink met setup (run record "Release 1.1").
-The second round only delays clocks, by one delay cell or one small
-buffer, where the hold keeps 0.05 ns with no repair after it. The third
-round first resizes gates on the paths still missed, on the second
-round's extraction and with no buffer added or removed, aiming 0.1 ns past
-each requirement, and then delays clocks as the second does. A net keeps
+The second round gives each weak driver on a path within 0.1 ns of a
+miss a buffer beside it: a gate other than a buffer or an inverter whose
+output slew exceeds 1 ns, which marks a long wire that the resize cannot
+mend, since such gates (``xnor2``, ``nand3``, ``o21ai``) come in one size
+only. It then delays clocks, by one delay cell or one small buffer, where
+the hold keeps 0.05 ns with no repair after it. The third round buffers
+weak drivers in the same way, then resizes gates on the paths still
+missed, on the second round's extraction and with no buffer added or
+removed by the resize, aiming 0.1 ns past each requirement, and then
+delays clocks as the second does. A net keeps
 its extracted wire unless the legalizer moves a resized gate on it, and
 those nets are routed again. Fill reads the third round's database. No
 round delays a register on a port path (one that a west, east, strobe,
