@@ -17,6 +17,22 @@ wires on Metal2 to Metal5, SRAMs in light green). `runs/shrink_route.png`
 shows the shrink revision of the same run, which misses setup (section
 Release 1.2).
 
+## Run release-1.3 (not yet signed off)
+
+Run `release-1.3` rebuilt the routed ECO rounds of both revisions from
+the routing stage of run `release-1.2` (same RTL, commit 14c0538) with the
+flow of commit 0bd7678: the ECO reads its constraints after the
+extraction, times the reset bypass with `test_mode` free, buffers weak
+gates on paths near a miss from the second round on, and resizes with a
+0.1 ns margin (specification, section 11.5). Record runs of the sign-off
+command (`--record --only size,placement,timing,bench,power,routing,record`)
+read setup +0.0477 ns and hold +0.0154 ns in the base, and setup
++0.0281 ns and hold +0.0383 ns in the shrink, with the shrink's two
+misses of release 1.2 met, so `signoff/pending` is empty. The views and
+`runs/signoff.csv` are this run's. The full release sign-off of either
+revision was not run on this layout, so neither is signed off by it; the
+sections below describe release 1.2 as it was.
+
 ## Release 1.2
 
 Release 1.2 mends four defects of the RTL against the Waialeale-IRC
