@@ -845,3 +845,90 @@ scan. The faults found are below.
      - The Interface (section 3.4 and the row on a busy strobe) says that
        the timeslot in half not P is lost only after the toggle.
      - not run
+
+13  Review of the routed ECO's constraints and weak drivers
+===========================================================
+
+The routed ECO of section 11.5 of the specification, as changed for
+release 1.3, and its script were reviewed against the requirements: the
+constraints read after the extraction, the freed ``test_mode`` with its
+false path, the weak-driver buffers of the second and third rounds, the
+third round's resize with its 0.1 ns margin, and the rule that keeps clock
+delays off paths from input ports. Four cases were timed in OpenROAD: a
+port load set after the SPEF is read, a weak ``xnor2_1`` buffered beside a
+register with a late clock, a ``nand2_1`` upsized to ``nand2_2`` in the
+same place (the last two on small netlists of the kit's cells at the slow
+and fast corners), and the shrink's second round of run ``release-1.3`` in
+the ECO's own view, on that round's extractions before and after it. The
+placement of that round's buffers was measured in its database. The other
+cases were worked by reasoning only and showed no fault: ``test_mode``
+reaches only the two reset synchronizers' muxes, the ECO's view contains
+every bypass endpoint of the shift mode, a register fed from a port
+register is not on a port path, and the reference register can change
+between rounds but is chosen nearest the mean each time.
+
+None of the faults below showed in run ``release-1.3``, whose sign-off
+passed hold at every corner in both modes (+0.015 ns in the base,
++0.038 ns in the shrink). They were not mended in that release, since a
+change to the rounds would have to be judged by new runs of both
+revisions, and they stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 33 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The weak-driver buffer is placed where the legalizer finds room,
+       not beside its gate, because every other cell is locked. In the
+       shrink's second round the ``buf_4`` of ``_167646_`` (``xnor2_1``)
+       was placed 211.68 um from the gate, which still drove that wire at
+       a slew of 1.568 ns, so the third round buffered it again. A buffer
+       that the third round places so far away is found by no later
+       round.
+     - moderate
+     - None yet. A bound on the buffer's distance from its driver, with
+       a second legalization around the gate or the buffer's removal
+       beyond it, is proposed. The specification states the placement as
+       it is.
+     - sign-off ``slack``
+   * - A weak-driver buffer makes every load on the net faster, and the
+       second and third rounds repair no hold. An ``xnor2_1`` drove
+       0.15 pF to a far register and to a near one whose clock arrived
+       0.326 ns late (four delay cells). A ``buf_4`` beside the gate took
+       the near register's hold at the fast corner from +0.159 ns to
+       -0.081 ns. In the shrink's second round the buffer on
+       ``u_trellis.alpha_held[61]`` also drives the scan input of
+       ``u_trellis.alpha_word[62]``, whose hold fell from 0.368 ns to
+       0.224 ns.
+     - major
+     - None yet. Timing the net's loads with the buffer in place, or a
+       hold repair with a 0.05 ns margin after the buffers, is proposed.
+       The specification states that no hold repair follows them.
+     - sign-off ``slack`` (hold, fast corner, both modes)
+   * - The third round's resize speeds the fanout of each gate that it
+       upsizes, and no hold repair follows it. A ``nand2_1`` on a setup
+       path also drove a register whose clock was late by two delay cells
+       and one ``buf_1``, as the second round may place. Upsized to
+       ``nand2_2``, it took that register's hold from +0.025 ns to
+       -0.028 ns at the fast corner. The 0.1 ns margin widens the resize
+       to paths already met (11 gates in the base and 21 in the shrink in
+       run ``release-1.3``).
+     - major
+     - None yet. Restoring a size where the hold at its fanout falls
+       below 0.05 ns, or a hold repair after the resize, is proposed.
+     - sign-off ``slack`` (hold, fast corner, both modes)
+   * - The specification limited weak drivers to gates that come in one
+       size only, but the script takes any output that is not a buffer or
+       an inverter. In the shrink's second round it buffered the ``Q`` of
+       ``u_trellis.alpha_held[61]`` (``sdfrbpq_1``, 1.104 ns), although
+       the kit has ``sdfrbpq_2``. The buffer goes to the driver's origin,
+       which for an SRAM output is the macro's lower left corner, not its
+       pin edge.
+     - minor
+     - The specification now describes the script's rule, flops
+       included. Leaving sequential cells and macros to the resize and
+       the slew repair is proposed.
+     - sign-off ``slack``

@@ -1289,10 +1289,15 @@ slack) against the bound of 0.26 ns for three cells, and ended 0.513 ns
 short; with it, run ``release-1.1`` delayed 45 registers of the solver
 in the first round and the shrink met setup (run record "Release 1.1").
 The second round gives each weak driver on a path within 0.1 ns of a
-miss a buffer beside it: a gate other than a buffer or an inverter whose
-output slew exceeds 1 ns, which marks a long wire that the resize cannot
-mend, since such gates (``xnor2``, ``nand3``, ``o21ai``) come in one size
-only. It then delays clocks, by one delay cell or one small buffer, where
+miss a buffer: a cell other than a buffer or an inverter, flops included,
+whose output slew exceeds 1 ns. Such a slew marks a long wire that the
+resize often cannot mend, since many gates (``xnor2``, ``nand3``,
+``o21ai``) come in one size only. The buffer is inserted at the driver's
+origin, and the legalizer moves it to the nearest free sites, which can
+lie far from the gate (212 um in the shrink of run ``release-1.3``).
+Neither the buffers nor the third round's resize are followed by a hold
+repair, and the sign-off's hold check judges what they leave. The second round then
+delays clocks, by one delay cell or one small buffer, where
 the hold keeps 0.05 ns with no repair after it. The third round buffers
 weak drivers in the same way, then resizes gates on the paths still
 missed, on the second round's extraction and with no buffer added or

@@ -63,4 +63,7 @@ release-1.1, base             sign-off      +0.031   0           +0.033    0    
 release-1.1, shrink           sign-off      +0.026   0           +0.039    0         0      2,483,377
 release-1.2, base             sign-off      +0.004   0           +0.015    0         0      2,482,886
 release-1.2, shrink           routed ECO    -0.053   -0.079      +0.066    0         n/a    2,489,548
+eco-bypass, shrink            routed ECO    -0.060   n/a         n/a       n/a       n/a    n/a
+release-1.3, base             sign-off      +0.048   0           +0.015    0         0      2,483,109
+release-1.3, shrink           sign-off      +0.028   0           +0.038    0         0      2,490,069
 ============================  ============  =======  ==========  ========  ========  =====  ============

@@ -12,30 +12,49 @@ macros and an eight-lane (`LANES`) multiply-accumulate array set to 7 lanes.
 
 ![Routed base revision](runs/base_route.png)
 
-The picture shows the routed base revision of run `release-1.2` (signal
+The picture shows the routed base revision of run `release-1.3` (signal
 wires on Metal2 to Metal5, SRAMs in light green). `runs/shrink_route.png`
-shows the shrink revision of the same run, which misses setup (section
-Release 1.2).
+shows the shrink revision of the same run.
 
-## Run release-1.3 (not yet signed off)
+## Release 1.3
 
-Run `release-1.3` rebuilt the routed ECO rounds of both revisions from
-the routing stage of run `release-1.2` (same RTL, commit 14c0538) with the
-flow of commit 0bd7678: the ECO reads its constraints after the
-extraction, times the reset bypass with `test_mode` free, buffers weak
-gates on paths near a miss from the second round on, and resizes with a
-0.1 ns margin (specification, section 11.5). Record runs of the sign-off
-command (`--record --only size,placement,timing,bench,power,routing,record`)
-read setup +0.0477 ns and hold +0.0154 ns in the base, and setup
-+0.0281 ns and hold +0.0383 ns in the shrink, with the shrink's two
-misses of release 1.2 met, so `signoff/pending` is empty. The views and
-`runs/signoff.csv` are this run's. The full release sign-off of either
-revision was not run on this layout, so neither is signed off by it; the
-sections below describe release 1.2 as it was.
+Release 1.3 lays out and signs off both revisions of release 1.2's RTL
+(commit 14c0538), in which four defects against the Waialeale-IRC
+Interface were mended (section Release 1.2). In run `release-1.3` (run record
+"Release 1.3") both revisions passed every check of the sign-off command
+under the release bars, DRC and LVS included, with `make signoff
+SIGNOFF_FLAGS=--release` as one command at commit 3a6cd65:
+
+```
+SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
+SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
+```
+
+That command found every stage of the build current, ran the project's
+own checks of both revisions (routed floorplan, scan shift of all eight
+chains, the shrink's pin fault cases, reset simulation, and their fault
+cases) and the two sign-offs side by side in 2,442 s. The build was that
+of run `release-1.2` up to routing. Its three routed ECO rounds, fill and
+GDS were run again with the flow of commit 0bd7678, which mended the
+shrink's two misses of release 1.2:
+
+- The ECO reads its constraints after the extraction, frees `test_mode`
+  and makes paths from it false, so that it repairs the reset
+  synchronizers' bypass, which the sign-off times in shift mode. The
+  shrink's worst shift-mode setup slack went from -0.427 ns, on the
+  `rst_n` path to a sample clock gate, to +0.217 ns.
+- From the second round on, a gate with over 1 ns of slew on a path within
+  0.1 ns of a miss gets a buffer, and the third round's resize aims
+  0.1 ns past each requirement. The shrink's functional setup went from
+  -0.053 ns to +0.028 ns.
+
+No clean build of commit 0bd7678 was run: the stages up to routing are
+those of the clean build of run `release-1.2`, whose stamps hold their
+inputs' content.
 
 ## Release 1.2
 
-Release 1.2 mends four defects of the RTL against the Waialeale-IRC
+Release 1.2 mended four defects of the RTL against the Waialeale-IRC
 Interface (run record "Release 1.2"):
 
 - A repeated `smp_start` over a complete burst now clears the carrier's
@@ -54,40 +73,11 @@ Interface (run record "Release 1.2"):
 
 Processing starts one cycle later after the strobe pin (`burst_cycles`
 10,383). The top-level bench has a test for each mend, and its reset sweep
-now demands the documented outcome for a ring frame held over a core
-reset. The routed ECO gained a third round, which resizes gates on the
-paths still missed, and no round delays the clock of a register on a port
-path.
-
-In run `release-1.2` (run record "Release 1.2") both revisions were built
-from an empty build folder. The base passed every check of the sign-off
-command under the release bars, DRC and LVS included, at commit 3039737:
-
-```
-SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
-```
-
-The shrink is not signed off. Its third ECO round left three trellis
-endpoints short of setup, and the sign-off command, run without the
-release bars, gave:
-
-```
-FAIL  slack        37 of 39 items passed, 367 s
-        fail setup/func/slow_1p08V_125C: -0.05297 ns (at least 0), u_trellis.stage_backward[4]$_DFF_PN0_/Q to u_trellis.metric[1][57]$_DFF_P_/D; 3 of 19846 endpoints miss, by 0.07901 ns in all
-        fail setup/shift/slow_1p08V_125C: -0.42741 ns (at least 0), rst_n to u_smp.g_carrier[1].u_gate.u_cell/GATE; 3 of 19848 endpoints miss, by 0.9338 ns in all
-```
-
-When this was written the run had passed 26 checks (lock, rebuilt, design,
-placement, structure, size, bench, equiv, crossings, grid, parasitics,
-electrical, corners, antenna, coverage, frozen, exceptions, constrained,
-clocks, sdc, macros, power, routing, and then gatesim, IR drop and LVS)
-and was still running the mutants and DRC, whose verdicts are not known
-here.
-
-The miss stands in `signoff/pending`. Release 1.2 is therefore not
-released: the views of the shrink in `views/` and its row in
-`runs/signoff.csv` are those of this run's layout, and the released layouts of both
-revisions remain those of release 1.1 (RTL before the mends).
+demands the documented outcome for a ring frame held over a core reset.
+In run `release-1.2` the base was signed off under the release bars at
+commit 3039737, and the shrink missed setup by 0.053 ns in the functional
+mode and by 0.427 ns in shift mode, so release 1.2 was not released.
+Release 1.3 replaces its layouts.
 
 ## Release 1.1
 
@@ -181,52 +171,54 @@ the verification weaknesses.
 ## Targets
 
 The table compares the specification's targets with the figures of run
-`release-1.2`, whose layouts the flow of commit b3ddc9f built from the RTL
-of commit 14c0538. The base's figures are those of its record run (commit
-3039737); the shrink, which is not signed off, has only the figures that
-its sign-off printed before this was written. Release 1.1's figures for
-both revisions are in its run record.
+`release-1.3`, from the sign-off command's reports of its release run at
+commit 3a6cd65 (layouts from the RTL of commit 14c0538 and the flow of
+commit 0bd7678). Earlier releases' figures are in their run records.
 
 | Target | Required | Base | Shrink | Run, commit |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.0035 ns | -0.053 ns (3 endpoints, trellis) | `release-1.2`, 3039737 |
-| Shift mode, slow corner | WNS >= 0 | +0.137 ns | -0.427 ns (`rst_n` to a sample-buffer clock gate) | `release-1.2`, 3039737 |
-| Hold, all corners, both modes | >= 0 | +0.0145 ns | met | `release-1.2`, 3039737 |
-| Clock-pin slew, typical corner | <= 150 ps | 75.6 ps | met | `release-1.2`, 3039737 |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.390 ns (slow corner) | met | `release-1.2`, 3039737 |
-| Ring clock | 40 ns, 16 ns port budgets | met | within the setup rows | `release-1.2`, 3039737 |
-| Utilization, routed | 50% and 56%, within one point | 50.5% | within the window (routed floorplan check) | `release-1.2`, 3039737 |
-| Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.2`, 3039737 |
-| Static IR drop | <= 3% per rail | met (`ir` check) | met (`ir` check) | `release-1.2`, 3039737 |
-| Power, sustained workload | | 39.2 mW | | `release-1.2`, 3039737 |
-| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,383 | same RTL | `release-1.2` bench, 3039737 |
-| Deadline slack (`deadline_slack_cycles`) | >= 0 | 317 in the bench's figure; 174 least over the runs | same RTL | `release-1.2` bench, 3039737 |
+| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.048 ns | +0.028 ns | `release-1.3`, 3a6cd65 |
+| Shift mode, slow corner | WNS >= 0 | +0.140 ns | +0.217 ns | `release-1.3`, 3a6cd65 |
+| Hold, all corners, both modes | >= 0 | +0.015 ns | +0.038 ns | `release-1.3`, 3a6cd65 |
+| Clock-pin slew, typical corner | <= 150 ps | 75.6 ps | 73.3 ps | `release-1.3`, 3a6cd65 |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.389 ns (slow corner) | 0.335 ns (slow corner) | `release-1.3`, 3a6cd65 |
+| Ring clock | 40 ns, 16 ns port budgets | met | met | `release-1.3`, 3a6cd65 |
+| Utilization, routed | 50% and 56%, within one point | 50.5% | 56.7% | `release-1.3`, 3a6cd65 |
+| Die area (goal) | at most 5,100,000 and 4,466,373 um2 | 4,988,693 um2 | 4,466,372 um2 | `release-1.3`, 3a6cd65 |
+| Static IR drop | <= 3% per rail | 0.13% | 0.14% | `release-1.3`, 3a6cd65 |
+| Power, sustained workload | | 39.2 mW | 40.6 mW | `release-1.3`, 3a6cd65 |
+| Burst time (`burst_cycles`) | <= 10,400 planned, 11,000 locked | 10,383 | same RTL | `release-1.3` bench, 3a6cd65 |
+| Deadline slack (`deadline_slack_cycles`) | >= 0 | 317 in the bench's figure; 174 least over the runs | same RTL | `release-1.3` bench, 3a6cd65 |
 | Cells | about 33,000 (estimate) | 77,661 at the floorplan (ties before sharing), 9,557 flops; 3,168 spare cells and ties added in placement | same netlist | `release-1.2`, 14c0538 RTL |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.2`, 3039737 |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | same RTL | `release-1.3`, 3a6cd65 |
 
 ## Status
 
 Both revisions are built by the same stage scripts, which find their
 objects by query, and both carry the spare groups of release 1.1. The
-routed ECO runs in three rounds. Its first round repairs on the
-extraction, buffers each driver still over the slew limit, delays the
-clock of a register whose setup its repair leaves missed where that
-register's own paths and its hold leave room (an input with over 1 ns of
-setup slack, such as a scan input, is left to the hold repair that
-follows), and delays the clock gate of the sample input registers, which
-the tree clocks ahead of the port registers' mean. Its second round only
-delays clocks, judged on its own extraction, and its third first resizes
-gates on the paths still missed, with no buffer added or removed. No round
-delays a register on a port path. In run `release-1.2` the base's final
-layout has 28 clock-delay cells, and its third round resized 2 gates of
-the trellis's LLR unit.
+routed ECO runs in three rounds on the routed layout's extraction, with
+the functional constraints read after it and `test_mode` free, so that
+the reset synchronizers' bypass is repaired too. Its first round repairs
+slew, capacitance, setup and hold, buffers each driver still over the
+slew limit, delays the clock of a register whose setup its repair leaves
+missed where that register's own paths and its hold leave room (an input
+with over 1 ns of setup slack, such as a scan input, is left to the hold
+repair that follows), and delays the clock gate of the sample input
+registers, which the tree clocks ahead of the port registers' mean. The
+second round buffers weak drivers on paths near a miss and delays clocks,
+judged on its own extraction, and the third buffers weak drivers again,
+resizes gates on the paths still missed, with no buffer added or removed
+by the resize, and delays clocks. No round delays a register on a port
+path, or the end of a path from an input port. In run `release-1.3` the
+final layouts have 39 (base) and 51 (shrink) clock-delay cells and 2 and
+8 weak-driver buffers.
 
 The shrink is an ECO on the base's scan database (section 11.6 of the
 specification): the outline cut to 2,820.00 x 1,583.82 um, the netlist and
 signal pins kept, and macros, placement, spares, the tree and routing done
-again. In run `release-1.2` the trellis was its tightest logic: the first
-two ECO rounds left its LLR unit and path metrics 0.714 ns short, and the
-third round's resizing of 11 gates closed the estimate.
+again. The trellis is its tightest logic: in run `release-1.3` the first
+two ECO rounds left its LLR unit 0.827 ns short on their extraction, and
+the third round's buffer and 21 resized gates closed it.
 
 The RTL of commit 14c0538 is the one built (release 1.1's, with the four
 mends of release 1.2). The bench is bit-exact at 10,383 cycles, and 28 of
@@ -236,14 +228,13 @@ Open weaknesses:
 
 - The cell count is 2.3 times the planned estimate (Waialeale-IRC
   Specification, section 6.2).
-- Margins are thin: setup +0.0035 ns and hold +0.0145 ns in the base
-  (run `release-1.2`), while the shrink misses setup by 0.053 ns in the functional mode and
-  0.427 ns in shift mode. The
-  clock-delay cells stand in for a tree that balances the gated branches:
-  the MAC operand gate's branch arrives 0.47 ns after the ungated product
-  registers, and the solver's headroom registers were clocked 0.39 ns
-  after the `h_int` registers that their paths end at (run
-  `spares-middle-build`).
+- Margins are thin: setup +0.048 ns and hold +0.015 ns in the base,
+  setup +0.028 ns and hold +0.038 ns in the shrink (run `release-1.3`).
+  The clock-delay cells stand in for a tree that balances the gated
+  branches: the MAC operand gate's branch arrives 0.47 ns after the
+  ungated product registers, and the solver's headroom registers were
+  clocked 0.39 ns after the `h_int` registers that their paths end at
+  (run `spares-middle-build`).
 - Spare cells (integration notes, section 12): a used spare flop needs a
   clock leaf and a reset buffer with a load free, and the flow keeps none
   free for it. `scripts/spare_clock_leaves.py` finds the nearest leaf of
@@ -253,13 +244,18 @@ Open weaknesses:
   240 um) is measured straight, across SRAMs, where a fix net must go
   round them.
 - The routed ECO's first round times the nets that its setup repair
-  changes without wire, and in run `release-1.2` their routed wires took
-  back 0.25 ns in the base and 0.6 ns in the shrink, which the third
-  round's resizing then recovered. The stage does not stop when its hold
-  repair leaves a miss (design review, section 11). The third round was
-  added after rounds one and two of run `release-1.2` had run, and their
-  stamps were rewritten for the changed script instead of running them
-  again; no clean build has yet shown that they come out the same.
+  changes without wire, and in run `release-1.3` their routed wires took
+  back 0.25 ns in the base and 0.6 ns in the shrink, which the later
+  rounds then recovered. The stage does not stop when its hold repair
+  leaves a miss (design review, section 11). A weak-driver buffer is
+  placed where the legalizer finds room, 212 um from its gate in the
+  shrink, and no hold repair follows the weak-driver buffers or the third
+  round's resize, although both can take hold from a register with a late
+  clock (design review, section 13). The sign-off's hold check passed
+  both revisions. Only the ECO times the reset bypass.
+- No clean build of the flow of commit 0bd7678 was run. Run `release-1.3`
+  reran the ECO rounds on run `release-1.2`'s routing databases, whose
+  stage stamps matched their inputs' content.
 - No bench run stops `ring_clk` while a request is held over a core reset,
   or places a strobe in the cycle in which T is 34,615 (design review,
   sections 3 and 12).
