@@ -18,12 +18,14 @@ equalizer. The shrink revision serves the second stepping, whose longer
 feedback filter takes a full-width strip from the block's north edge
 (section 11).
 
-The figures below come from run ``release-1.1`` (release 1.1, with the
-spare cells of section 12; the flow of commit 109394a, signed off at
-commit cf4b9ff), which builds both revisions, the shrink as an ECO on the
-base's scan database, and whose routed layouts the committed views were
-built from. Both revisions are signed off in that run under the release
-bars. Where a figure is older, its run is named.
+The figures below come from run ``release-1.3`` (release 1.3, with
+release 1.2's RTL of commit 14c0538 and the spare cells of section 12; the
+routed ECO of commit 0bd7678, signed off at commit 3a6cd65). That run
+reran the routed ECO rounds, fill and GDS of both revisions on the routing
+databases of run ``release-1.2``, the shrink as an ECO on the base's scan
+database, and the committed views were built from its routed layouts.
+Both revisions are signed off in that run under the release bars. Where a
+figure is older, its run is named.
 ``make integration-figures`` prints the figures from a revision's build
 folder and sign-off output.
 
@@ -86,9 +88,10 @@ buses in increasing bit order from south to north and from west to east.
 The pin table of each revision gives the centre of every signal pin
 (``views/REVISION/waialeale_pins.csv``, columns pin, layer, side, x and y in
 um, from the die's south-west corner). The rows below summarize the base
-table of run ``release-1.1``, which is the same as release 1.0's, and the
-shrink table gives the same rows. West pins have their centre at
-x = 0.50 um, east pins at x = 2,819.50 um and south pins at y = 0.50 um.
+table of run ``release-1.3``, which is the same as release 1.0's and
+release 1.1's, and the shrink table gives the same rows. West pins have
+their centre at x = 0.50 um, east pins at x = 2,819.50 um and south pins
+at y = 0.50 um.
 
 ====================  =====  ======  ====  ==========  ========================
 Ports                 Side   Layer   Pins  Pitch (um)  Centres (um)
@@ -134,19 +137,19 @@ every pin of the base.
 the two are asynchronous. In shift mode both run at 25 MHz. Both clock pins
 lead straight into the block's trees, with no buffer at the pin, and the
 chip's clock driver sees the input capacitance below (run
-``release-1.1``, from the timing models).
+``release-1.3``, from the timing models).
 
 ==============  ========  ========  ========  ========
 Pin             Revision  slow      typ       fast
 ==============  ========  ========  ========  ========
-``clk``         base      216.3 fF  201.6 fF  187.6 fF
-``clk``         shrink    181.1 fF  170.2 fF  159.9 fF
-``ring_clk``    base      103.8 fF  98.4 fF   93.3 fF
-``ring_clk``    shrink    142.0 fF  132.5 fF  123.3 fF
+``clk``         base      210.3 fF  196.2 fF  182.8 fF
+``clk``         shrink    196.8 fF  184.2 fF  172.2 fF
+``ring_clk``    base      112.4 fF  106.0 fF  100.0 fF
+``ring_clk``    shrink    133.2 fF  124.6 fF  116.4 fF
 ==============  ========  ========  ========  ========
 
 The insertion delay from each clock pin, measured on the routed layout of
-run ``release-1.1``, is listed below. Each figure is the rising-edge
+run ``release-1.3``, is listed below. Each figure is the rising-edge
 arrival in ns, midway between the early and the late path, with the
 extracted wires of section 9. The port registers are the registers that
 the stream, strobe, ring and scan ports reach, or are reached from.
@@ -154,36 +157,36 @@ the stream, strobe, ring and scan ports reach, or are reached from.
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,494  2.261 / 2.742 / 3.162  1.480 / 1.767 / 2.024  1.033 / 1.226 / 1.374
-Port registers   ``clk``       69     2.402 / 2.495 / 2.794  1.577 / 1.630 / 1.806  1.106 / 1.143 / 1.271
-SRAM clock pins  ``clk``       10     0.874 / 0.896 / 0.935  0.588 / 0.600 / 0.631  0.417 / 0.426 / 0.454
-All registers    ``ring_clk``  67     0.665 / 0.692 / 0.716  0.435 / 0.450 / 0.468  0.302 / 0.314 / 0.334
-Port registers   ``ring_clk``  41     0.665 / 0.687 / 0.716  0.435 / 0.445 / 0.468  0.302 / 0.310 / 0.334
+All registers    ``clk``       9,490  2.216 / 2.621 / 3.119  1.438 / 1.690 / 1.982  0.995 / 1.169 / 1.334
+Port registers   ``clk``       69     2.361 / 2.447 / 2.951  1.523 / 1.578 / 1.883  1.053 / 1.094 / 1.290
+SRAM clock pins  ``clk``       10     0.805 / 0.846 / 0.883  0.537 / 0.565 / 0.598  0.382 / 0.401 / 0.429
+All registers    ``ring_clk``  67     0.674 / 0.695 / 0.721  0.442 / 0.454 / 0.471  0.307 / 0.319 / 0.329
+Port registers   ``ring_clk``  41     0.674 / 0.687 / 0.705  0.442 / 0.448 / 0.455  0.307 / 0.315 / 0.328
 ===============  ============  =====  =====================  =====================  =====================
 
 The shrink has its own clock tree, and its insertion delay, measured in the
-same way on the routed layout of run ``release-1.1``, is listed below.
+same way on the routed layout of run ``release-1.3``, is listed below.
 
 ===============  ============  =====  =====================  =====================  =====================
 Sinks            Clock         Pins   slow (min/mean/max)    typ (min/mean/max)     fast (min/mean/max)
 ===============  ============  =====  =====================  =====================  =====================
-All registers    ``clk``       9,494  2.083 / 2.593 / 3.916  1.366 / 1.670 / 2.472  0.955 / 1.155 / 1.667
-Port registers   ``clk``       69     2.118 / 2.511 / 2.683  1.387 / 1.624 / 1.739  0.970 / 1.131 / 1.230
-SRAM clock pins  ``clk``       10     0.911 / 0.944 / 1.008  0.609 / 0.634 / 0.681  0.431 / 0.450 / 0.488
-All registers    ``ring_clk``  67     0.690 / 0.704 / 0.716  0.443 / 0.460 / 0.472  0.308 / 0.322 / 0.329
-Port registers   ``ring_clk``  41     0.690 / 0.700 / 0.713  0.443 / 0.456 / 0.469  0.308 / 0.319 / 0.325
+All registers    ``clk``       9,490  2.426 / 3.045 / 3.679  1.546 / 1.957 / 2.355  1.041 / 1.358 / 1.621
+Port registers   ``clk``       69     2.810 / 2.883 / 3.157  1.829 / 1.870 / 2.028  1.280 / 1.310 / 1.423
+SRAM clock pins  ``clk``       10     0.898 / 0.932 / 1.004  0.608 / 0.631 / 0.687  0.433 / 0.449 / 0.493
+All registers    ``ring_clk``  67     0.668 / 0.687 / 0.704  0.433 / 0.449 / 0.463  0.307 / 0.314 / 0.323
+Port registers   ``ring_clk``  41     0.668 / 0.683 / 0.704  0.433 / 0.446 / 0.462  0.307 / 0.312 / 0.320
 ===============  ============  =====  =====================  =====================  =====================
 
 The SRAM clock pins have a branch of their own and are clocked ahead of the
-registers' mean. The lead is 1.846 ns at the slow corner, 1.167 ns at the
-typical and 0.800 ns at the fast corner in the base, and 1.649 ns,
-1.036 ns and 0.704 ns in the shrink. Their read paths end inside the block,
+registers' mean. The lead is 1.774 ns at the slow corner, 1.125 ns at the
+typical and 0.768 ns at the fast corner in the base, and 2.113 ns,
+1.326 ns and 0.909 ns in the shrink. Their read paths end inside the block,
 so the lead does not reach the ports. The port budgets are referred to the
 mean arrival over all the block's registers, which at the slow corner is
-2.742 ns in the base and 2.593 ns in the shrink. The chip must clock the
+2.621 ns in the base and 3.045 ns in the shrink. The chip must clock the
 registers that face the block's ports to that arrival, or count the
 difference in its own timing. Note that the two revisions differ here by
-0.149 ns, so the chip's clock balance for the block must be set for the
+0.424 ns, so the chip's clock balance for the block must be set for the
 revision that it carries.
 
 5  Resets
@@ -241,16 +244,18 @@ registers are given in the Waialeale-IRC Interface, sections 5 and 6.
 The block is full scan with eight chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and shift on ``clk``,
 and chain 7 holds the ``ring_clk`` flops and shifts on ``ring_clk``. The
-chains of run ``release-1.1`` are listed below. The order of each chain
+chains of run ``release-1.3`` are listed below. The order of each chain
 is that of the delivered netlist, and the scan stage writes it out. The
 shrink shares the base's scan-inserted netlist and its chain file. The
-stitching follows the placement, which the spare groups changed, so the
-order within the chains differs from release 1.0's; the lengths do not.
+netlist of release 1.2, which release 1.3 keeps, has 9,557 flops, four
+fewer than release 1.1's, so the longest chain is one flop shorter than
+in release 1.1. The stitching follows the placement, so the order within
+the chains differs as well.
 
 =========  ============  =====================
 Chains     Clock         Flops in each chain
 =========  ============  =====================
-0 to 6     ``clk``       1,356 or 1,357
+0 to 6     ``clk``       1,355 or 1,356
 7          ``ring_clk``  67
 =========  ============  =====================
 
@@ -261,7 +266,7 @@ A test runs as follows:
    resets follow the reset pins.
 2. Set ``scan_en`` to 1, which opens every clock gate, and run both clocks
    at 25 MHz.
-3. Shift for the length of the longest chain (1,357 cycles, 54.28 us).
+3. Shift for the length of the longest chain (1,356 cycles, 54.24 us).
 4. Set ``scan_en`` to 0 for the capture cycles, then shift the response out
    while the next pattern shifts in.
 5. Return ``scan_en`` and ``test_mode`` to 0 and apply the power-up reset of
@@ -277,28 +282,28 @@ no constraint mode of its own. Its paths are the functional ones, timed at
 The supply pins VDD and VSS are the block's vertical TopMetal1 straps,
 2.2 um wide. Each 75.6 um of the core holds a VSS and a VDD strap, 37.8 um
 apart, and the straps run over the whole core height. The base LEF of run
-``release-1.1`` (the same as release 1.0's) carries 37 VDD and 37 VSS
-straps and one short VSS strap piece. The shrink LEF carries the same straps and
-piece at the same x positions, with the top of the straps at
-y = 1,576.89 um instead of 1,762.11 um. The block uses no TopMetal2, which
-is left entirely to the chip.
+``release-1.3`` (the same as release 1.0's and release 1.1's) carries 37
+VDD and 37 VSS straps and one short VSS strap piece. The shrink LEF
+carries the same straps and piece at the same x positions, with the top
+of the straps at y = 1,576.89 um instead of 1,762.11 um. The block uses no
+TopMetal2, which is left entirely to the chip.
 
 The chip's TopMetal2 straps must cross the block with both nets at a pitch
 of 302.4 um or less. The block's static drop is analysed with each net fed
 only where its straps cross horizontal TopMetal2 straps at that pitch, the
 first 151.2 um above the south core edge, which gives 222 feed points a net
 in the base and 185 in the shrink. The drop that the sign-offs of run
-``release-1.1`` measured at the typical corner, with the power of the
-sustained workload (39.61 mW in all in the base and 40.42 mW in the
+``release-1.3`` measured at the typical corner, with the power of the
+sustained workload (39.23 mW in all in the base and 40.63 mW in the
 shrink), is listed below.
 
 ========  ======  =========  ========  ======
 Revision  Net     Drop (mV)  Drop      Limit
 ========  ======  =========  ========  ======
-base      VDD     1.48       0.124%    3%
-base      VSS     1.60       0.133%    3%
-shrink    VDD     1.65       0.137%    3%
-shrink    VSS     2.19       0.182%    3%
+base      VDD     1.27       0.106%    3%
+base      VSS     1.52       0.127%    3%
+shrink    VDD     1.32       0.110%    3%
+shrink    VSS     1.70       0.142%    3%
 ========  ======  =========  ========  ======
 
 The chip's drop down to the block's pins adds to the block's own drop, and
@@ -339,7 +344,7 @@ a setup arc and no hold arc, because the block's constraints do not time the
 hold side of their paths. Shift mode has no model, and the chip times it from the
 netlist, the SPEF and the shift constraints.
 
-The arcs of the base models of run ``release-1.1`` are summarized below,
+The arcs of the base models of run ``release-1.3`` are summarized below,
 in ns against the rising edge at the clock pin. Each figure is the worst
 over the group, setup and hold as the largest constraint and
 clock-to-output at a load of 20 fF.
@@ -347,48 +352,48 @@ clock-to-output at a load of 20 fF.
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.534 / 1.513   -0.442 / 1.022   -0.373 / 0.727
-``llr_ready``, setup / hold         -0.531 / 2.115   -0.423 / 1.386   -0.361 / 1.002
-``ts_strobe``, setup / hold         -1.532 / 1.642   -1.023 / 1.088   -0.756 / 0.793
-Ring inputs, setup / hold           2.954 / 0.168    1.737 / 0.135    1.043 / 0.112
-``scan_in[6:0]``, setup / hold      -1.451 / 1.884   -0.973 / 1.261   -0.709 / 0.905
-``scan_in[7]``, setup / hold        0.346 / -0.235   0.207 / -0.141   0.122 / -0.079
-``rst_n``, setup                    -2.429           -1.571           -1.106
-``ring_rst_n``, setup               -0.375           -0.248           -0.178
-``smp_ready``, clock to output      3.646 to 3.705   2.302 to 2.344   1.581 to 1.603
-East outputs, clock to output       3.122 to 3.800   2.002 to 2.411   1.379 to 1.650
-Ring outputs, clock to output       1.224 to 1.728   0.773 to 1.072   0.526 to 0.709
-``scan_out[6:0]``, clock to output  3.305 to 4.031   2.121 to 2.533   1.460 to 1.694
-``scan_out[7]``, clock to output    1.544 to 1.637   0.959 to 1.022   0.645 to 0.681
+West inputs, setup / hold           -0.694 / 1.517   -0.528 / 1.049   -0.452 / 0.793
+``llr_ready``, setup / hold         -0.023 / 1.510   -0.107 / 0.998   -0.147 / 0.729
+``ts_strobe``, setup / hold         -1.483 / 1.605   -0.981 / 1.056   -0.720 / 0.757
+Ring inputs, setup / hold           2.724 / 0.153    1.616 / 0.129    0.988 / 0.109
+``scan_in[6:0]``, setup / hold      -1.154 / 1.850   -0.776 / 1.232   -0.565 / 0.885
+``scan_in[7]``, setup / hold        0.325 / -0.215   0.191 / -0.126   0.110 / -0.066
+``rst_n``, setup                    -2.313           -1.494           -1.050
+``ring_rst_n``, setup               -0.382           -0.256           -0.187
+``smp_ready``, clock to output      3.364 to 3.417   2.118 to 2.157   1.451 to 1.470
+East outputs, clock to output       2.971 to 3.822   1.930 to 2.409   1.335 to 1.621
+Ring outputs, clock to output       1.531 to 1.753   0.945 to 1.083   0.633 to 0.714
+``scan_out[6:0]``, clock to output  3.508 to 4.238   2.229 to 2.651   1.517 to 1.768
+``scan_out[7]``, clock to output    1.581 to 1.689   0.974 to 1.047   0.653 to 0.694
 ==================================  ===============  ===============  ===============
 
-The arcs of the shrink models of run ``release-1.1`` are summarized in
+The arcs of the shrink models of run ``release-1.3`` are summarized in
 the same way below.
 
 ==================================  ===============  ===============  ===============
 Group and arc                       slow             typ              fast
 ==================================  ===============  ===============  ===============
-West inputs, setup / hold           -0.883 / 1.608   -0.644 / 1.102   -0.522 / 0.822
-``llr_ready``, setup / hold         0.124 / 1.496    -0.012 / 0.998   -0.079 / 0.737
-``ts_strobe``, setup / hold         -1.252 / 1.360   -0.854 / 0.916   -0.640 / 0.681
-Ring inputs, setup / hold           3.144 / 0.045    1.821 / 0.076    1.089 / 0.081
-``scan_in[6:0]``, setup / hold      -0.618 / 2.106   -0.489 / 1.356   -0.396 / 0.947
-``scan_in[7]``, setup / hold        -0.249 / 0.360   -0.161 / 0.226   -0.121 / 0.166
-``rst_n``, setup                    -1.939           -1.292           -0.942
-``ring_rst_n``, setup               -0.100           -0.101           -0.098
-``smp_ready``, clock to output      3.483 to 3.537   2.195 to 2.234   1.502 to 1.523
-East outputs, clock to output       2.872 to 3.870   1.846 to 2.430   1.267 to 1.627
-Ring outputs, clock to output       1.499 to 1.919   0.933 to 1.175   0.628 to 0.762
-``scan_out[6:0]``, clock to output  2.996 to 3.629   1.925 to 2.308   1.318 to 1.566
-``scan_out[7]``, clock to output    1.707 to 1.808   1.060 to 1.125   0.709 to 0.746
+West inputs, setup / hold           -0.805 / 1.925   -0.622 / 1.276   -0.510 / 0.902
+``llr_ready``, setup / hold         -0.235 / 1.929   -0.245 / 1.263   -0.263 / 0.918
+``ts_strobe``, setup / hold         -1.859 / 1.969   -1.235 / 1.298   -0.906 / 0.945
+Ring inputs, setup / hold           3.711 / 0.202    2.180 / 0.157    1.327 / 0.127
+``scan_in[6:0]``, setup / hold      -1.454 / 2.332   -0.981 / 1.537   -0.720 / 1.095
+``scan_in[7]``, setup / hold        0.346 / -0.235   0.202 / -0.137   0.115 / -0.072
+``rst_n``, setup                    -2.784           -1.789           -1.256
+``ring_rst_n``, setup               -0.365           -0.248           -0.182
+``smp_ready``, clock to output      3.962 to 4.011   2.497 to 2.532   1.713 to 1.731
+East outputs, clock to output       3.245 to 4.469   2.106 to 2.813   1.470 to 1.900
+Ring outputs, clock to output       1.539 to 1.742   0.949 to 1.074   0.634 to 0.704
+``scan_out[6:0]``, clock to output  3.669 to 4.130   2.369 to 2.628   1.645 to 1.792
+``scan_out[7]``, clock to output    1.770 to 1.897   1.086 to 1.169   0.722 to 0.766
 ==================================  ===============  ===============  ===============
 
 The large hold figures of the ``clk`` inputs, and their setup figures near
 or below zero, come from the clock's insertion delay, which the arcs
 include. They are met when the chip's registers are clocked to the block's
 port registers as in section 4. The models give the insertion delay on the
-clock pins as clock tree paths (``clk`` 0.874 to 3.171 ns in the base and
-0.909 to 3.995 ns in the shrink, at the slow corner).
+clock pins as clock tree paths (``clk`` 0.805 to 3.119 ns in the base and
+0.898 to 3.799 ns in the shrink, at the slow corner).
 
 10  Views
 =========
@@ -421,7 +426,7 @@ arrival through the sign-off command's ``at_mean_arrival`` procedure, which
 they source from its installation.
 
 The committed views of both revisions come from the layouts of run
-``release-1.1``, which are signed off. The base LEF blocks every layer up
+``release-1.3``, which are signed off. The base LEF blocks every layer up
 to y = 1,762.11 um, the top of the supply straps, and leaves the 6.93 um
 below the north die edge open. The shrink LEF blocks every layer up to
 y = 1,576.89 um and likewise leaves 6.93 um below the north die edge open.
@@ -433,7 +438,7 @@ Both revisions share the scan-inserted netlist of the base, which is frozen,
 and the shrink's sign-off holds its logic equal to that netlist. The west, east and south pins
 keep their exact positions, and no pin or macro lies in the strip in either
 revision. The macros stand at the same positions in both, as the final
-layouts of run ``release-1.1`` show. The shrink's
+layouts of run ``release-1.3`` show. The shrink's
 placement, clock tree and routing are built afresh inside its own outline.
 The outlines of the specification (section 11.1) are listed below.
 
@@ -454,26 +459,25 @@ For the chip, the shrink differs from the base only in its height, its
 north edge, the number of supply feed points (185 a net instead of 222) and
 its own insertion delay, timing models and SPEF, which come from its own
 clock tree and routing. At the slow corner its clock pins load the chip's
-clock driver with 35.2 fF less on ``clk`` and 38.2 fF more on ``ring_clk``
-(section 4), its registers' mean ``clk`` arrival is 0.149 ns earlier, and
+clock driver with 13.5 fF less on ``clk`` and 20.8 fF more on ``ring_clk``
+(section 4), its registers' mean ``clk`` arrival is 0.424 ns later, and
 its arcs differ as section 9 shows. Its signal pins are the base's. The
-two pin tables are identical, and the sign-off of run ``release-1.1``
+two pin tables are identical, and the sign-off of run ``release-1.3``
 found no pin changed against the base's frozen database.
 
-The shrink is signed off in run ``release-1.1`` with setup +0.026 ns and
-hold +0.039 ns (release 1.0: +0.005 ns and +0.029 ns).
+The shrink is signed off in run ``release-1.3`` with setup +0.028 ns and
+hold +0.038 ns (release 1.1: +0.026 ns and +0.039 ns).
 
 12  Spare cells
 ===============
 
 The flow places 96 groups of spare cells in both revisions for
 metal-only changes, one group to each cell of a grid of 12 columns by 8
-rows over the core (specification, section 11.7). Both revisions with
-spares were signed off as release 1.1 in run ``release-1.1``, and the
-views in ``views/`` are theirs, the spare tables
-(``views/REVISION/waialeale_spares.csv``) included. A group in an SRAM
-column's channel stands in the channel's
-middle, off the bands of rows along the SRAMs' pin edges. Every group
+rows over the core (specification, section 11.7). The groups stand where
+they stood in release 1.1. Both revisions were signed off as release 1.3
+in run ``release-1.3``, and the views in ``views/`` are theirs, the spare
+tables (``views/REVISION/waialeale_spares.csv``) included. A group in an
+SRAM column's channel stands in the channel's middle, off the bands of rows along the SRAMs' pin edges. Every group
 holds the cells below, and its own tie cells hold every input low. The
 outputs are open.
 
@@ -515,7 +519,9 @@ buffers. ``scripts/spare_clock_leaves.py`` reads a routed DEF and measures,
 for each group, the Manhattan distance from its flops to the nearest leaf
 of the ungated ``clk`` register tree and to the nearest core reset buffer
 that has a load free. On the layouts of run ``release-1.1`` it read the
-figures below.
+figures below. It stops on the layouts of run ``release-1.3``, whose
+``ring_clk`` register tree has no net named as a leaf, so these figures
+have not been measured on the clock trees of release 1.3.
 
 =======================================  ===============  ===============
 Figure                                   Base             Shrink
@@ -526,9 +532,9 @@ Clock leaf distance, median / maximum    181 / 986 um     210 / 1,128 um
 Reset buffer distance, median / maximum  292 / 1,590 um   319 / 1,157 um
 =======================================  ===============  ===============
 
-The farthest groups stand in the west column's upper rows. The worst,
-``spare_c00_r07``, is 986 um from the nearest leaf of the ungated tree in
-the base, whether that leaf is full or not. A used spare flop there needs a long clock wire or a spare
+In run ``release-1.1`` the farthest groups stood in the west column's
+upper rows. The worst, ``spare_c00_r07``, was 986 um from the nearest leaf
+of the ungated tree in the base, whether that leaf was full or not. A used spare flop there needs a long clock wire or a spare
 buffer on the way, and its timing must be checked as a new clock branch. A group in the middle of an SRAM channel reaches the logic
 outside the column only through the channel's mouth, so it serves changes
 to the channel's own pin logic best. It is then outside the scan chains, which the test program must

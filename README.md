@@ -237,10 +237,13 @@ Open weaknesses:
   (run `spares-middle-build`).
 - Spare cells (integration notes, section 12): a used spare flop needs a
   clock leaf and a reset buffer with a load free, and the flow keeps none
-  free for it. `scripts/spare_clock_leaves.py` finds the nearest leaf of
-  the ungated tree with a load free at a median of 181 um (base) and
-  210 um (shrink) from a group, and about 1 mm from the worst group, in the
-  west column's top row. The reach figure (221.1 um against the plan's
+  free for it. On the layouts of run `release-1.1`,
+  `scripts/spare_clock_leaves.py` found the nearest leaf of the ungated
+  tree with a load free at a median of 181 um (base) and 210 um (shrink)
+  from a group, and about 1 mm from the worst group, in the west column's
+  top row. On the layouts of run `release-1.3` the script stops, because
+  their `ring_clk` register tree has no net named as a leaf, so these
+  distances have not been measured there. The reach figure (221.1 um against the plan's
   240 um) is measured straight, across SRAMs, where a fix net must go
   round them.
 - The routed ECO's first round times the nets that its setup repair
