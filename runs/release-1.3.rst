@@ -116,6 +116,32 @@ included (``runs/release-1.3-signoff.txt`` has the verdict lines):
    SIGNOFF PASS waialeale-shrink: 32 passed; not applicable: levels, faults
    SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
 
+Clean build
+-----------
+
+A clean checkout of commit 36f0095 (the flow of commit 0bd7678, with
+only documents changed since) then ran ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder, on eight threads
+for each revision. Every database of both revisions, from the floorplan
+to the third ECO round, and both final DEFs have the same checksums as
+this run's. The final GDS files differ only in the creation dates of the
+library and of its structures (BGNLIB and BGNSTR records). The base's
+final DEF was written 12,692 s after the start and the shrink's after
+14,362 s. Routing took 6,380 s in the base and 6,831 s in the shrink, and
+the three ECO rounds 1,824, 1,032 and 1,265 s in the base and 1,960,
+1,259 and 1,189 s in the shrink.
+The base's release sign-off in that build gave the same verdict as
+above:
+
+.. code-block:: text
+
+   SIGNOFF PASS waialeale-base: 31 passed; not applicable: frozen, levels, faults
+
+The shrink's project checks passed (routed floorplan, pin fault cases,
+scan shift and its fault case), and its views were built. Its sign-off
+had started when the build was stopped, to end the session, so no
+verdict of the shrink comes from the clean build.
+
 Figures from the command's reports (``report.json``), against run
 ``release-1.2``:
 
@@ -153,6 +179,4 @@ Open after this run
 - The ECO times the reset bypass in its functional view, with paths from
   ``test_mode`` false. No stage before it times the bypass, so the tree
   and routing stages can leave a miss there that only the ECO mends.
-- The ECO rounds ran from run ``release-1.2``'s routing databases. No
-  clean build of commit 0bd7678 was run.
 - The items of release 1.2's list stay open.

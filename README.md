@@ -48,9 +48,14 @@ shrink's two misses of release 1.2:
   0.1 ns past each requirement. The shrink's functional setup went from
   -0.053 ns to +0.028 ns.
 
-No clean build of commit 0bd7678 was run: the stages up to routing are
-those of the clean build of run `release-1.2`, whose stamps hold their
-inputs' content.
+A clean checkout of commit 36f0095 then ran the same command from an
+empty build folder. Every database of both revisions and both final DEFs
+came out with the same checksums as run `release-1.3`'s, and the final
+GDS files differ only in their creation dates. The shrink's final DEF was
+written after 14,362 s (3 h 59 min).
+In that build the base's release sign-off passed again. The build was
+stopped while the shrink's sign-off ran, so the shrink's verdict comes
+from run `release-1.3` alone.
 
 ## Release 1.2
 
@@ -256,9 +261,6 @@ Open weaknesses:
   round's resize, although both can take hold from a register with a late
   clock (design review, section 13). The sign-off's hold check passed
   both revisions. Only the ECO times the reset bypass.
-- No clean build of the flow of commit 0bd7678 was run. Run `release-1.3`
-  reran the ECO rounds on run `release-1.2`'s routing databases, whose
-  stage stamps matched their inputs' content.
 - No bench run stops `ring_clk` while a request is held over a core reset,
   or places a strobe in the cycle in which T is 34,615 (design review,
   sections 3 and 12).
@@ -331,7 +333,8 @@ make test
 jobs, the flow on eight threads and the reset simulations after synthesis.
 On a clean clone of commit fccd1e9 with an empty home folder, `.ci/run`
 passed and `make test` took 811 s beside two eight-thread flow trials
-(578 s for commit 1e3da4e on an otherwise idle machine).
+(578 s for commit 1e3da4e on an otherwise idle machine, and 902 s for
+commit 36f0095 beside one three-thread job).
 
 One `make signoff` from a clean checkout of commit b05c353 (run
 `release-1.0`) took 9,396 s up to its sign-off step: the base to its scan
