@@ -66,4 +66,6 @@ release-1.2, shrink           routed ECO    -0.053   -0.079      +0.066    0    
 eco-bypass, shrink            routed ECO    -0.060   n/a         n/a       n/a       n/a    n/a
 release-1.3, base             sign-off      +0.048   0           +0.015    0         0      2,483,109
 release-1.3, shrink           sign-off      +0.028   0           +0.038    0         0      2,490,069
+release-1.3 clean, base       sign-off      +0.048   0           +0.015    0         0      2,483,109
+release-1.3 clean, shrink     fill          n/a      n/a         n/a       0         n/a    2,490,069
 ============================  ============  =======  ==========  ========  ========  =====  ============
